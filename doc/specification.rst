@@ -48,8 +48,10 @@ Numeric formats
 All stream words are 128 bits. Element ``i`` of a word of INT8 values is bits
 ``[8i+7:8i]``, two's complement. Rounding is always half up: a right shift by
 ``n`` of ``x`` is computed as ``(x + 2^(n-1)) >>> n`` for ``n > 0`` and as ``x``
-for ``n = 0``, with ``>>>`` an arithmetic shift. ``sat8`` clamps to
-[-128, 127] and ``sat16`` to [-32768, 32767].
+for ``n = 0``, with ``>>>`` an arithmetic shift. Only ``round_shift`` and the
+explicit ``+ 2^(n-1)`` terms round; every other shift (``>>``, ``>>>``)
+discards the low bits. ``sat8`` clamps to [-128, 127] and ``sat16`` to
+[-32768, 32767].
 
 Angle pairs
 ~~~~~~~~~~~
@@ -175,7 +177,7 @@ other word of a group has ``in_last`` low.
 =====================  ===  =======  ==================================================
 group                  tag  words    word ``i``
 =====================  ===  =======  ==================================================
-header                 3    1        see `Header`_
+header                 3    1        see `Header`_ (``in_last`` high)
 swap-in                1    4,320    0 to 2,047 key ring, 2,048 to 4,095 value ring,
                                      4,096 to 4,319 history
 weight set             2    256      ``16k + c``: tap ``k`` (0 to 14) of channels
@@ -227,7 +229,8 @@ header of the same layer.
 
 When ``utterance_start`` is set the engine also writes zeros in place of the 224
 history words of the swap-in, so the first 14 frames of an utterance see no
-history of the previous one. The words are still consumed.
+history of the previous one. The words are still consumed, and the history
+swap-out of that chunk-layer carries zeros for frames -6 to -1.
 
 Output word order
 ~~~~~~~~~~~~~~~~~
@@ -239,8 +242,10 @@ attention result       0    16     word ``4h + w``: dimensions ``16w`` to ``16w+
                                    of head ``h``, one group a frame
 convolution result     0    16     channels ``16c`` to ``16c+15`` in word ``c``,
                                    one group a frame
-key swap-out           1    16     the frame's rotated key, as written to its slot
-value swap-out         1    16     the frame's value, as written to its slot
+key swap-out           1    16     the frame's rotated key, as written to its slot,
+                                   word ``4h + w`` as in the input
+value swap-out         1    16     the frame's value, as written to its slot,
+                                   word ``4h + w`` as in the input
 history swap-out       2    224    frames ``-6`` to ``7`` of the chunk, oldest first,
                                    16 words a frame
 =====================  ===  =====  =================================================
