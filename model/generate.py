@@ -228,14 +228,14 @@ def case_workload():
     shape = DataShape(query=5, key=5, value=40)
     producer.add_layer(0, random_layer(rng, shape, position=3000, ring_pointer=0, count=128))
     producer.add_layer(1, random_layer(rng, shape, position=3000, ring_pointer=40, count=128))
-    producer.start_utterance(0)
-    producer.start_utterance(1)
+
+    # Keep the ring full, so every pass covers 128 slots as in steady state
     gap = 0
     for chunk in range(3):
         if chunk == 2:
             gap = len(producer.stream) - 1
         for layer in range(2):
-            producer.send(layer, *random_chunk(rng, shape), header_count=0 if chunk == 0 else None)
+            producer.send(layer, *random_chunk(rng, shape))
     return tables, producer, gap
 
 
