@@ -4,6 +4,7 @@ module query_buffer (
   input  logic         clk,
 
   input  logic         wr_en,
+  input  logic [1:0]   wr_part,
   input  logic [3:0]   wr_index,
   input  logic [127:0] wr_data,
 
@@ -16,7 +17,7 @@ module query_buffer (
   // Store rotated query words
   always_ff @(posedge clk) begin
     if (wr_en) begin
-      words[wr_index] <= wr_data;
+      words[wr_index][32 * wr_part +: 32] <= wr_data[32 * wr_part +: 32];
     end
   end
 

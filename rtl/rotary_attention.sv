@@ -112,6 +112,8 @@ module rotary_attention #(
   logic [6:0]   rot_slot;
   logic [11:0]  rot_position;
   logic         q_valid;
+  logic         q_part_valid;
+  logic [1:0]   q_part;
   logic [3:0]   q_index;
   logic [127:0] q_data;
   logic         k_valid;
@@ -469,6 +471,8 @@ module rotary_attention #(
     .in_slot     (rot_slot),
     .in_position (rot_position),
     .q_valid     (q_valid),
+    .q_part_valid (q_part_valid),
+    .q_part      (q_part),
     .q_index     (q_index),
     .q_data      (q_data),
     .k_valid     (k_valid),
@@ -520,7 +524,8 @@ module rotary_attention #(
   // Query buffer
   query_buffer u_query_buffer (
     .clk      (score_clk),
-    .wr_en    (q_valid),
+    .wr_en    (q_part_valid),
+    .wr_part  (q_part),
     .wr_index (q_index),
     .wr_data  (q_data),
     .rd_index (qb_rd_index),

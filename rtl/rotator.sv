@@ -13,6 +13,8 @@ module rotator (
   input  logic [11:0]  in_position,
 
   output logic         q_valid,
+  output logic         q_part_valid,
+  output logic [1:0]   q_part,
   output logic [3:0]   q_index,
   output logic [127:0] q_data,
 
@@ -495,14 +497,27 @@ module rotator (
     assign rotated[16 * lane + 8 +: 8] = saturate8(y_total[25:14]);
   end
 
+  // Query parts go to the query buffer one by one, so that each pair reaches the score array's operand register
+  // within 8 stages of its table read. Only keys are assembled into whole words, for the ring.
   always_ff @(posedge clk) begin
     if (rst) begin
-      q_valid <= 1'b0;
-      k_valid <= 1'b0;
+      q_valid      <= 1'b0;
+      q_part_valid <= 1'b0;
+      k_valid      <= 1'b0;
     end
     else if (advance) begin
-      q_valid <= s5_valid && s5_part == 2'd3 && !s5_key;
-      k_valid <= s5_valid && s5_part == 2'd3 && s5_key;
+      q_valid      <= s5_valid && s5_part == 2'd3 && !s5_key;
+      q_part_valid <= s5_valid && !s5_key;
+      k_valid      <= s5_valid && s5_part == 2'd3 && s5_key;
+    end
+    else begin
+      q_part_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && s5_valid) begin
+      q_part <= s5_part;
     end
   end
 
@@ -557,6 +572,11 @@ module rotator (
   logic       check_issue_last;
   logic       check_output;
   logic [8:0] check_head;
+  logic       check_advanced;
+
+  always_ff @(posedge clk) begin
+    check_advanced <= advance;
+  end
 
   assign check_issue_last = advance && word_valid && word_part == 2'd3;
   assign check_output     = q_valid || (k_valid && !check_key_held);
@@ -588,6 +608,22 @@ module rotator (
       end
     end
   end
+
+  // Check each query part from its table address (stage 1) to the query buffer write
+  // Bit k of the shift register is the part's stage k + 1, so bit 5 meets q_part_valid at stage 6.
+  logic [5:0] check_query_parts;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      check_query_parts <= 6'd0;
+    end
+    else if (advance) begin
+      check_query_parts <= {check_query_parts[4:0], word_valid && !word_key};
+    end
+  end
+
+  a_query_part_latency: assert property (@(posedge clk) disable iff (rst)
+    q_part_valid == (check_query_parts[5] && check_advanced));
 
   a_word_expected: assert property (@(posedge clk) disable iff (rst)
     !check_output || check_level != 3'd0);

@@ -88,16 +88,17 @@ module score_array #(
   token_t token_score;
 
   // Datapath
-  logic        [127:0] key_word;
+  logic        [191:0] key_code_next;
+  logic        [191:0] key_code;
   logic        [127:0] query_word;
-  logic signed [7:0]   key_lane   [LANES];
+  logic        [11:0]  key_lane   [LANES];
   logic signed [7:0]   query_lane [LANES];
-  logic signed [11:0]  product_low_next  [LANES];
-  logic signed [11:0]  product_high_next [LANES];
-  logic signed [11:0]  product_low  [LANES];
-  logic signed [11:0]  product_high [LANES];
+  logic        [15:0]  product_rows [LANES][5];
+  logic signed [15:0]  product_next [LANES];
+  logic signed [15:0]  product [LANES];
   logic signed [17:0]  group_next [GROUPS];
   logic signed [17:0]  group_sum  [GROUPS];
+  logic        [21:0]  dot_rows [GROUPS+1];
   logic signed [21:0]  dot_next;
   logic signed [21:0]  dot;
   logic signed [21:0]  dot_shifted;
@@ -227,12 +228,29 @@ module score_array #(
     token_arrive  <= token_wait[1];
   end
 
-  // Capture the key word and the matching query word
+  // Capture the key word in radix-4 Booth digits and the matching query word
+  // Each key byte becomes four digits of three bits (one, two, negative).
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      for (int d = 0; d < 4; d++) begin
+        logic high;
+        logic middle;
+        logic low;
+        high   = kr_rd_data[8 * b + 2 * d + 1];
+        middle = kr_rd_data[8 * b + 2 * d];
+        low    = (d == 0) ? 1'b0 : kr_rd_data[8 * b + 2 * d - 1];
+        key_code_next[12 * b + 3 * d]     = middle ^ low;
+        key_code_next[12 * b + 3 * d + 1] = (high && !middle && !low) || (!high && middle && low);
+        key_code_next[12 * b + 3 * d + 2] = high;
+      end
+    end
+  end
+
   assign qb_rd_index = {pass_pair, token_arrive.head, token_arrive.word};
 
   always_ff @(posedge clk) begin
     if (arrive_valid && token_arrive.read) begin
-      key_word   <= kr_rd_data;
+      key_code   <= key_code_next;
       query_word <= qb_rd_data;
     end
   end
@@ -250,32 +268,43 @@ module score_array #(
     token_operand <= token_arrive;
   end
 
-  // Multiply each lane in a low nibble and a signed high nibble of the key
+  // Multiply each lane, one Booth row per key digit
+  // A negative row is inverted here, and its +1 goes into a fifth row at the digit's lowest bit.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      key_lane[l]   = key_word[8 * (LANES * int'(token_operand.step) + l) +: 8];
+      key_lane[l]   = key_code[12 * (LANES * int'(token_operand.step) + l) +: 12];
       query_lane[l] = query_word[8 * (LANES * int'(token_operand.step) + l) +: 8];
     end
   end
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic signed [11:0] factor;
-      factor = 12'(query_lane[l]);
-      product_low_next[l]  = (key_lane[l][0] ? factor : 12'sd0)
-                           + (key_lane[l][1] ? factor <<< 1 : 12'sd0)
-                           + (key_lane[l][2] ? factor <<< 2 : 12'sd0)
-                           + (key_lane[l][3] ? factor <<< 3 : 12'sd0);
-      product_high_next[l] = (key_lane[l][4] ? factor : 12'sd0)
-                           + (key_lane[l][5] ? factor <<< 1 : 12'sd0)
-                           + (key_lane[l][6] ? factor <<< 2 : 12'sd0)
-                           - (key_lane[l][7] ? factor <<< 3 : 12'sd0);
+      logic [15:0] factor;
+      logic [15:0] magnitude;
+      factor                 = 16'(query_lane[l]);
+      product_rows[l][4]     = '0;
+      for (int d = 0; d < 4; d++) begin
+        magnitude               = ({16{key_lane[l][3 * d]}} & factor) | ({16{key_lane[l][3 * d + 1]}} & (factor << 1));
+        product_rows[l][d]      = (magnitude ^ {16{key_lane[l][3 * d + 2]}}) << (2 * d);
+        product_rows[l][4][2 * d] = key_lane[l][3 * d + 2];
+      end
     end
   end
 
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    carry_save_sum #(
+      .ROWS  (5),
+      .WIDTH (16)
+    ) u_product (
+      .rows      (product_rows[l]),
+      .sum_row   (),
+      .carry_row (),
+      .sum       (product_next[l])
+    );
+  end
+
   always_ff @(posedge clk) begin
-    product_low  <= product_low_next;
-    product_high <= product_high_next;
+    product <= product_next;
   end
 
   always_ff @(posedge clk) begin
@@ -292,13 +321,24 @@ module score_array #(
   end
 
   // Add groups of four lanes
-  always_comb begin
-    for (int g = 0; g < GROUPS; g++) begin
-      group_next[g] = '0;
-      for (int l = 4 * g; l < 4 * g + 4; l++) begin
-        group_next[g] = group_next[g] + 18'(product_low[l]) + (18'(product_high[l]) <<< 4);
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    logic [17:0] group_rows [4];
+
+    always_comb begin
+      for (int l = 0; l < 4; l++) begin
+        group_rows[l] = 18'(product[4 * g + l]);
       end
     end
+
+    carry_save_sum #(
+      .ROWS  (4),
+      .WIDTH (18)
+    ) u_group (
+      .rows      (group_rows),
+      .sum_row   (),
+      .carry_row (),
+      .sum       (group_next[g])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -321,11 +361,21 @@ module score_array #(
   // Accumulate the dot product
   // The accumulator starts from the rounding constant, so the scale stage only shifts.
   always_comb begin
-    dot_next = token_group.first ? $signed(round_constant) : dot;
+    dot_rows[GROUPS] = token_group.first ? round_constant : dot;
     for (int g = 0; g < GROUPS; g++) begin
-      dot_next = dot_next + 22'(group_sum[g]);
+      dot_rows[g] = 22'(group_sum[g]);
     end
   end
+
+  carry_save_sum #(
+    .ROWS  (GROUPS + 1),
+    .WIDTH (22)
+  ) u_dot (
+    .rows      (dot_rows),
+    .sum_row   (),
+    .carry_row (),
+    .sum       (dot_next)
+  );
 
   always_ff @(posedge clk) begin
     if (group_valid) begin

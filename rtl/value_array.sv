@@ -146,18 +146,22 @@ module value_array #(
   // Shared multiply and add pipeline
   logic               operand_valid;
   operation_t         operation_operand;
-  logic [127:0]       operand_bytes;
-  logic               operand_signed;
+  logic [127:0]       arrive_data;
+  logic [127:0]       operand_source;
+  logic               source_signed;
+  logic [239:0]       operand_code_next;
+  logic [239:0]       operand_code;
   logic [31:0]        slot_exp;
   logic [15:0]        operand_factor;
-  logic [8:0]         lane_value [LANES];
-  logic [19:0]        product_low_next  [LANES];
-  logic [21:0]        product_high_next [LANES];
+  logic [30:0]        product_rows [LANES][6];
+  logic [30:0]        product_sum_next   [LANES];
+  logic [30:0]        product_carry_next [LANES];
   logic               product_valid;
   operation_t         operation_product;
-  logic [19:0]        product_low  [LANES];
-  logic [21:0]        product_high [LANES];
-  logic signed [30:0] add_base [LANES];
+  logic               product_use_chain;
+  logic               product_use_partial;
+  logic [30:0]        product_sum   [LANES];
+  logic [30:0]        product_carry [LANES];
   logic signed [30:0] add_sum  [LANES];
   logic               chain_shift;
   logic signed [30:0] chain [GROUPS][LANES];
@@ -169,7 +173,9 @@ module value_array #(
   logic [1:0]            norm_byte;
   logic                  norm_word_first;
   logic                  norm_fire;
-  logic [127:0]          norm_bytes;
+  logic                  norm_issue;
+  logic [1:0]            norm_issue_byte;
+  logic [GROUP_BITS-1:0] norm_issue_group;
   logic                  round_valid;
   logic [GROUP_BITS-1:0] round_group;
   logic [GROUP_BITS-1:0] product_group;
@@ -449,30 +455,54 @@ module value_array #(
 
   // Load the operands: a value word with its exponential, or accumulator bytes with the reciprocal
   // Normalization reads one byte of every lane of the last chain group per cycle, the top byte sign-extended from
-  // bit 30.
+  // bit 30. Each byte is stored as five radix-4 Booth digits of three bits (one, two, negative).
   always_comb begin
-    norm_bytes = '0;
-    for (int l = 0; l < LANES; l++) begin
-      case (norm_byte)
-        2'd0:    norm_bytes[8*l +: 8] = chain[GROUPS-1][l][7:0];
-        2'd1:    norm_bytes[8*l +: 8] = chain[GROUPS-1][l][15:8];
-        2'd2:    norm_bytes[8*l +: 8] = chain[GROUPS-1][l][23:16];
-        default: norm_bytes[8*l +: 8] = {chain[GROUPS-1][l][30], chain[GROUPS-1][l][30:24]};
-      endcase
+    operand_source = arrive_data;
+    if (norm_issue) begin
+      operand_source = '0;
+      for (int l = 0; l < LANES; l++) begin
+        case (norm_issue_byte)
+          2'd0:    operand_source[8*l +: 8] = chain[GROUPS-1][l][7:0];
+          2'd1:    operand_source[8*l +: 8] = chain[GROUPS-1][l][15:8];
+          2'd2:    operand_source[8*l +: 8] = chain[GROUPS-1][l][23:16];
+          default: operand_source[8*l +: 8] = {chain[GROUPS-1][l][30], chain[GROUPS-1][l][30:24]};
+        endcase
+      end
+    end
+  end
+
+  assign arrive_data   = vr_rd_data;
+  assign source_signed = !norm_issue || norm_issue_byte == 2'd3;
+
+  always_comb begin
+    for (int b = 0; b < 16; b++) begin
+      logic [9:0] extended;
+      extended = {{2{source_signed && operand_source[8 * b + 7]}}, operand_source[8*b +: 8]};
+      for (int d = 0; d < 5; d++) begin
+        logic high;
+        logic middle;
+        logic low;
+        high   = extended[2 * d + 1];
+        middle = extended[2 * d];
+        low    = (d == 0) ? 1'b0 : extended[2 * d - 1];
+        operand_code_next[15 * b + 3 * d]     = middle ^ low;
+        operand_code_next[15 * b + 3 * d + 1] = (high && !middle && !low) || (!high && middle && low);
+        operand_code_next[15 * b + 3 * d + 2] = high;
+      end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (norm_fire) begin
-      operand_bytes  <= norm_bytes;
-      operand_signed <= norm_byte == 2'd3;
-      operand_factor <= (norm_group >= GROUP_BITS'(GROUPS / 2)) ? recip1 : recip0;
+    if (norm_issue || (arrive_valid && token_arrive.read)) begin
+      operand_code <= operand_code_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (norm_issue) begin
+      operand_factor <= (norm_issue_group >= GROUP_BITS'(GROUPS / 2)) ? recip1 : recip0;
     end
     else if (arrive_valid) begin
-      if (token_arrive.read) begin
-        operand_bytes <= vr_rd_data;
-      end
-      operand_signed <= 1'b1;
       if (token_arrive.slot_start) begin
         operand_factor <= exp_queue[exp_read_pointer][15:0];
       end
@@ -494,68 +524,83 @@ module value_array #(
       product_valid <= 1'b0;
     end
     else begin
-      operand_valid <= arrive_valid || norm_fire;
+      operand_valid <= arrive_valid || norm_issue;
       product_valid <= operand_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    operation_operand.normalize  <= norm_fire;
-    operation_operand.byte_index <= norm_byte;
-    operation_operand.step       <= norm_fire ? '0 : token_arrive.step;
+    operation_operand.normalize  <= norm_issue;
+    operation_operand.byte_index <= norm_issue_byte;
+    operation_operand.step       <= norm_issue ? '0 : token_arrive.step;
     operation_operand.slot_first <= token_arrive.slot_first;
     operation_operand.pass_last  <= token_arrive.pass_last;
-    operand_group                <= norm_group;
+    operand_group                <= norm_issue_group;
     operation_product            <= operation_operand;
     product_group                <= operand_group;
+    product_use_chain            <= !operation_operand.normalize && !operation_operand.slot_first;
+    product_use_partial          <= operation_operand.normalize && operation_operand.byte_index != 2'd0;
   end
 
-  // Multiply each lane in a low nibble and a signed high part
+  // Multiply each lane into two carry-save rows
+  // Rows are kept 31 bits wide so that their sum modulo 2^31 is the signed product. A negative Booth row is
+  // inverted here, and its +1 goes into a sixth row at the digit's lowest bit.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [7:0] lane_byte;
-      lane_byte     = operand_bytes[8 * (LANES * int'(operation_operand.step) + l) +: 8];
-      lane_value[l] = {operand_signed && lane_byte[7], lane_byte};
+      logic [14:0] code;
+      logic [30:0] factor;
+      logic [30:0] magnitude;
+      code                  = operand_code[15 * (LANES * int'(operation_operand.step) + l) +: 15];
+      factor                = {15'd0, operand_factor};
+      product_rows[l][5]    = '0;
+      for (int d = 0; d < 5; d++) begin
+        magnitude                 = ({31{code[3 * d]}} & factor) | ({31{code[3 * d + 1]}} & (factor << 1));
+        product_rows[l][d]        = (magnitude ^ {31{code[3 * d + 2]}}) << (2 * d);
+        product_rows[l][5][2 * d] = code[3 * d + 2];
+      end
     end
   end
 
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      logic [21:0] factor;
-      factor = {6'd0, operand_factor};
-      product_low_next[l]  = 20'(lane_value[l][0] ? factor : 22'd0)
-                           + 20'(lane_value[l][1] ? factor << 1 : 22'd0)
-                           + 20'(lane_value[l][2] ? factor << 2 : 22'd0)
-                           + 20'(lane_value[l][3] ? factor << 3 : 22'd0);
-      product_high_next[l] = (lane_value[l][4] ? factor : 22'd0)
-                           + (lane_value[l][5] ? factor << 1 : 22'd0)
-                           + (lane_value[l][6] ? factor << 2 : 22'd0)
-                           + (lane_value[l][7] ? factor << 3 : 22'd0)
-                           - (lane_value[l][8] ? factor << 4 : 22'd0);
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [30:0] add_rows [3];
+
+    carry_save_sum #(
+      .ROWS  (6),
+      .WIDTH (31)
+    ) u_product (
+      .rows      (product_rows[l]),
+      .sum_row   (product_sum_next[l]),
+      .carry_row (product_carry_next[l]),
+      .sum       ()
+    );
+
+    // Add the product to a chain group, or to the partial normalization sum
+    // The chain turns once per slot, so its last group is always the one that the product belongs to. The first
+    // slot of a pass adds to zero, which also clears what normalization left in the chain.
+    always_comb begin
+      add_rows[0] = ({31{product_use_chain}} & chain[GROUPS-1][l])
+                  | ({31{product_use_partial}} & 31'(partial[l] >>> 8));
+      add_rows[1] = product_sum[l];
+      add_rows[2] = product_carry[l];
     end
+
+    carry_save_sum #(
+      .ROWS  (3),
+      .WIDTH (31)
+    ) u_add (
+      .rows      (add_rows),
+      .sum_row   (),
+      .carry_row (),
+      .sum       (add_sum[l])
+    );
   end
 
   always_ff @(posedge clk) begin
-    product_low  <= product_low_next;
-    product_high <= product_high_next;
+    product_sum   <= product_sum_next;
+    product_carry <= product_carry_next;
   end
 
-  // Add the product to a chain group, or to the partial normalization sum
-  // The chain turns once per slot, so its last group is always the one that the product belongs to. The first slot
-  // of a pass adds to zero, which also clears what normalization left in the chain.
-  always_comb begin
-    for (int l = 0; l < LANES; l++) begin
-      if (operation_product.normalize) begin
-        add_base[l] = (operation_product.byte_index == 2'd0) ? 31'sd0 : 31'(partial[l] >>> 8);
-      end
-      else begin
-        add_base[l] = operation_product.slot_first ? 31'sd0 : chain[GROUPS-1][l];
-      end
-      add_sum[l] = add_base[l] + $signed({11'd0, product_low[l]}) + (31'($signed(product_high[l])) <<< 4);
-    end
-  end
-
-  assign chain_shift = (product_valid && !operation_product.normalize) || (norm_fire && norm_byte == 2'd3);
+  assign chain_shift = (product_valid && !operation_product.normalize) || (norm_issue && norm_issue_byte == 2'd3);
 
   always_ff @(posedge clk) begin
     if (chain_shift) begin
@@ -586,6 +631,7 @@ module value_array #(
       normalizing <= 1'b0;
       norm_group  <= '0;
       norm_byte   <= 2'd0;
+      norm_issue  <= 1'b0;
     end
     else begin
       if (product_valid && !operation_product.normalize && operation_product.pass_last) begin
@@ -600,7 +646,13 @@ module value_array #(
           norm_group <= norm_group + 1'b1;
         end
       end
+      norm_issue <= norm_fire;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    norm_issue_byte  <= norm_byte;
+    norm_issue_group <= norm_group;
   end
 
   // Round and saturate the normalized bytes
