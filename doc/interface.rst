@@ -51,7 +51,10 @@ at the rising edge of ``clk``. Once ``out_valid`` is high, ``out_data``,
 ``out_tag`` and ``out_last`` hold until the word is taken, also across a stream
 error. ``in_ready`` may depend on ``in_valid`` and ``in_tag`` only through
 registered state, so it can be low in the cycle in which a word is first
-offered. ``out_valid`` does not depend on ``out_ready``.
+offered. While a header is expected (between chunk-layers, after a core reset or
+after a stream error) ``in_ready`` rises in the cycle after a word is offered,
+whatever ``ENABLE`` says, and a header is then held until the engine may take
+it; non-header words are dropped at that rate. ``out_valid`` does not depend on ``out_ready``.
 
 After ``rst_n`` falls, ``in_ready`` and ``out_valid`` are low within two
 ``clk`` cycles and stay low until two cycles after ``rst_n`` rises. A word taken
@@ -76,7 +79,8 @@ address     name             access  reset         fields
 0x0018      ``IRQ_ENABLE``   RW      0             [1:0] enables of the two sources
 0x001C      ``CHUNK_COUNT``  RO      0             [15:0] chunk-layers completed, wraps
 0x0020      ``CORE_STATUS``  RO      0             [7:0] layer of the latest header,
-                                                   [11:8] frames received of it (0 to 8),
+                                                   [11:8] frames of it whose values are
+                                                   written (0 to 8),
                                                    [12] ``BUSY``; a core resource
 0x4000 to   angle tables     RW      undefined     see `Angle table window`_; a core resource
 0x7FFF

@@ -332,16 +332,17 @@ Passes
 ~~~~~~
 
 Frame ``f`` has newest slot ``(ring_pointer + f) mod 128`` and oldest slot one
-above it. A pass visits the 128 slots in order index ``i`` from 0 (oldest) to 127
-(newest), at physical slot ``(newest + 1 + i) mod 128``; slot ``i`` is valid if
-``i >= 128 - n_f``.
+above it. The slots of a pass are taken in order index ``i`` from 0 (oldest) to 127
+(newest), at physical slot ``(newest + 1 + i) mod 128``, and slot ``i`` is valid
+if ``i >= 128 - n_f``. A pass starts at the first valid index ``128 - n_f`` and
+skips the empty slots, so the first frames of an utterance take fewer cycles.
 
 The score array makes two score passes per frame, head pair 0 (heads 0 and 1)
 and then head pair 1 (heads 2 and 3). For each slot it scores head ``2P`` and
 then head ``2P+1``, reading 4 key words each, so each score buffer word is
 written once. With ``LANES`` MAC lanes a 64-dimension score takes
-``64 / LANES`` cycles, and a pass ``128 * 2 * 64 / LANES`` cycles (1,024 at 16
-lanes). Score passes run back to back across the frames of a chunk.
+``64 / LANES`` cycles, and a pass over a full ring ``128 * 2 * 64 / LANES``
+cycles (2,048 at 8 lanes). Score passes run back to back across the frames of a chunk.
 
 At the end of a score pass the final maximum of both heads is latched into the
 value side, and the value pass of the same head pair starts as soon as the value
@@ -355,7 +356,7 @@ Rotator pipeline
 ~~~~~~~~~~~~~~~~
 
 The rotator takes one 128-bit word (8 pairs) every 4 cycles and turns 2 pairs a
-cycle. Its stages are:
+cycle, in four parts of a word. Its stages are:
 
 =====  ===================================================================
 stage  work
@@ -371,11 +372,13 @@ stage  work
 8      score array operand register (query)
 =====  ===================================================================
 
-The query path from the table address to the score array's operand register is 8
-stages, within the NPU's bound of 10. The key path ends at the key ring's
-registers after 7 stages. Each composition multiply spans stages 3 and 4 and is
-not spread further. Assertions in the rotator hold both latencies in every
-simulation.
+Each part of a query word is written to the query buffer as it leaves stage 6,
+so every query pair reaches the score array's operand register 8 stages after its
+table address, within the NPU's bound of 10. A key word is assembled from its
+four parts before it goes to the ring, because the ring has no byte mask, so its
+last part reaches the ring's registers after 7 stages and its first part after
+10. Each composition multiply spans stages 3 and 4 and is not spread further.
+Assertions in the rotator hold these latencies in every simulation.
 
 Holds
 ~~~~~
@@ -394,14 +397,19 @@ value ring swap-in              the previous chunk-layer's convolution has read 
 history swap-in                 the previous history swap-out has read its last word from
                                 the history macro
 weight set                      the previous convolution has ended
-query of frame ``f``            the query buffer has a free bank
+query words 0 to 7 (8 to 15)   frame ``f-1``'s score pass of head pair 0 (1) has ended
+of frame ``f``
 key of frame ``f``              frame ``f-1``'s last score pass has read its oldest slot
-value of frame ``f``            frame ``f-1``'s last value pass has read its oldest slot
+value of frame ``f``            frame ``f-1``'s last value pass has read its oldest slot,
+                                and the frame's 16 key words are in the key ring
 convolution inputs              the chunk-layer's last value pass has ended
 ==============================  ============================================================
 
 A key or value word is written to its ring and copied to the output stream in
-the same step, so output backpressure also holds ring writes.
+the same step, so output backpressure also holds ring writes. A value word also
+waits for its frame's key, which keeps each key swap-out group ahead of its value
+group on tag 1. Behind ``in_ready`` a queue of two words takes words ahead of a
+wait for the history or weight macro, the rotator or a ring write port.
 
 A pass never reads the newest slot before the frame's own key (score pass) or
 value (value pass) has been written there in full. It stalls before order index
@@ -438,9 +446,11 @@ next history (224) and weight set (256), first query and key        630
 period                                                           22,890
 =============================================================  ========
 
-That is about 2,861 cycles a frame, 4.6% under the limit of 3,000. The
-testbench prints the measured figure as ``FIGURE frame_cycles N`` and the lane
-count as ``FIGURE mac_lanes N``. Frame time scales inversely with ``LANES``.
+That is about 2,861 cycles a frame, 4.6% under the limit of 3,000. Frame time
+scales inversely with ``LANES``, so at 8 lanes the limit is 6,000 cycles and the
+same steps give about 5,200: each score and value pass takes twice as long and
+the swap-in overlaps more of the passes. The testbench prints the measured figure
+as ``FIGURE frame_cycles N`` and the lane count as ``FIGURE mac_lanes N``.
 
 Stream errors
 ~~~~~~~~~~~~~
@@ -451,7 +461,8 @@ stream error, and so is any word but a header while a header is expected (after
 a core reset, after an error, or between chunk-layers). On a stream error the
 engine
 
-#. drops the word and every following word up to the next header;
+#. drops the word and every following word up to the next header (a header
+   with ``in_last`` low is itself a stream error and is dropped);
 #. cancels the chunk-layer: stops every pass and the convolution, discards
    results that are not yet offered on the output stream, completes a word that
    ``out_valid`` already offers, and clears every hold;
@@ -630,15 +641,16 @@ rotator           angle table reads, composition, rotation; the four angle macro
                   the core side of AXI table accesses
 kv_ring           one ring: eight macros, bank mux, capture register, read-wins
                   arbitration (two instances)
-query_buffer      two banks of 16 words: the current frame's query and the next
+query_buffer      16 query words; each half is refilled when the score pass of its
+                  head pair ends
 score_array       ``LANES`` INT8 MACs, adder tree, running maximum; score buffer
 softmax           exponent table, running sums, reciprocals
 value_array       ``LANES`` multipliers, 128 accumulators, normalization; holds
                   ``depthwise_conv``
 depthwise_conv    GLU, 15-tap depthwise convolution, bias and swish; history and
                   weight macros; history swap-out
-stream_out        output groups, attention frame buffer, swap-out and result
-                  arbitration
+stream_out        output groups, an 8-word buffer that holds head pair 0's result
+                  until pair 1's follows, swap-out and result arbitration
 sequencer         chunk, frame and pass control, holds, root clock gate enables,
                   stream errors
 axi_lite_regs     AXI4-Lite slave, registers, interrupt, table access handshake
