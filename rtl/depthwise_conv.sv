@@ -411,7 +411,11 @@ module depthwise_conv #(
     if (history_swapin) begin
       history_wdata <= hist_zero ? 128'd0 : hist_data;
     end else if (glu_chunk_valid) begin
-      history_wdata[32*glu_chunk_index +: 32] <= glu_chunk;
+      for (int chunk = 0; chunk < 4; chunk++) begin
+        if (glu_chunk_index == 2'(chunk)) begin
+          history_wdata[32*chunk +: 32] <= glu_chunk;
+        end
+      end
     end
   end
 
@@ -536,7 +540,11 @@ module depthwise_conv #(
 
   always_ff @(posedge clk) begin
     if (byte_valid) begin
-      result_words[result_write_ptr][8*result_byte_index +: 8] <= result_byte;
+      for (int byte_slot = 0; byte_slot < 16; byte_slot++) begin
+        if (result_byte_index == 4'(byte_slot)) begin
+          result_words[result_write_ptr][8*byte_slot +: 8] <= result_byte;
+        end
+      end
     end
   end
 

@@ -17,7 +17,11 @@ module query_buffer (
   // Store rotated query words
   always_ff @(posedge clk) begin
     if (wr_en) begin
-      words[wr_index][32 * wr_part +: 32] <= wr_data[32 * wr_part +: 32];
+      for (int part = 0; part < 4; part++) begin
+        if (wr_part == 2'(part)) begin
+          words[wr_index][32 * part +: 32] <= wr_data[32 * part +: 32];
+        end
+      end
     end
   end
 

@@ -523,7 +523,11 @@ module rotator (
 
   always_ff @(posedge clk) begin
     if (advance && s5_valid) begin
-      out_data[32 * s5_part +: 32] <= rotated;
+      for (int part = 0; part < 4; part++) begin
+        if (s5_part == 2'(part)) begin
+          out_data[32 * part +: 32] <= rotated;
+        end
+      end
     end
   end
 

@@ -41,7 +41,6 @@ module score_array #(
     logic                 read;
     logic                 head;
     logic [1:0]           word;
-    logic [STEP_BITS-1:0] step;
     logic                 first;
     logic                 last;
     logic                 slot_first;
@@ -76,6 +75,7 @@ module score_array #(
   logic   operand_valid;
   logic   product_valid;
   logic   group_valid;
+  logic   accumulate_valid;
   logic   dot_valid;
   logic   score_valid;
   token_t token_issue;
@@ -84,6 +84,7 @@ module score_array #(
   token_t token_operand;
   token_t token_product;
   token_t token_group;
+  token_t token_accumulate;
   token_t token_dot;
   token_t token_score;
 
@@ -96,10 +97,18 @@ module score_array #(
   logic        [15:0]  product_rows [LANES][5];
   logic signed [15:0]  product_next [LANES];
   logic signed [15:0]  product [LANES];
-  logic signed [17:0]  group_next [GROUPS];
-  logic signed [17:0]  group_sum  [GROUPS];
-  logic        [21:0]  dot_rows [GROUPS+1];
-  logic signed [21:0]  dot_next;
+  logic        [21:0]  group_sum_next   [GROUPS];
+  logic        [21:0]  group_carry_next [GROUPS];
+  logic        [21:0]  group_sum   [GROUPS];
+  logic        [21:0]  group_carry [GROUPS];
+  logic        [21:0]  accumulate_rows [2*GROUPS+2];
+  logic        [21:0]  start_rows [2*GROUPS+1];
+  logic        [21:0]  start_sum_next;
+  logic        [21:0]  start_carry_next;
+  logic        [21:0]  accumulate_sum_next;
+  logic        [21:0]  accumulate_carry_next;
+  logic        [21:0]  accumulate_sum;
+  logic        [21:0]  accumulate_carry;
   logic signed [21:0]  dot;
   logic signed [21:0]  dot_shifted;
   logic signed [15:0]  score_next;
@@ -140,10 +149,12 @@ module score_array #(
   assign busy = active;
 
   // Walk the valid slots, oldest first, two heads of four words each
-  // Slots before the first valid one are skipped, so the running maximum needs no mask.
+  // Slots before the first valid one are skipped, so the running maximum needs no mask. The newest slot waits at
+  // its start until it is written.
   assign issue_step_last = issue_step == STEP_BITS'(STEPS - 1);
   assign issue_slot_last = issue_head && issue_word == 2'd3 && issue_step_last;
-  assign issue_stall     = issue_index == 7'd127 && !newest_written;
+  assign issue_stall     = issue_index == 7'd127 && !issue_head && issue_word == 2'd0 && issue_step == '0
+                           && !newest_written;
   assign issue_fire      = issuing && !issue_stall;
   assign issue_slot      = pass_newest + 7'd1 + issue_index;
 
@@ -197,7 +208,6 @@ module score_array #(
       token_issue.read       <= issue_step == '0;
       token_issue.head       <= issue_head;
       token_issue.word       <= issue_word;
-      token_issue.step       <= issue_step;
       token_issue.first      <= issue_word == 2'd0 && issue_step == '0;
       token_issue.last       <= issue_word == 2'd3 && issue_step_last;
       token_issue.slot_first <= issue_index == pass_first_index;
@@ -248,10 +258,16 @@ module score_array #(
 
   assign qb_rd_index = {pass_pair, token_arrive.head, token_arrive.word};
 
+  // Shift the next lanes of a word down for its later steps, so the multipliers need no lane select
+  // The steps of a word always arrive in consecutive cycles, so the registers need no hold.
   always_ff @(posedge clk) begin
-    if (arrive_valid && token_arrive.read) begin
+    if (STEPS == 1 || token_arrive.read) begin
       key_code   <= key_code_next;
       query_word <= qb_rd_data;
+    end
+    else begin
+      key_code   <= key_code >> (12 * LANES);
+      query_word <= query_word >> (8 * LANES);
     end
   end
 
@@ -272,8 +288,8 @@ module score_array #(
   // A negative row is inverted here, and its +1 goes into a fifth row at the digit's lowest bit.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      key_lane[l]   = key_code[12 * (LANES * int'(token_operand.step) + l) +: 12];
-      query_lane[l] = query_word[8 * (LANES * int'(token_operand.step) + l) +: 8];
+      key_lane[l]   = key_code[12 * l +: 12];
+      query_lane[l] = query_word[8 * l +: 8];
     end
   end
 
@@ -320,29 +336,31 @@ module score_array #(
     token_product <= token_operand;
   end
 
-  // Add groups of four lanes
+  // Add groups of four lanes into carry-save rows
+  // Rows are widened to the full 22 bits first, because a carry-save pair cannot be sign-extended later.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [17:0] group_rows [4];
+    logic [21:0] group_rows [4];
 
     always_comb begin
       for (int l = 0; l < 4; l++) begin
-        group_rows[l] = 18'(product[4 * g + l]);
+        group_rows[l] = 22'(product[4 * g + l]);
       end
     end
 
     carry_save_sum #(
       .ROWS  (4),
-      .WIDTH (18)
+      .WIDTH (22)
     ) u_group (
       .rows      (group_rows),
-      .sum_row   (),
-      .carry_row (),
-      .sum       (group_next[g])
+      .sum_row   (group_sum_next[g]),
+      .carry_row (group_carry_next[g]),
+      .sum       ()
     );
   end
 
   always_ff @(posedge clk) begin
-    group_sum <= group_next;
+    group_sum   <= group_sum_next;
+    group_carry <= group_carry_next;
   end
 
   always_ff @(posedge clk) begin
@@ -358,29 +376,64 @@ module score_array #(
     token_group <= token_product;
   end
 
-  // Accumulate the dot product
-  // The accumulator starts from the rounding constant, so the scale stage only shifts.
+  // Accumulate the dot product in carry-save form
+  // The first word of a score starts from the rounding constant instead, so the scale stage only shifts. Both
+  // sums are formed and the choice is made at the end to keep the word flag off the critical path.
   always_comb begin
-    dot_rows[GROUPS] = token_group.first ? round_constant : dot;
     for (int g = 0; g < GROUPS; g++) begin
-      dot_rows[g] = 22'(group_sum[g]);
+      accumulate_rows[2 * g]     = group_sum[g];
+      accumulate_rows[2 * g + 1] = group_carry[g];
+      start_rows[2 * g]          = group_sum[g];
+      start_rows[2 * g + 1]      = group_carry[g];
     end
+    accumulate_rows[2 * GROUPS]     = accumulate_sum;
+    accumulate_rows[2 * GROUPS + 1] = accumulate_carry;
+    start_rows[2 * GROUPS]          = round_constant;
   end
 
   carry_save_sum #(
-    .ROWS  (GROUPS + 1),
+    .ROWS  (2 * GROUPS + 2),
     .WIDTH (22)
-  ) u_dot (
-    .rows      (dot_rows),
-    .sum_row   (),
-    .carry_row (),
-    .sum       (dot_next)
+  ) u_accumulate (
+    .rows      (accumulate_rows),
+    .sum_row   (accumulate_sum_next),
+    .carry_row (accumulate_carry_next),
+    .sum       ()
+  );
+
+  carry_save_sum #(
+    .ROWS  (2 * GROUPS + 1),
+    .WIDTH (22)
+  ) u_start (
+    .rows      (start_rows),
+    .sum_row   (start_sum_next),
+    .carry_row (start_carry_next),
+    .sum       ()
   );
 
   always_ff @(posedge clk) begin
     if (group_valid) begin
-      dot <= dot_next;
+      accumulate_sum   <= token_group.first ? start_sum_next : accumulate_sum_next;
+      accumulate_carry <= token_group.first ? start_carry_next : accumulate_carry_next;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulate_valid <= 1'b0;
+    end
+    else begin
+      accumulate_valid <= group_valid && token_group.last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    token_accumulate <= token_group;
+  end
+
+  // Resolve the dot product
+  always_ff @(posedge clk) begin
+    dot <= accumulate_sum + accumulate_carry;
   end
 
   always_ff @(posedge clk) begin
@@ -388,12 +441,12 @@ module score_array #(
       dot_valid <= 1'b0;
     end
     else begin
-      dot_valid <= group_valid && token_group.last;
+      dot_valid <= accumulate_valid;
     end
   end
 
   always_ff @(posedge clk) begin
-    token_dot <= token_group;
+    token_dot <= token_accumulate;
   end
 
   // Scale and saturate the score
@@ -429,10 +482,11 @@ module score_array #(
   end
 
   // Keep the running maximum of each head
+  // Both heads are compared at once so that the head flag only enables the update.
   always_ff @(posedge clk) begin
-    if (score_valid) begin
-      if (token_score.slot_first || score > max_head[token_score.head]) begin
-        max_head[token_score.head] <= score;
+    for (int h = 0; h < 2; h++) begin
+      if (score_valid && token_score.head == h[0] && (token_score.slot_first || score > max_head[h])) begin
+        max_head[h] <= score;
       end
     end
   end

@@ -117,7 +117,7 @@ module softmax (
   always_ff @(posedge clk) begin
     if (exp_valid) begin
       for (int h = 0; h < 2; h++) begin
-        sum[h] <= (exp_first ? 23'd0 : sum[h]) + 23'(exp_head[h]);
+        sum[h] <= exp_first ? 23'(exp_head[h]) : sum[h] + 23'(exp_head[h]);
       end
     end
   end

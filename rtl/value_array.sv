@@ -68,17 +68,13 @@ module value_array #(
   typedef struct packed {
     logic                 read;
     logic                 head;
-    logic [STEP_BITS-1:0] step;
     logic                 slot_start;
-    logic                 slot_first;
     logic                 pass_last;
   } token_t;
 
   typedef struct packed {
     logic                 normalize;
     logic [1:0]           byte_index;
-    logic [STEP_BITS-1:0] step;
-    logic                 slot_first;
     logic                 pass_last;
   } operation_t;
 
@@ -153,18 +149,25 @@ module value_array #(
   logic [239:0]       operand_code;
   logic [31:0]        slot_exp;
   logic [15:0]        operand_factor;
-  logic [30:0]        product_rows [LANES][6];
-  logic [30:0]        product_sum_next   [LANES];
-  logic [30:0]        product_carry_next [LANES];
+  logic [24:0]        product_rows [LANES][6];
+  logic [24:0]        product_sum_next   [LANES];
+  logic [24:0]        product_carry_next [LANES];
+  logic               rows_valid;
+  operation_t         operation_rows;
+  logic [24:0]        product_sum   [LANES];
+  logic [24:0]        product_carry [LANES];
   logic               product_valid;
   operation_t         operation_product;
-  logic               product_use_chain;
   logic               product_use_partial;
-  logic [30:0]        product_sum   [LANES];
-  logic [30:0]        product_carry [LANES];
-  logic signed [30:0] add_sum  [LANES];
+  logic signed [24:0] product [LANES];
+  logic               accumulate_shift;
+  logic signed [30:0] accumulate_sum [LANES];
   logic               chain_shift;
   logic signed [30:0] chain [GROUPS][LANES];
+  logic               clear_start;
+  logic               clearing;
+  logic [GROUP_BITS-1:0] clear_count;
+  logic signed [25:0] norm_sum [LANES];
   logic signed [25:0] partial [LANES];
 
   // Normalization
@@ -175,12 +178,13 @@ module value_array #(
   logic                  norm_fire;
   logic                  norm_issue;
   logic [1:0]            norm_issue_byte;
+  logic [3:0]            norm_issue_select;
   logic [GROUP_BITS-1:0] norm_issue_group;
   logic                  round_valid;
   logic [GROUP_BITS-1:0] round_group;
   logic [GROUP_BITS-1:0] product_group;
+  logic [GROUP_BITS-1:0] rows_group;
   logic [GROUP_BITS-1:0] operand_group;
-  logic signed [25:0]    round_sum [LANES];
   logic signed [19:0]    round_scaled [LANES];
   logic [8*LANES-1:0]    result_bytes;
   logic [127:0]          result_pack;
@@ -230,7 +234,7 @@ module value_array #(
     end
   end
 
-  assign busy = active;
+  assign busy = active || clear_start || clearing;
 
   // Read the scores ahead of the values, as far as the exponential queue has room
   assign score_grant         = sb_rd_req && sb_rd_gnt;
@@ -402,9 +406,7 @@ module value_array #(
     if (value_fire) begin
       token_issue.read       <= value_step == '0;
       token_issue.head       <= value_head;
-      token_issue.step       <= value_step;
       token_issue.slot_start <= value_slot_start;
-      token_issue.slot_first <= value_index == pass_first_index;
       token_issue.pass_last  <= value_slot_last && value_index == 7'd127;
       pass_rd_bank           <= value_slot[2:0];
       pass_rd_addr           <= {value_slot[6:3], pass_pair, value_head, value_word};
@@ -461,18 +463,16 @@ module value_array #(
     if (norm_issue) begin
       operand_source = '0;
       for (int l = 0; l < LANES; l++) begin
-        case (norm_issue_byte)
-          2'd0:    operand_source[8*l +: 8] = chain[GROUPS-1][l][7:0];
-          2'd1:    operand_source[8*l +: 8] = chain[GROUPS-1][l][15:8];
-          2'd2:    operand_source[8*l +: 8] = chain[GROUPS-1][l][23:16];
-          default: operand_source[8*l +: 8] = {chain[GROUPS-1][l][30], chain[GROUPS-1][l][30:24]};
-        endcase
+        operand_source[8*l +: 8] = ({8{norm_issue_select[0]}} & chain[GROUPS-1][l][7:0])
+                                 | ({8{norm_issue_select[1]}} & chain[GROUPS-1][l][15:8])
+                                 | ({8{norm_issue_select[2]}} & chain[GROUPS-1][l][23:16])
+                                 | ({8{norm_issue_select[3]}} & {chain[GROUPS-1][l][30], chain[GROUPS-1][l][30:24]});
       end
     end
   end
 
   assign arrive_data   = vr_rd_data;
-  assign source_signed = !norm_issue || norm_issue_byte == 2'd3;
+  assign source_signed = !norm_issue || norm_issue_select[3];
 
   always_comb begin
     for (int b = 0; b < 16; b++) begin
@@ -492,9 +492,14 @@ module value_array #(
     end
   end
 
+  // Shift the next lanes of a value word down for its later steps, so the multipliers need no lane select
+  // The steps of a word always arrive in consecutive cycles, so the register needs no hold.
   always_ff @(posedge clk) begin
-    if (norm_issue || (arrive_valid && token_arrive.read)) begin
+    if (STEPS == 1 || norm_issue || token_arrive.read) begin
       operand_code <= operand_code_next;
+    end
+    else begin
+      operand_code <= operand_code >> (15 * LANES);
     end
   end
 
@@ -521,77 +526,58 @@ module value_array #(
   always_ff @(posedge clk) begin
     if (rst) begin
       operand_valid <= 1'b0;
+      rows_valid    <= 1'b0;
       product_valid <= 1'b0;
     end
     else begin
       operand_valid <= arrive_valid || norm_issue;
-      product_valid <= operand_valid;
+      rows_valid    <= operand_valid;
+      product_valid <= rows_valid;
     end
   end
 
   always_ff @(posedge clk) begin
     operation_operand.normalize  <= norm_issue;
     operation_operand.byte_index <= norm_issue_byte;
-    operation_operand.step       <= norm_issue ? '0 : token_arrive.step;
-    operation_operand.slot_first <= token_arrive.slot_first;
     operation_operand.pass_last  <= token_arrive.pass_last;
     operand_group                <= norm_issue_group;
-    operation_product            <= operation_operand;
-    product_group                <= operand_group;
-    product_use_chain            <= !operation_operand.normalize && !operation_operand.slot_first;
-    product_use_partial          <= operation_operand.normalize && operation_operand.byte_index != 2'd0;
+    operation_rows               <= operation_operand;
+    rows_group                   <= operand_group;
+    operation_product            <= operation_rows;
+    product_group                <= rows_group;
+    product_use_partial          <= operation_rows.normalize && operation_rows.byte_index != 2'd0;
   end
 
   // Multiply each lane into two carry-save rows
-  // Rows are kept 31 bits wide so that their sum modulo 2^31 is the signed product. A negative Booth row is
-  // inverted here, and its +1 goes into a sixth row at the digit's lowest bit.
+  // Rows are 25 bits wide, enough for the signed product modulo 2^25. A negative Booth row is inverted here, and
+  // its +1 goes into a sixth row at the digit's lowest bit. The top byte of a normalization also adds 32 in a free
+  // bit of that row, which rounds the result at bit 29 of the full product.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       logic [14:0] code;
-      logic [30:0] factor;
-      logic [30:0] magnitude;
-      code                  = operand_code[15 * (LANES * int'(operation_operand.step) + l) +: 15];
-      factor                = {15'd0, operand_factor};
+      logic [24:0] factor;
+      logic [24:0] magnitude;
+      code                  = operand_code[15 * l +: 15];
+      factor                = {9'd0, operand_factor};
       product_rows[l][5]    = '0;
       for (int d = 0; d < 5; d++) begin
-        magnitude                 = ({31{code[3 * d]}} & factor) | ({31{code[3 * d + 1]}} & (factor << 1));
-        product_rows[l][d]        = (magnitude ^ {31{code[3 * d + 2]}}) << (2 * d);
+        magnitude                 = ({25{code[3 * d]}} & factor) | ({25{code[3 * d + 1]}} & (factor << 1));
+        product_rows[l][d]        = (magnitude ^ {25{code[3 * d + 2]}}) << (2 * d);
         product_rows[l][5][2 * d] = code[3 * d + 2];
       end
+      product_rows[l][5][5] = operation_operand.normalize && operation_operand.byte_index == 2'd3;
     end
   end
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [30:0] add_rows [3];
-
     carry_save_sum #(
       .ROWS  (6),
-      .WIDTH (31)
+      .WIDTH (25)
     ) u_product (
       .rows      (product_rows[l]),
       .sum_row   (product_sum_next[l]),
       .carry_row (product_carry_next[l]),
       .sum       ()
-    );
-
-    // Add the product to a chain group, or to the partial normalization sum
-    // The chain turns once per slot, so its last group is always the one that the product belongs to. The first
-    // slot of a pass adds to zero, which also clears what normalization left in the chain.
-    always_comb begin
-      add_rows[0] = ({31{product_use_chain}} & chain[GROUPS-1][l])
-                  | ({31{product_use_partial}} & 31'(partial[l] >>> 8));
-      add_rows[1] = product_sum[l];
-      add_rows[2] = product_carry[l];
-    end
-
-    carry_save_sum #(
-      .ROWS  (3),
-      .WIDTH (31)
-    ) u_add (
-      .rows      (add_rows),
-      .sum_row   (),
-      .carry_row (),
-      .sum       (add_sum[l])
     );
   end
 
@@ -600,12 +586,40 @@ module value_array #(
     product_carry <= product_carry_next;
   end
 
-  assign chain_shift = (product_valid && !operation_product.normalize) || (norm_issue && norm_issue_byte == 2'd3);
+  // Resolve the products
+  always_ff @(posedge clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      product[l] <= product_sum[l] + product_carry[l];
+    end
+  end
+
+  // Add each product to its chain group
+  // The chain turns once per slot, so its last group is always the one that the product belongs to. Every other
+  // shift (normalization, and the turn after a reset) fills the chain with zeros, so the first slot of a pass adds
+  // to zero.
+  // Decide the shift a cycle ahead, because the enable reaches every chain register
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      accumulate_shift <= 1'b0;
+      chain_shift      <= 1'b0;
+    end
+    else begin
+      accumulate_shift <= rows_valid && !operation_rows.normalize;
+      chain_shift      <= (rows_valid && !operation_rows.normalize) || (norm_fire && norm_byte == 2'd3)
+                          || clear_start || (clearing && clear_count != GROUP_BITS'(GROUPS - 1));
+    end
+  end
+
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      accumulate_sum[l] = chain[GROUPS-1][l] + 31'(product[l]);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (chain_shift) begin
       for (int l = 0; l < LANES; l++) begin
-        chain[0][l] <= add_sum[l];
+        chain[0][l] <= accumulate_shift ? accumulate_sum[l] : 31'sd0;
       end
       for (int g = 1; g < GROUPS; g++) begin
         chain[g] <= chain[g-1];
@@ -614,9 +628,39 @@ module value_array #(
   end
 
   always_ff @(posedge clk) begin
+    if (rst) begin
+      clearing    <= 1'b0;
+      clear_count <= '0;
+    end
+    else if (clear_start) begin
+      clearing    <= 1'b1;
+      clear_count <= '0;
+    end
+    else if (clearing) begin
+      clear_count <= clear_count + 1'b1;
+      if (clear_count == GROUP_BITS'(GROUPS - 1)) begin
+        clearing <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    clear_start <= rst;
+  end
+
+  // Add each product to the partial normalization sum of its lane
+  // After byte j the partial sum holds floor(acc * r / 2^(8j)) for the bytes read so far. Byte 0 starts from the
+  // product alone, chosen after the adder to keep the byte flag off the critical path.
+  always_comb begin
+    for (int l = 0; l < LANES; l++) begin
+      norm_sum[l] = 26'(partial[l] >>> 8) + 26'(product[l]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
     if (product_valid && operation_product.normalize) begin
       for (int l = 0; l < LANES; l++) begin
-        partial[l] <= add_sum[l][25:0];
+        partial[l] <= product_use_partial ? norm_sum[l] : 26'(product[l]);
       end
     end
   end
@@ -651,13 +695,13 @@ module value_array #(
   end
 
   always_ff @(posedge clk) begin
-    norm_issue_byte  <= norm_byte;
-    norm_issue_group <= norm_group;
+    norm_issue_byte   <= norm_byte;
+    norm_issue_select <= 4'b0001 << norm_byte;
+    norm_issue_group  <= norm_group;
   end
 
-  // Round and saturate the normalized bytes
-  // The partial sum holds floor(acc * r / 2^24), so adding 32 and dropping 6 bits rounds at bit 29 of the full
-  // product.
+  // Saturate the normalized bytes
+  // The partial sum now holds floor((acc * r + 2^29) / 2^24), so the result is the sum without its low 6 bits.
   always_ff @(posedge clk) begin
     if (rst) begin
       round_valid <= 1'b0;
@@ -673,8 +717,7 @@ module value_array #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      round_sum[l]    = partial[l] + 26'sd32;
-      round_scaled[l] = 20'(round_sum[l] >>> 6);
+      round_scaled[l] = partial[l][25:6];
       if (round_scaled[l] > 20'sd127) begin
         result_bytes[8*l +: 8] = 8'h7F;
       end
