@@ -4,7 +4,7 @@ module carry_save_sum #(
   parameter int ROWS  = 4,
   parameter int WIDTH = 16
 ) (
-  input  logic [WIDTH-1:0] rows [ROWS],
+  input  logic [ROWS*WIDTH-1:0] rows,
   output logic [WIDTH-1:0] sum_row,
   output logic [WIDTH-1:0] carry_row,
   output logic [WIDTH-1:0] sum
@@ -40,7 +40,7 @@ module carry_save_sum #(
       end
     end
     for (int r = 0; r < ROWS; r++) begin
-      tree[0][r] = rows[r];
+      tree[0][r] = rows[WIDTH*r +: WIDTH];
     end
     left = ROWS;
     for (int level = 0; level < LEVELS; level++) begin

@@ -38,14 +38,14 @@ module score_array #(
   localparam int STEP_BITS = (STEPS > 1) ? $clog2(STEPS) : 1;
 
   typedef struct packed {
-    logic                 read;
-    logic                 head;
-    logic [1:0]           word;
-    logic                 first;
-    logic                 last;
-    logic                 slot_first;
-    logic                 pass_last;
-    logic [6:0]           index;
+    logic       read;
+    logic       head;
+    logic [1:0] word;
+    logic       first;
+    logic       last;
+    logic       slot_first;
+    logic       pass_last;
+    logic [6:0] index;
   } token_t;
 
   // Pass parameters
@@ -89,32 +89,32 @@ module score_array #(
   token_t token_score;
 
   // Datapath
-  logic        [191:0] key_code_next;
-  logic        [191:0] key_code;
-  logic        [127:0] query_word;
-  logic        [11:0]  key_lane   [LANES];
-  logic signed [7:0]   query_lane [LANES];
-  logic        [15:0]  product_rows [LANES][5];
-  logic signed [15:0]  product_next [LANES];
-  logic signed [15:0]  product [LANES];
-  logic        [21:0]  group_sum_next   [GROUPS];
-  logic        [21:0]  group_carry_next [GROUPS];
-  logic        [21:0]  group_sum   [GROUPS];
-  logic        [21:0]  group_carry [GROUPS];
-  logic        [21:0]  accumulate_rows [2*GROUPS+2];
-  logic        [21:0]  start_rows [2*GROUPS+1];
-  logic        [21:0]  start_sum_next;
-  logic        [21:0]  start_carry_next;
-  logic        [21:0]  accumulate_sum_next;
-  logic        [21:0]  accumulate_carry_next;
-  logic        [21:0]  accumulate_sum;
-  logic        [21:0]  accumulate_carry;
-  logic signed [21:0]  dot;
-  logic signed [21:0]  dot_shifted;
-  logic signed [15:0]  score_next;
-  logic signed [15:0]  score;
-  logic signed [15:0]  score_low;
-  logic signed [15:0]  max_head [2];
+  logic [191:0]            key_code_next;
+  logic [191:0]            key_code;
+  logic [127:0]            query_word;
+  logic [11:0]             key_lane   [LANES];
+  logic signed [7:0]       query_lane [LANES];
+  logic [LANES-1:0][79:0]  product_rows;
+  logic [LANES-1:0][15:0]  product_next;
+  logic [LANES-1:0][15:0]  product;
+  logic [GROUPS-1:0][21:0] group_sum_next;
+  logic [GROUPS-1:0][21:0] group_carry_next;
+  logic [GROUPS-1:0][21:0] group_sum;
+  logic [GROUPS-1:0][21:0] group_carry;
+  logic [44*GROUPS+43:0]   accumulate_rows;
+  logic [44*GROUPS+21:0]   start_rows;
+  logic [21:0]             start_sum_next;
+  logic [21:0]             start_carry_next;
+  logic [21:0]             accumulate_sum_next;
+  logic [21:0]             accumulate_carry_next;
+  logic [21:0]             accumulate_sum;
+  logic [21:0]             accumulate_carry;
+  logic signed [21:0]      dot;
+  logic signed [21:0]      dot_shifted;
+  logic signed [15:0]      score_next;
+  logic signed [15:0]      score;
+  logic signed [15:0]      score_low;
+  logic signed [15:0]      max_head [2];
 
   // Score buffer port
   logic        sb_write;
@@ -195,11 +195,11 @@ module score_array #(
   always_ff @(posedge clk) begin
     if (rst) begin
       issue_valid <= 1'b0;
-      kr_rd_en          <= 1'b0;
+      kr_rd_en    <= 1'b0;
     end
     else begin
       issue_valid <= issue_fire;
-      kr_rd_en          <= issue_fire && issue_step == '0;
+      kr_rd_en    <= issue_fire && issue_step == '0;
     end
   end
 
@@ -297,13 +297,15 @@ module score_array #(
     for (int l = 0; l < LANES; l++) begin
       logic [15:0] factor;
       logic [15:0] magnitude;
-      factor                 = 16'(query_lane[l]);
-      product_rows[l][4]     = '0;
+      logic [79:0] rows;
+      factor = 16'(query_lane[l]);
+      rows   = '0;
       for (int d = 0; d < 4; d++) begin
-        magnitude               = ({16{key_lane[l][3 * d]}} & factor) | ({16{key_lane[l][3 * d + 1]}} & (factor << 1));
-        product_rows[l][d]      = (magnitude ^ {16{key_lane[l][3 * d + 2]}}) << (2 * d);
-        product_rows[l][4][2 * d] = key_lane[l][3 * d + 2];
+        magnitude          = ({16{key_lane[l][3 * d]}} & factor) | ({16{key_lane[l][3 * d + 1]}} & (factor << 1));
+        rows[16 * d +: 16] = (magnitude ^ {16{key_lane[l][3 * d + 2]}}) << (2 * d);
+        rows[64 + 2 * d]   = key_lane[l][3 * d + 2];
       end
+      product_rows[l] = rows;
     end
   end
 
@@ -339,11 +341,11 @@ module score_array #(
   // Add groups of four lanes into carry-save rows
   // Rows are widened to the full 22 bits first, because a carry-save pair cannot be sign-extended later.
   for (genvar g = 0; g < GROUPS; g++) begin : g_group
-    logic [21:0] group_rows [4];
+    logic [87:0] group_rows;
 
     always_comb begin
       for (int l = 0; l < 4; l++) begin
-        group_rows[l] = 22'(product[4 * g + l]);
+        group_rows[22 * l +: 22] = 22'($signed(product[4 * g + l]));
       end
     end
 
@@ -381,14 +383,14 @@ module score_array #(
   // sums are formed and the choice is made at the end to keep the word flag off the critical path.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      accumulate_rows[2 * g]     = group_sum[g];
-      accumulate_rows[2 * g + 1] = group_carry[g];
-      start_rows[2 * g]          = group_sum[g];
-      start_rows[2 * g + 1]      = group_carry[g];
+      accumulate_rows[44 * g +: 22]      = group_sum[g];
+      accumulate_rows[44 * g + 22 +: 22] = group_carry[g];
+      start_rows[44 * g +: 22]           = group_sum[g];
+      start_rows[44 * g + 22 +: 22]      = group_carry[g];
     end
-    accumulate_rows[2 * GROUPS]     = accumulate_sum;
-    accumulate_rows[2 * GROUPS + 1] = accumulate_carry;
-    start_rows[2 * GROUPS]          = round_constant;
+    accumulate_rows[44 * GROUPS +: 22]      = accumulate_sum;
+    accumulate_rows[44 * GROUPS + 22 +: 22] = accumulate_carry;
+    start_rows[44 * GROUPS +: 22]           = round_constant;
   end
 
   carry_save_sum #(

@@ -66,16 +66,16 @@ module value_array #(
   localparam int RESULT_DEPTH = 2;
 
   typedef struct packed {
-    logic                 read;
-    logic                 head;
-    logic                 slot_start;
-    logic                 pass_last;
+    logic read;
+    logic head;
+    logic slot_start;
+    logic pass_last;
   } token_t;
 
   typedef struct packed {
-    logic                 normalize;
-    logic [1:0]           byte_index;
-    logic                 pass_last;
+    logic       normalize;
+    logic [1:0] byte_index;
+    logic       pass_last;
   } operation_t;
 
   // Pass parameters
@@ -140,35 +140,36 @@ module value_array #(
   token_t token_arrive;
 
   // Shared multiply and add pipeline
-  logic               operand_valid;
-  operation_t         operation_operand;
-  logic [127:0]       arrive_data;
-  logic [127:0]       operand_source;
-  logic               source_signed;
-  logic [239:0]       operand_code_next;
-  logic [239:0]       operand_code;
-  logic [31:0]        slot_exp;
-  logic [15:0]        operand_factor;
-  logic [24:0]        product_rows [LANES][6];
-  logic [24:0]        product_sum_next   [LANES];
-  logic [24:0]        product_carry_next [LANES];
-  logic               rows_valid;
-  operation_t         operation_rows;
-  logic [24:0]        product_sum   [LANES];
-  logic [24:0]        product_carry [LANES];
-  logic               product_valid;
-  operation_t         operation_product;
-  logic               product_use_partial;
-  logic signed [24:0] product [LANES];
-  logic               accumulate_shift;
-  logic signed [30:0] accumulate_sum [LANES];
-  logic               chain_shift;
-  logic signed [30:0] chain [GROUPS][LANES];
-  logic               clear_start;
-  logic               clearing;
-  logic [GROUP_BITS-1:0] clear_count;
-  logic signed [25:0] norm_sum [LANES];
-  logic signed [25:0] partial [LANES];
+  logic                    operand_valid;
+  operation_t              operation_operand;
+  logic [127:0]            operand_source;
+  logic                    source_signed;
+  logic [239:0]            operand_code_next;
+  logic [239:0]            operand_code;
+  logic [31:0]             slot_exp;
+  logic [15:0]             operand_factor;
+  logic [LANES-1:0][149:0] product_rows;
+  logic [LANES-1:0][24:0]  product_sum_next;
+  logic [LANES-1:0][24:0]  product_carry_next;
+  logic                    rows_valid;
+  operation_t              operation_rows;
+  logic [LANES-1:0][24:0]  product_sum;
+  logic [LANES-1:0][24:0]  product_carry;
+  logic                    product_valid;
+  operation_t              operation_product;
+  logic                    product_use_partial;
+  logic [LANES-1:0][24:0]  product;
+
+  // Accumulator chain and partial sums
+  logic                    accumulate_shift;
+  logic signed [30:0]      accumulate_sum [LANES];
+  logic                    chain_shift;
+  logic signed [30:0]      chain [GROUPS][LANES];
+  logic                    clear_start;
+  logic                    clearing;
+  logic [GROUP_BITS-1:0]   clear_count;
+  logic signed [25:0]      norm_sum [LANES];
+  logic signed [25:0]      partial [LANES];
 
   // Normalization
   logic                  normalizing;
@@ -444,6 +445,7 @@ module value_array #(
     token_arrive  <= token_wait[1];
   end
 
+  // Release the exponentials of a slot when its first value word arrives
   always_ff @(posedge clk) begin
     if (pass_start) begin
       exp_read_pointer <= 2'd0;
@@ -459,7 +461,7 @@ module value_array #(
   // Normalization reads one byte of every lane of the last chain group per cycle, the top byte sign-extended from
   // bit 30. Each byte is stored as five radix-4 Booth digits of three bits (one, two, negative).
   always_comb begin
-    operand_source = arrive_data;
+    operand_source = vr_rd_data;
     if (norm_issue) begin
       operand_source = '0;
       for (int l = 0; l < LANES; l++) begin
@@ -471,7 +473,6 @@ module value_array #(
     end
   end
 
-  assign arrive_data   = vr_rd_data;
   assign source_signed = !norm_issue || norm_issue_select[3];
 
   always_comb begin
@@ -554,18 +555,20 @@ module value_array #(
   // bit of that row, which rounds the result at bit 29 of the full product.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      logic [14:0] code;
-      logic [24:0] factor;
-      logic [24:0] magnitude;
-      code                  = operand_code[15 * l +: 15];
-      factor                = {9'd0, operand_factor};
-      product_rows[l][5]    = '0;
+      logic [14:0]  code;
+      logic [24:0]  factor;
+      logic [24:0]  magnitude;
+      logic [149:0] rows;
+      code   = operand_code[15 * l +: 15];
+      factor = {9'd0, operand_factor};
+      rows   = '0;
       for (int d = 0; d < 5; d++) begin
-        magnitude                 = ({25{code[3 * d]}} & factor) | ({25{code[3 * d + 1]}} & (factor << 1));
-        product_rows[l][d]        = (magnitude ^ {25{code[3 * d + 2]}}) << (2 * d);
-        product_rows[l][5][2 * d] = code[3 * d + 2];
+        magnitude          = ({25{code[3 * d]}} & factor) | ({25{code[3 * d + 1]}} & (factor << 1));
+        rows[25 * d +: 25] = (magnitude ^ {25{code[3 * d + 2]}}) << (2 * d);
+        rows[125 + 2 * d]  = code[3 * d + 2];
       end
-      product_rows[l][5][5] = operation_operand.normalize && operation_operand.byte_index == 2'd3;
+      rows[130]       = operation_operand.normalize && operation_operand.byte_index == 2'd3;
+      product_rows[l] = rows;
     end
   end
 
@@ -612,7 +615,7 @@ module value_array #(
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      accumulate_sum[l] = chain[GROUPS-1][l] + 31'(product[l]);
+      accumulate_sum[l] = chain[GROUPS-1][l] + 31'($signed(product[l]));
     end
   end
 
@@ -622,7 +625,9 @@ module value_array #(
         chain[0][l] <= accumulate_shift ? accumulate_sum[l] : 31'sd0;
       end
       for (int g = 1; g < GROUPS; g++) begin
-        chain[g] <= chain[g-1];
+        for (int l = 0; l < LANES; l++) begin
+          chain[g][l] <= chain[g-1][l];
+        end
       end
     end
   end
@@ -653,14 +658,14 @@ module value_array #(
   // product alone, chosen after the adder to keep the byte flag off the critical path.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      norm_sum[l] = 26'(partial[l] >>> 8) + 26'(product[l]);
+      norm_sum[l] = 26'(partial[l] >>> 8) + 26'($signed(product[l]));
     end
   end
 
   always_ff @(posedge clk) begin
     if (product_valid && operation_product.normalize) begin
       for (int l = 0; l < LANES; l++) begin
-        partial[l] <= product_use_partial ? norm_sum[l] : 26'(product[l]);
+        partial[l] <= product_use_partial ? norm_sum[l] : 26'($signed(product[l]));
       end
     end
   end
@@ -735,7 +740,11 @@ module value_array #(
 
   always_comb begin
     result_word = result_pack;
-    result_word[8 * LANES * int'(round_part) +: 8 * LANES] = result_bytes;
+    for (int step = 0; step < STEPS; step++) begin
+      if (int'(round_part) == step) begin
+        result_word[8 * LANES * step +: 8 * LANES] = result_bytes;
+      end
+    end
   end
 
   always_ff @(posedge clk) begin
