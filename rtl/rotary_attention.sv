@@ -568,6 +568,7 @@ module rotary_attention #(
   ) u_value_array (
     .clk                 (value_array_clk),
     .softmax_clk         (softmax_clk),
+    .test_mode           (test_mode),
     .rst                 (unit_rst),
     .start               (value_start),
     .pair                (value_pair),

@@ -352,9 +352,11 @@ module stream_in (
   assign count      = {1'b0, head_full} + {1'b0, tail_full};
   assign count_next = count + {1'b0, push} - {1'b0, pop};
 
+  // The data registers load on every taken word, even one that a tag or last check drops, so the 420 ps input
+  // budget does not also carry the check into the enables of 128 flops. A dropped word only lands in a free entry.
   assign head_from_tail  = pop && tail_full;
-  assign head_from_input = push && (!head_full || (pop && !tail_full));
-  assign tail_from_input = push && head_full && (tail_full || !pop);
+  assign head_from_input = take && (!head_full || (pop && !tail_full));
+  assign tail_from_input = take && head_full && (tail_full || !pop);
 
   always_ff @(posedge clk) begin
     if (rst || flush) begin

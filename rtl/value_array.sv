@@ -6,6 +6,7 @@ module value_array #(
   input  logic         clk,
   input  logic         softmax_clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         start,
   input  logic         pair,
@@ -619,15 +620,25 @@ module value_array #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (chain_shift) begin
+  // Gate the chain's clock with the shift
+  // A clock gate in place of a load enable saves a multiplexer on each of the chain's registers and the buffer tree
+  // of an enable with thousands of loads.
+  logic chain_clk;
+
+  clock_gate u_chain_gate (
+    .clk       (clk),
+    .enable    (chain_shift),
+    .test_mode (test_mode),
+    .gclk      (chain_clk)
+  );
+
+  always_ff @(posedge chain_clk) begin
+    for (int l = 0; l < LANES; l++) begin
+      chain[0][l] <= accumulate_shift ? accumulate_sum[l] : 31'sd0;
+    end
+    for (int g = 1; g < GROUPS; g++) begin
       for (int l = 0; l < LANES; l++) begin
-        chain[0][l] <= accumulate_shift ? accumulate_sum[l] : 31'sd0;
-      end
-      for (int g = 1; g < GROUPS; g++) begin
-        for (int l = 0; l < LANES; l++) begin
-          chain[g][l] <= chain[g-1][l];
-        end
+        chain[g][l] <= chain[g-1][l];
       end
     end
   end
