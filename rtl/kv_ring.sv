@@ -25,7 +25,9 @@ module kv_ring (
   logic [7:0]   write_addr;
   logic [127:0] write_data;
   logic         macro_valid;
-  logic [2:0]   macro_bank;
+  logic [7:0]   select_high;
+  logic [7:0]   select_low;
+  logic [127:0] selected;
   logic         capture_valid;
   logic [127:0] capture_data;
   logic [7:0]   bank_read;
@@ -161,18 +163,34 @@ module kv_ring (
     end
   end
 
+  // Select the bank and capture the word
+  // The macro output arrives late in this cycle, so only the 8:1 mux sits between it and the capture register.
+  // The select is one-hot and already carries the read, so the capture needs no load enable. It is kept in two
+  // polarities, each driving half of the word, because synthesis merges equal copies and a single copy fans out to
+  // a thousand gates across the ring row.
   always_ff @(posedge clk) begin
-    if (read_enable) begin
-      macro_bank <= read_bank;
+    if (rst) begin
+      select_high <= 8'h00;
+      select_low  <= 8'hFF;
+    end
+    else begin
+      for (int b = 0; b < 8; b++) begin
+        select_high[b] <= bank_read[b];
+        select_low[b]  <= !bank_read[b];
+      end
     end
   end
 
-  // Select the bank and capture the word
-  // The macro output arrives late in this cycle, so only the 8:1 mux sits between it and the capture register.
-  always_ff @(posedge clk) begin
-    if (macro_valid) begin
-      capture_data <= bank_rdata[macro_bank];
+  always_comb begin
+    selected = '0;
+    for (int b = 0; b < 8; b++) begin
+      selected[63:0]   = selected[63:0] | ({64{select_high[b]}} & bank_rdata[b][63:0]);
+      selected[127:64] = selected[127:64] | ({64{!select_low[b]}} & bank_rdata[b][127:64]);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    capture_data <= selected;
   end
 
   assign rd_valid = capture_valid;

@@ -463,6 +463,7 @@ module rotary_attention #(
   rotator u_rotator (
     .clk         (rotator_clk),
     .rst         (unit_rst),
+    .test_mode   (test_mode),
     .in_valid    (rot_valid),
     .in_ready    (rot_ready),
     .in_data     (rot_data),

@@ -3,6 +3,7 @@
 module rotator (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_mode,
 
   input  logic         in_valid,
   output logic         in_ready,
@@ -39,6 +40,18 @@ module rotator (
   logic advance;
 
   assign advance = !(k_valid && !k_ready);
+
+  // Gate the pipeline's clock with the stall
+  // A stall reaches more than a thousand pipeline registers, so it stops their clock rather than driving their load
+  // enables. A stalled cycle always holds a key in stage 6, so the query outputs are low while the clock is stopped.
+  logic pipe_clk;
+
+  clock_gate u_pipe_gate (
+    .clk       (clk),
+    .enable    (advance || rst),
+    .test_mode (test_mode),
+    .gclk      (pipe_clk)
+  );
 
   // Hold a word behind the word register
   logic         held_valid;
@@ -151,23 +164,21 @@ module rotator (
   assign s1_read = s1_valid && !s1_part[0];
   assign s1_high = s1_index[1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       s1_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       s1_valid <= word_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s1_part  <= word_part;
-      s1_key   <= word_key;
-      s1_index <= word_index;
-      s1_slot  <= word_slot;
-      s1_data  <= word_data[32 * word_part +: 32];
-    end
+  always_ff @(posedge pipe_clk) begin
+    s1_part  <= word_part;
+    s1_key   <= word_key;
+    s1_index <= word_index;
+    s1_slot  <= word_slot;
+    s1_data  <= word_data[32 * word_part +: 32];
   end
 
   // Share the angle table macros
@@ -175,7 +186,8 @@ module rotator (
   // same word, whose table and address are those of stage 1.
   logic use_read;
 
-  assign use_read = !rst && (advance ? word_read : s1_read);
+  // A read in a reset cycle is harmless, so the reset stays out of the macro address select.
+  assign use_read = advance ? word_read : s1_read;
 
   logic         tbl_issued;
   logic [1:0]   tbl_issued_table;
@@ -211,7 +223,7 @@ module rotator (
   end
 
   // Answer table accesses
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       tbl_issued <= 1'b0;
       tbl_ack    <= 1'b0;
@@ -227,7 +239,7 @@ module rotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (tbl_go) begin
       tbl_issued_table <= tbl_table;
     end
@@ -255,32 +267,30 @@ module rotator (
   logic [63:0] upper_fine;
   logic [63:0] upper_coarse;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       s2_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       s2_valid <= s1_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s2_part  <= s1_part;
-      s2_key   <= s1_key;
-      s2_index <= s1_index;
-      s2_slot  <= s1_slot;
-      s2_data  <= s1_data;
-      if (s1_read) begin
-        s2_fine      <= fine_word[63:0];
-        s2_coarse    <= coarse_word[63:0];
-        upper_fine   <= fine_word[127:64];
-        upper_coarse <= coarse_word[127:64];
-      end
-      else begin
-        s2_fine   <= upper_fine;
-        s2_coarse <= upper_coarse;
-      end
+  always_ff @(posedge pipe_clk) begin
+    s2_part  <= s1_part;
+    s2_key   <= s1_key;
+    s2_index <= s1_index;
+    s2_slot  <= s1_slot;
+    s2_data  <= s1_data;
+    if (s1_read) begin
+      s2_fine      <= fine_word[63:0];
+      s2_coarse    <= coarse_word[63:0];
+      upper_fine   <= fine_word[127:64];
+      upper_coarse <= coarse_word[127:64];
+    end
+    else begin
+      s2_fine   <= upper_fine;
+      s2_coarse <= upper_coarse;
     end
   end
 
@@ -294,23 +304,21 @@ module rotator (
   logic [1:0][33:0] s3_cos_rows [0:1];
   logic [1:0][33:0] s3_sin_rows [0:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       s3_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       s3_valid <= s2_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s3_part  <= s2_part;
-      s3_key   <= s2_key;
-      s3_index <= s2_index;
-      s3_slot  <= s2_slot;
-      s3_data  <= s2_data;
-    end
+  always_ff @(posedge pipe_clk) begin
+    s3_part  <= s2_part;
+    s3_key   <= s2_key;
+    s3_index <= s2_index;
+    s3_slot  <= s2_slot;
+    s3_data  <= s2_data;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_compose_products
@@ -355,11 +363,9 @@ module rotator (
       .rows          (sin_rows)
     );
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        s3_cos_rows[lane] <= cos_rows;
-        s3_sin_rows[lane] <= sin_rows;
-      end
+    always_ff @(posedge pipe_clk) begin
+      s3_cos_rows[lane] <= cos_rows;
+      s3_sin_rows[lane] <= sin_rows;
     end
   end
 
@@ -373,23 +379,21 @@ module rotator (
   logic [15:0] s4_cos [0:1];
   logic [15:0] s4_sin [0:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       s4_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       s4_valid <= s3_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s4_part  <= s3_part;
-      s4_key   <= s3_key;
-      s4_index <= s3_index;
-      s4_slot  <= s3_slot;
-      s4_data  <= s3_data;
-    end
+  always_ff @(posedge pipe_clk) begin
+    s4_part  <= s3_part;
+    s4_key   <= s3_key;
+    s4_index <= s3_index;
+    s4_slot  <= s3_slot;
+    s4_data  <= s3_data;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_compose_sum
@@ -399,11 +403,9 @@ module rotator (
     assign cos_total = s3_cos_rows[lane][0] + s3_cos_rows[lane][1];
     assign sin_total = s3_sin_rows[lane][0] + s3_sin_rows[lane][1];
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        s4_cos[lane] <= saturate16(cos_total[33:14]);
-        s4_sin[lane] <= saturate16(sin_total[33:14]);
-      end
+    always_ff @(posedge pipe_clk) begin
+      s4_cos[lane] <= saturate16(cos_total[33:14]);
+      s4_sin[lane] <= saturate16(sin_total[33:14]);
     end
   end
 
@@ -416,22 +418,20 @@ module rotator (
   logic [1:0][25:0] s5_x_rows [0:1];
   logic [1:0][25:0] s5_y_rows [0:1];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       s5_valid <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       s5_valid <= s4_valid;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance) begin
-      s5_part  <= s4_part;
-      s5_key   <= s4_key;
-      s5_index <= s4_index;
-      s5_slot  <= s4_slot;
-    end
+  always_ff @(posedge pipe_clk) begin
+    s5_part  <= s4_part;
+    s5_key   <= s4_key;
+    s5_index <= s4_index;
+    s5_slot  <= s4_slot;
   end
 
   for (genvar lane = 0; lane < 2; lane++) begin : g_rotate_products
@@ -472,11 +472,9 @@ module rotator (
       .rows          (y_rows)
     );
 
-    always_ff @(posedge clk) begin
-      if (advance) begin
-        s5_x_rows[lane] <= x_rows;
-        s5_y_rows[lane] <= y_rows;
-      end
+    always_ff @(posedge pipe_clk) begin
+      s5_x_rows[lane] <= x_rows;
+      s5_y_rows[lane] <= y_rows;
     end
   end
 
@@ -499,30 +497,27 @@ module rotator (
 
   // Query parts go to the query buffer one by one, so that each pair reaches the score array's operand register
   // within 8 stages of its table read. Only keys are assembled into whole words, for the ring.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       q_valid      <= 1'b0;
       q_part_valid <= 1'b0;
       k_valid      <= 1'b0;
     end
-    else if (advance) begin
+    else begin
       q_valid      <= s5_valid && s5_part == 2'd3 && !s5_key;
       q_part_valid <= s5_valid && !s5_key;
       k_valid      <= s5_valid && s5_part == 2'd3 && s5_key;
     end
-    else begin
-      q_part_valid <= 1'b0;
-    end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && s5_valid) begin
+  always_ff @(posedge pipe_clk) begin
+    if (s5_valid) begin
       q_part <= s5_part;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (advance && s5_valid) begin
+  always_ff @(posedge pipe_clk) begin
+    if (s5_valid) begin
       for (int part = 0; part < 4; part++) begin
         if (s5_part == 2'(part)) begin
           out_data[32 * part +: 32] <= rotated;
@@ -531,12 +526,12 @@ module rotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge pipe_clk) begin
     if (rst) begin
       out_index <= 4'd0;
       out_slot  <= 7'd0;
     end
-    else if (advance && s5_valid) begin
+    else if (s5_valid) begin
       out_index <= s5_index;
       out_slot  <= s5_slot;
     end
