@@ -186,8 +186,10 @@ module rotator (
   // same word, whose table and address are those of stage 1.
   logic use_read;
 
-  // A read in a reset cycle is harmless, so the reset stays out of the macro address select.
-  assign use_read = advance ? word_read : s1_read;
+  // A stall needs a key in stage 6, so an even part in stage 1 is read again whenever one is there, stalled or
+  // not. That keeps the key's acceptance out of the macro controls, at the cost of a spare read per key word.
+  // Reads in a reset cycle are harmless, so the reset stays out as well.
+  assign use_read = word_read || (s1_read && k_valid);
 
   logic         tbl_issued;
   logic [1:0]   tbl_issued_table;

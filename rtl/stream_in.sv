@@ -138,6 +138,11 @@ module stream_in (
   logic [10:0]  head_index;
   logic [6:0]   head_slot;
   logic [7:0]   park_index;
+  logic         key_held;
+  logic         key_write;
+  logic [6:0]   key_held_slot;
+  logic [3:0]   key_held_index;
+  logic [127:0] key_held_data;
   logic         value_key_ok;
   logic         key_swap_go;
   logic         value_go;
@@ -399,8 +404,8 @@ module stream_in (
   // Dispatch the head word
   // A frame's value words wait until its last key word is in the ring, which keeps the key swap-out group ahead of
   // the value group on tag 1.
-  assign value_key_ok = key_frames_done > {1'b0, head_frame} && !k_valid;
-  assign key_swap_go  = head_valid && head_kind == KIND_KEY_SWAP && !k_valid && key_wr_ready;
+  assign value_key_ok = key_frames_done > {1'b0, head_frame} && !key_held;
+  assign key_swap_go  = head_valid && head_kind == KIND_KEY_SWAP && !key_held && key_wr_ready;
   assign value_go     = head_valid && head_kind == KIND_VALUE && value_key_ok && swap_ready && value_wr_ready;
 
   always_comb begin
@@ -451,16 +456,40 @@ module stream_in (
   assign wt_valid   = head_valid && head_kind == KIND_WEIGHT;
   assign wt_data    = head_data;
 
+  // Hold each rotated key word for its ring write
+  // The rotator hands a key over only into an empty holding register, so its stall depends on one flop and not on
+  // the ring and the output stream, which sit at the far ends of the block.
+  assign k_ready   = !key_held;
+  assign key_write = key_held && key_wr_ready && swap_ready;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      key_held <= 1'b0;
+    end
+    else if (k_valid && k_ready) begin
+      key_held <= 1'b1;
+    end
+    else if (key_write) begin
+      key_held <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge data_clk) begin
+    if (k_valid && k_ready) begin
+      key_held_slot  <= k_slot;
+      key_held_index <= k_index;
+      key_held_data  <= k_data;
+    end
+  end
+
   // Key ring writes from the rotator or the swap-in
   // A rotated key is written only together with its swap-out copy.
-  assign k_ready = key_wr_ready && swap_ready;
-
   always_comb begin
-    if (k_valid) begin
+    if (key_held) begin
       key_wr_en   = swap_ready;
-      key_wr_bank = k_slot[2:0];
-      key_wr_addr = {k_slot[6:3], k_index};
-      key_wr_data = k_data;
+      key_wr_bank = key_held_slot[2:0];
+      key_wr_addr = {key_held_slot[6:3], key_held_index};
+      key_wr_data = key_held_data;
     end
     else begin
       key_wr_en   = head_valid && head_kind == KIND_KEY_SWAP;
@@ -470,7 +499,7 @@ module stream_in (
     end
   end
 
-  assign key_frame_written = k_valid && k_ready && k_index == 4'd15;
+  assign key_frame_written = key_write && key_held_index == 4'd15;
 
   // Value ring writes from the swap-in, the frames and the parked convolution inputs
   always_comb begin
@@ -498,8 +527,8 @@ module stream_in (
   assign park_done           = pop && head_kind == KIND_CONV && park_index == 8'd255;
 
   // Swap-out copies of new keys and values
-  assign swap_valid = (k_valid && key_wr_ready) || (head_valid && head_kind == KIND_VALUE && value_key_ok && value_wr_ready);
-  assign swap_data  = k_valid ? k_data : head_data;
-  assign swap_last  = k_valid ? k_index == 4'd15 : head_index[3:0] == 4'd15;
+  assign swap_valid = (key_held && key_wr_ready) || (head_valid && head_kind == KIND_VALUE && value_key_ok && value_wr_ready);
+  assign swap_data  = key_held ? key_held_data : head_data;
+  assign swap_last  = key_held ? key_held_index == 4'd15 : head_index[3:0] == 4'd15;
 
 endmodule

@@ -1,0 +1,65 @@
+# Flow settings for rotary_attention
+
+export DESIGN_NAME     = rotary_attention
+export DESIGN_NICKNAME = rotary_attention
+export PLATFORM        = asap7
+
+# Sources
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
+export SDC_FILE           = constraints/func.sdc
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef \
+                         $(PLATFORM_DIR)/lef/fakeram7_256x32.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib \
+                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x32.lib
+
+# Threshold voltages
+# The first flavour gives the flops and clock buffers. Synthesis and repair may pick SLVT anywhere, so its share is
+# watched against the limit of 28% of the instances.
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# Corners
+# Synthesis maps at SS. Every later stage loads SS and FF, each with the macros' typical views, so that setup and
+# hold are repaired together.
+export CORNER         = WC
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# Synthesis
+# Map for speed at the core clock. The stock adder map (FAx1, HAxp5) and the extra ABC pass inside synth both give
+# slower arithmetic here. DONT_USE_CELLS is set on make's command line, since the platform overwrites it.
+export ABC_CLOCK_PERIOD_IN_PS = 938
+export ADDER_MAP_FILE         =
+export SYNTH_ARGS             = -noabc
+export ABC_AREA               = 0
+
+# Floorplan
+# The core holds the synthesized cells and the 31,249 um2 of macros at 53% on a 3:2 rectangle. ORFS takes the
+# aspect ratio as height over width.
+export CORE_UTILIZATION    = 53
+export CORE_ASPECT_RATIO   = 0.6667
+export CORE_MARGIN         = 2
+export MACRO_PLACEMENT_TCL = flow/scripts/floorplan.tcl
+export MACRO_ROWS_HALO_X   = 2
+export MACRO_ROWS_HALO_Y   = 2
+export TAPCELL_TCL         = flow/scripts/tapcell.tcl
+export PDN_TCL             = flow/scripts/pdn.tcl
+
+# Scan
+# Every flop is swapped to its scan twin once the floorplan is made, and the chains are stitched by location
+# after global placement.
+export POST_FLOORPLAN_TCL    = flow/scripts/scan_swap.tcl
+export POST_GLOBAL_PLACE_TCL = flow/scripts/global_place.tcl
+
+# Placement
+export PLACE_DENSITY_LB_ADDON = 0.20
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_RESIZE_TCL        = flow/scripts/supplies.tcl
+export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
+
+# Repair margin
+export HOLD_SLACK_MARGIN = 20

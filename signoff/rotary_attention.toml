@@ -1,0 +1,94 @@
+# Sign-off configuration of the rotary attention engine
+
+include = "signoff/rotary_attention.limits.toml"
+design = "design.json"
+
+# axi_clk is clk divided by two in the SoC, with its rising edges on rising edges of clk
+related_clocks = [["clk", "axi_clk"]]
+
+[files]
+synth = "build/flow/results/asap7/rotary_attention/base/1_2_yosys.v"
+odb = "build/flow/results/asap7/rotary_attention/base/6_final.odb"
+gds = "build/flow/results/asap7/rotary_attention/base/6_final.gds"
+
+# Macros, simulated with the project's own models, in which a write replaces the word
+[[macro]]
+name = "fakeram_256x128"
+model = ["sim/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["sim/fakeram7_256x32.v"]
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# Port budgets that the specification leaves open
+# In mode func the scan ports carry no function and take the streams' budget. In mode shift the tester drives
+# every input and strobes every output within 2 ns of the 100 MHz shift clock's edge, and test_mode makes the
+# resets synchronous inputs.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.420]
+output_ns = [0.0, 0.420]
+
+[[timing.port]]
+name = "in_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "out_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*rst_n"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the scan chains are stitched after placement; the RTL has the scan ports, with scan_out tied low"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "axi_rst_n"]
+modes = ["func"]
+reason = "asynchronous reset ports, each into the two-flop synchronizer of its own clock"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "axi_rst_n"]
+modes = ["shift"]
+reason = "test_mode bypasses both synchronizers, and the tester drives the reset ports in step with the shift clocks"
