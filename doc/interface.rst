@@ -152,7 +152,8 @@ AXI read and write pending in the      the read is taken first and returns the v
 same cycle, any addresses              write
 AXI table access while the rotator     the rotator has priority on the macro; the access waits
 reads that table                       for a free cycle (at most 3 cycles while frames are being
-                                       rotated) and the response is delayed
+                                       rotated, longer while a rotated key waits for the ring)
+                                       and the response is delayed
 AXI table write during a chunk-layer   pairs rotated after the macro write use the new entry;
                                        which pairs those are depends on timing, so load tables
                                        only between utterances or with unchanged values

@@ -368,16 +368,18 @@ stage  work
 4      composition sum, rounding and saturation
 5      rotation partial products
 6      rotation sum, rounding and saturation to INT8
-7      query buffer write, or the key ring's address and data register
+7      query buffer write, or the key holding register
 8      score array operand register (query)
 =====  ===================================================================
 
 Each part of a query word is written to the query buffer as it leaves stage 6,
 so every query pair reaches the score array's operand register 8 stages after its
 table address, within the NPU's bound of 10. A key word is assembled from its
-four parts before it goes to the ring, because the ring has no byte mask, so its
-last part reaches the ring's registers after 7 stages and its first part after
-10. Each composition multiply spans stages 3 and 4 and is not spread further.
+four parts, because the ring has no byte mask, and waits in a holding register of
+the input stream for its ring write and swap-out copy, so that the rotator's stall
+depends on one flop. Its last part reaches the ring's registers after 8 stages
+and its first part after 11. The key is read back hundreds of cycles later, so
+the NPU's bound applies to the query path only. Each composition multiply spans stages 3 and 4 and is not spread further.
 Assertions in the rotator hold these latencies in every simulation.
 
 Holds
@@ -625,6 +627,17 @@ mode's constraints source: cell delay derates of 1.05 x 1.05 late and
 on the macros, whose views are typical only, a maximum transition of 150 ps on
 the design and 80 ps on clock paths, and the trunk layers M6 and M7 for the clock
 and routing stages.
+
+Size
+~~~~
+
+The first synthesis at 16 lanes gave 198,715 cells and 23,528 um2 of standard
+cells, about three times the plan's estimate, and more than the sign-off size
+check allows. ``LANES`` is therefore 8. The run records give the
+cell count and core size of every run. With ``A_cells`` the standard-cell area
+of the synthesis (11,700 um2 at 8 lanes), the core is
+``(11,700 + 31,249) / 0.53 = 81,000`` um2, or about 349 x 233 um; the flow adds
+its margins.
 
 Microarchitecture
 -----------------

@@ -1,0 +1,200 @@
+Runs
+====
+
+Each run of the flow that decided something is listed here, failed ones too.
+Figures are func mode at the SS corner with the grade, from the flow's own
+reports: placement parasitics and ideal clocks up to placement. Cell counts are
+ASAP7 cells; the area includes the 31,249 um2 of macros. A record of each run
+stands beside this table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - RTL
+     - stage reached
+     - cells
+     - area (um2)
+     - WNS (ps)
+     - TNS (ps)
+     - hold
+     - overflow
+     - DRC
+   * - s1
+     - c63d1d0 (RTL before it)
+     - LANES 16
+     - synthesis
+     - 198,715
+     - 54,777
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+   * - p1
+     - c63d1d0
+     - LANES 8
+     - resized placement
+     - 103,275
+     - 46,187
+     - -70.3
+     - -18,798
+     - not timed
+     - not run
+     - not run
+   * - p2
+     - 9bb7273
+     - input queue, accumulator gate
+     - detailed placement
+     - 96,555
+     - 45,446
+     - -376.3
+     - -17,588
+     - not timed
+     - not run
+     - not run
+   * - p3
+     - 405c2bf
+     - one-hot ring select, rotator pipeline gate
+     - detailed placement
+     - 92,617
+     - 45,048
+     - -105.3
+     - -12,099
+     - not timed
+     - not run
+     - not run
+   * - p4
+     - 2192712
+     - key holding register, table reads off the stall
+     - detailed placement
+     - 93,236
+     - 45,112
+     - +7.2
+     - 0
+     - -10.0 at SS/FF before repair
+     - not run
+     - not run
+
+Records: `First synthesis and sizing`_ (s1, p1) and `Placement at 8 lanes`_
+(p1 to p4) below. The layout picture of the latest placement is
+``placement.png``, made by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` from the placed database.
+
+First synthesis and sizing
+--------------------------
+
+Run s1 synthesized the whole engine at 16 lanes with the flow's settings for
+speed (no adder map, Kogge-Stone adders, LVT, RVT and SLVT). It gave 198,715
+cells, 20,077 flops and 23,528 um2 of standard cells, where the plan expected
+about 8,500 um2 and 50,000 placed instances. The sign-off size check allows 1.5
+times the ``cells`` ceiling of 100,000, so this netlist would fail it.
+
+.. code-block:: text
+
+      198715 5.48E+04 cells
+       20077 DFFHQNx1
+   Chip area for module '\rotary_attention': 54776.954600
+
+Generic gate counts per unit put 43,000 of about 100,000 gates in the value
+array (with 16 dedicated 31 x 16 normalization multipliers), 21,000 in the
+rotator and 17,000 in the convolution. Three changes followed: the normalization
+reuses the lane multipliers a byte at a time, the query buffer refills by halves
+instead of holding two frames, and ``LANES`` is set to 8, the lower end of the
+accepted range. At 8 lanes the workload measures 5,301 cycles a frame, 2,651
+scaled to 16 lanes, against the limit of 3,000 (testbench run ``workload``).
+
+=====================  =========  =========
+figure                 s1         p1
+=====================  =========  =========
+LANES                  16         8
+cells                  198,715    103,275
+flops                  20,077     15,433
+area with macros, um2  54,777     43,685
+=====================  =========  =========
+
+The placed design still has about twice the planned instance count. It is
+listed as open in ``signoff/pending``.
+
+Placement at 8 lanes
+--------------------
+
+Run p1 placed the 8-lane netlist on the designed floorplan. The macro placer
+first stopped with ``[ERROR MPL-0065] The movable cells do not fit in the macro
+placement area``, because it counted the hard keep-outs over the placed macro
+rows as well as the macros. The keep-outs are now made in the tap cell step,
+after macro placement. The worst path after resizing was the input stream:
+
+.. code-block:: text
+
+   Startpoint: in_tag[1] (input port clocked by clk)
+   Endpoint: u_stream_in.tail_data[52]$_DFFE_PP_
+                        420.00  420.00 ^ input external delay
+                                957.17   data arrival time
+                                -70.18   slack (VIOLATED)
+
+The tag and last check of the offered word fed the load enable of 128 queue
+flops after the 420 ps input budget. The queue now loads every taken word into a
+free entry and only its full flags wait for the check. Run p2 also put the value
+array's 3,968 accumulator flops behind a clock gate in place of a load enable.
+
+Run p2 then showed the ring read path, 206 endpoints in the key and value rings
+and the rotator:
+
+.. code-block:: text
+
+   WORST -376.3 u_key_ring.macro_bank[1]$_DFFE_PP_/QN -> u_key_ring.rd_data[18]$_DFFE_PP_/D
+   WORST -345.8 u_value_ring.macro_bank[1]$_DFFE_PP_/QN -> u_value_ring.rd_data[0]$_DFFE_PP_/D
+   WORST  -72.7 u_rotator.k_valid$_SDFF_PP0_/QN -> u_rotator.s2_fine[43]$_DFFE_PN_/D
+
+The 3-bit bank select drove a thousand gates of the bank mux across the ring
+row through 14 buffers. The ring now registers a one-hot select that also
+carries the read, in two polarities so that synthesis keeps two copies, and the
+capture register needs no load enable. The rotator's stall, which drove the load
+enables of every pipeline register, now stops a register-level clock gate.
+
+Run p3 left 285 endpoints, all starting at the rotator's key output:
+
+.. code-block:: text
+
+   WORST -105.3 u_rotator.k_valid$_SDFF_PP0_/QN -> u_rotator.g_table[3].u_table.u_macro/ce_in
+   WORST  -72.0 u_rotator.k_valid$_SDFF_PP0_/QN -> u_stream_out.out_data[125]$_DFFE_PP_/D
+
+The key's acceptance combined the key ring's write arbitration at the north edge
+with the output stream at the south edge, and fed back into the rotator's table
+reads. The input stream now takes each rotated key into a holding register, so
+the rotator waits on one flop, and the table reads no longer depend on the
+stall. The key path to the ring grows by one stage (8 for its last part, 11 for
+its first); the NPU's bound of 10 applies to the query path, which is unchanged
+at 8.
+
+Run p4 met setup after detailed placement, with 7.2 ps to spare, on 95,148
+instances (5,146 taps aside) in a core of 350.5 x 233.3 um:
+
+.. code-block:: text
+
+   global place report_wns   wns max -33.72
+   resizer report_wns        wns max 0.00
+   detailed place report_tns tns max 0.00
+   u_stream_in.tail_data[44]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_L)  886.62  879.39    7.23 (MET)
+
+The worst setup paths are again the input stream's queue, now after the full
+420 ps input budget, a fanout of 128 and one gate. Hold is not repaired before
+the clock tree: the score buffer's write data misses the macro's 58 ps hold
+requirement by 10 ps, which the hold repair after the clock tree must cover.
+8,446 instances (8.9%) are SLVT. The placed-design checks, the floorplan check
+and ``signoff run --early`` passed on the CI flow's own placement of the same
+commit.
+
+======================  =======  =======  =======  =======
+figure                  p1       p2       p3       p4
+======================  =======  =======  =======  =======
+WNS after placement     -70.3    -376.3   -105.3   +7.2
+TNS, ps                 -18,798  -17,588  -12,099  0
+failing endpoints       not run  206      285      0
+instances (no taps)     not run  not run  not run  95,148
+======================  =======  =======  =======  =======
+
+Not done in these runs: clock tree, hold repair, routing, extraction and any
+sign-off timing. The figures use placement parasitics and ideal clocks.
