@@ -63,3 +63,10 @@ export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
 
 # Repair margin
 export HOLD_SLACK_MARGIN = 20
+
+# Clock tree
+# The flow's own repair after the tree would time the ports against ideal budgets. It is skipped, and the project's
+# hook reads the constraints again with the tree built before it repairs setup and hold.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = flow/scripts/post_cts.tcl
+export PROJECT_SDC            = constraints/func.sdc

@@ -77,8 +77,20 @@ stands beside this table.
      - not run
      - not run
 
-Records: `First synthesis and sizing`_ (s1, p1) and `Placement at 8 lanes`_
-(p1 to p4) below. The layout picture of the latest placement is
+   * - c1
+     - 73c1b53 (flow settings of the next commit)
+     - as p4
+     - clock tree, repair stopped
+     - as p4
+     - 45,678
+     - -698 (budgets against the built tree)
+     - -57,750
+     - not timed
+     - not run
+     - not run
+
+Records: `First synthesis and sizing`_ (s1, p1), `Placement at 8 lanes`_
+(p1 to p4) and `First clock tree`_ (c1) below. The layout picture of the latest placement is
 ``placement.png``, made by ``scripts/layout_boxes.tcl`` and
 ``scripts/layout_picture.py`` from the placed database.
 
@@ -198,3 +210,39 @@ instances (no taps)     not run  not run  not run  95,148
 
 Not done in these runs: clock tree, hold repair, routing, extraction and any
 sign-off timing. The figures use placement parasitics and ideal clocks.
+
+First clock tree
+----------------
+
+Run c1 built the clock tree on the placement of p4 with the tree builder's own
+settings. The flow's repair after the tree is skipped, and the project's hook
+(``flow/scripts/post_cts.tcl``) reads the constraints again with the tree built,
+so that the port budgets count from the mean clock arrival, before it repairs
+setup and hold. The tree came out far from the plan:
+
+.. code-block:: text
+
+   Clock clk
+   1103.78 source latency u_core_reset.sync_stage2$_DFF_P_/CLK ^
+   -261.25 target latency u_gate_rotator.u_icg/CLK ^
+    844.68 setup skew
+   Clock axi_clk
+     76.29 setup skew
+   [INFO RSZ-0094] Found 1522 endpoints with setup violations.
+   WNS -698.389  u_regs.chunk_count\[15\]$_SDFFE_PP0P_/D
+
+The tree builder treats the seven root clock gates, the register-level gates of
+the rotator pipeline and the accumulator chain, the ungated registers and the 23
+macro clock pins as one set of sinks, and balances the gated branches against the
+free ones only coarsely. Ungated registers, the reset synchronizers among them,
+end up 1.1 ns from the port while the root gates see 261 ps, so paths between the
+sequencer and the gated units and the ``clk`` to ``axi_clk`` crossing fail by up
+to 0.7 ns. Timing repair could not close that, and the run was stopped during
+repair.
+
+The fix is the clock structure of the specification, which has not been built
+yet: a trunk on M6 and M7 from the west port to the root gates, each root gate at
+the centroid of its subtree, a tree below each gate built with its own nets
+listed, the macro clock pins joined to the register tree after it is built, and
+the ``axi_clk`` tree balanced against ``clk`` at the crossing registers. Its
+insertion delay, skew and transition have not been measured.

@@ -18,8 +18,10 @@ history and weights on the east side and the score buffer in the middle.
 
 The design is **not signed off**. It is at the trial-netlist stage: every unit
 and macro is in at full size, the testbench passes, and the flow reaches
-detailed placement. Clock tree, routing, GDS and a full sign-off run have not
-been done yet. Open items stand in `signoff/pending`.
+detailed placement with setup met. A first clock-tree run with the tree
+builder's own settings (run c1) showed 845 ps of skew on ``clk`` and was stopped;
+the designed clock structure, routing, GDS and a full sign-off run have not been
+done yet. Open items stand in `signoff/pending`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -33,7 +35,7 @@ been done yet. Open items stand in `signoff/pending`.
 | SLVT share | 28% of instances | 8.9% | p4 |
 | mutants caught | 85% of 30, 70% of 20 | 83%, 70% (open) | sign-off `mutants` |
 | RTL lines and branches covered | 90% | passed | sign-off `coverage` |
-| insertion delay, skew, clock transition | 350 ps, 80 ps, 80 ps | not measured (no clock tree yet) | |
+| insertion delay, skew, clock transition | 350 ps, 80 ps, 80 ps | 1,104 ps and 845 ps of skew with the stock tree (open); transition not measured | c1 |
 | hold buffers, idle power, clock gating, IR drop | see the specification | not measured yet | |
 
 Figures come from the runs listed in `runs/README.rst`, all at commit
