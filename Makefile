@@ -15,7 +15,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CI_RESULTS_DIR = $(WORK_HOME)/results/asap7/rotary_attention/ci
 CI_LOG_DIR     = $(WORK_HOME)/logs/asap7/rotary_attention/ci
 
-.PHONY: synth floorplan place ci-flow ci-checks check-floorplan clean-flow
+.PHONY: synth floorplan place ci-flow ci-checks check-floorplan check-cells clean-flow
 
 # Flow stages
 synth:
@@ -49,6 +49,13 @@ ci-checks:
 check-floorplan:
 	CI_ODB=3_3_place_gp.odb $(CI_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
 	grep -q "^check_floorplan: PASS" $(CI_LOG_DIR)/check_floorplan.log
+
+# Check the SLVT share and the flops behind clock gates on a placed database
+CHECK_ODB ?= $(CI_RESULTS_DIR)/3_3_place_gp.odb
+
+check-cells:
+	CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/check_cells.tcl | tee $(WORK_HOME)/check_cells.log
+	grep -q "^check_cells: PASS" $(WORK_HOME)/check_cells.log
 
 clean-flow:
 	rm -rf $(WORK_HOME)

@@ -195,7 +195,9 @@ The worst setup paths are again the input stream's queue, now after the full
 420 ps input budget, a fanout of 128 and one gate. Hold is not repaired before
 the clock tree: the score buffer's write data misses the macro's 58 ps hold
 requirement by 10 ps, which the hold repair after the clock tree must cover.
-8,446 instances (8.9%) are SLVT. The placed-design checks, the floorplan check
+8,446 instances (8.9%) are SLVT, and 15,082 of 15,597 flops (96.7%) sit behind a
+clock gate (``scripts/check_cells.tcl``; it fails at 71.3% on a copy of the
+database whose accumulator chain was moved onto the clock port). The placed-design checks, the floorplan check
 and ``signoff run --early`` passed on the CI flow's own placement of the same
 commit.
 

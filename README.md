@@ -36,7 +36,8 @@ done yet. Open items stand in `signoff/pending`.
 | mutants caught | 85% of 30, 70% of 20 | 83%, 70% (open) | sign-off `mutants` |
 | RTL lines and branches covered | 90% | passed | sign-off `coverage` |
 | insertion delay, skew, clock transition | 350 ps, 80 ps, 80 ps | 1,104 ps and 845 ps of skew with the stock tree (open); transition not measured | c1 |
-| hold buffers, idle power, clock gating, IR drop | see the specification | not measured yet | |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | p4, `make check-cells` |
+| hold buffers, idle power, IR drop | see the specification | not measured yet | |
 
 Figures come from the runs listed in `runs/README.rst`, all at commit
 2192712 or earlier as stated there.
@@ -50,13 +51,13 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | command | what it does |
 | --- | --- |
 | `signoff run signoff/rotary_attention.toml --only lock,design,bench,mutants` | lock, design, testbench and mutant checks (the test command) |
-| `make ci-flow check-floorplan` | flow through global placement, placed-design checks and the floorplan check |
+| `make ci-flow check-floorplan check-cells` | flow through global placement, placed-design checks, the floorplan check and the SLVT and clock-gating shares |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow` |
 | `python3 model/generate.py` | regenerates the test cases from the reference model |
 | `python3 scripts/scan_shift_sim.py NETLIST CHAINS` | scan shift simulation through all eight chains |
 
 CI runs `.ci/run`, which calls the test command above, the flow through global
-placement, `signoff run --early` on the placed database and the floorplan check.
+placement, `signoff run --early` on the placed database, the floorplan check and the cell mix check.
 
 ## Layout of the repository
 
