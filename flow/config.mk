@@ -65,8 +65,18 @@ export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
 export HOLD_SLACK_MARGIN = 20
 
 # Clock tree
-# The flow's own repair after the tree would time the ports against ideal budgets. It is skipped, and the project's
-# hook reads the constraints again with the tree built before it repairs setup and hold.
+# The project's hook ahead of the tree builds the trunk from the west port to the seven root gates and detaches the
+# SRAM clock pins. The hook after it joins the SRAMs and the register-level gates, balances the branches, reads the
+# constraints again with the tree built, so that the port budgets follow it, and repairs setup and hold. The flow's
+# own repair, which would time the ports against ideal budgets, is skipped.
+export PRE_CTS_TCL            = flow/scripts/clock_trunk.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export PROJECT_SDC            = constraints/func.sdc
+
+# Routing
+# The clock tree above the leaves is routed on M6 and M7, the leaf nets and signals on M2 to M7.
+export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_layers.tcl
+
+# Final report
+export PRE_FINAL_REPORT_TCL = flow/scripts/final_report.tcl

@@ -1,11 +1,262 @@
-# Timing repair against the built tree
+# Clock joins, balance and timing repair
 
-# Read the constraints again
+set block [ord::get_db_block]
+
+proc net_loads {net} {
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "INPUT"} { lappend loads $iterm }
+  }
+  return $loads
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { return $iterm }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} { string match BUF* [[$inst getMaster] getName] }
+
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc iterm_centre {iterm} {
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Nets of a buffer tree that drive registers
+proc tree_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set leaf 0
+    foreach iterm [net_loads $net] {
+      set inst [$iterm getInst]
+      if {[is_buffer $inst]} {
+        # Skip the tree builder's dummy loads, whose outputs are open
+        set out [[$inst findITerm Y] getNet]
+        if {$out ne "NULL"} { lappend queue $out }
+      } else {
+        set leaf 1
+      }
+    }
+    if {$leaf} { lappend leaves $net }
+  }
+  return $leaves
+}
+
+source $::env(RESULTS_DIR)/clock_joins.tcl
+
+proc find_net {name} {
+  set net [[ord::get_db_block] findNet $name]
+  if {$net eq "NULL"} { error "post_cts: no net $name" }
+  return $net
+}
+
+proc find_inst {name} {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL"} { error "post_cts: no instance $name" }
+  return $inst
+}
+
+
+# Join the SRAM clock pins to the register tree
+# Each pin goes to the leaf net of its own gate's tree whose buffer stands nearest, so the macro is clocked with its
+# registers. Where that buffer is far away, a buffer of the same depth is added beside the macros.
+set dbu [$block getDbUnitsPerMicron]
+set far_joins {}
+foreach entry $::rotary_sram_clocks {
+  lassign $entry inst_name net_name
+  set iterm [[find_inst $inst_name] findITerm clk]
+  set leaves [tree_leaves [find_net $net_name]]
+  set pin [iterm_centre $iterm]
+  set best ""
+  foreach leaf $leaves {
+    set span [distance $pin [iterm_centre [net_driver $leaf]]]
+    if {$best eq "" || $span < $best_span} {
+      set best $leaf
+      set best_span $span
+    }
+  }
+  if {$best_span > 40 * $dbu} {
+    dict lappend far_joins [$best getName] $iterm
+    continue
+  }
+  $iterm connect $best
+  puts [format "post_cts: %-44s on %-36s %6.1f um from its buffer" $inst_name [$best getName] \
+    [expr {double($best_span) / $dbu}]]
+}
+
+set macro_buffers 0
+dict for {leaf_name iterms} $far_joins {
+  set leaf_buffer [[net_driver [find_net $leaf_name]] getInst]
+  set x 0
+  set y 0
+  foreach iterm $iterms {
+    lassign [iterm_centre $iterm] px py
+    set x [expr {$x + $px / [llength $iterms]}]
+    set y [expr {$y + $py / [llength $iterms]}]
+  }
+  set name u_clk_macro_[incr macro_buffers]
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  $buffer setLocation [expr {int($x) + 2 * $dbu}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $iterms {
+    $iterm connect $net
+    puts "post_cts: [[$iterm getInst] getName] on $name beside [$leaf_buffer getName]"
+  }
+}
+
+# Move the register-level gates to the top of their root gate's tree
+foreach entry $::rotary_sub_gates {
+  lassign $entry gate_name root_net
+  set iterm [[find_inst $gate_name] findITerm CLK]
+  set old [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [find_net $root_net]
+  if {![llength [net_loads $old]]} {
+    set driver [[net_driver $old] getInst]
+    puts "post_cts: removing [$driver getName], left without loads"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $old
+  }
+  puts "post_cts: $gate_name now on $root_net"
+}
+
+# Read the constraints with the tree built
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is built.
 set ::clock_tree_built 1
 read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Trace a register's clock pin up to the gate, free buffer or port that heads its branch
+proc branch_head {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} { return [$net getName] }
+    set inst [$driver getInst]
+    if {[is_buffer $inst] && [$inst getName] ne "u_clk_free"} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      return [$inst getName]
+    }
+  }
+}
+
+# Mean slow-corner arrival at the registers of each branch, in ps
+proc branch_means {} {
+  set sums {}
+  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+    dict for {pin corners} $pins {
+      set head [branch_head $pin]
+      dict lappend sums $head [expr {[dict get $corners slow] * 1e12}]
+    }
+  }
+  return [dict map {head values} $sums { expr {[tcl::mathop::+ {*}$values] / [llength $values]} }]
+}
+
+proc report_branches {means} {
+  dict for {head mean} $means { puts [format "post_cts: branch %-40s mean arrival %6.1f ps" $head $mean] }
+}
+
+# Delay a set of clock loads by a chain of buffers
+set ::balance_count 0
+set ::balance_buffers {}
+proc delay_loads {pins stages location} {
+  for {set stage 0} {$stage < $stages} {incr stage} {
+    set name u_clk_balance_[incr ::balance_count]
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set load [sta::sta_to_db_pin [lindex [get_pins $pins] 0]]
+    lappend ::balance_buffers [[net_driver [$load getNet]] getInst]
+  }
+}
+
+proc location_of {inst_name} {
+  set block [ord::get_db_block]
+  set box [[find_inst $inst_name] getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  return [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+}
+
+# Balance the branches
+# The tree builder balances each gated net on its own. Buffers ahead of a branch's head bring its mean arrival up to
+# the latest branch of the same clock, and the register-level gates to their root gate's registers. Each step is
+# measured again, and a last round takes up what the estimate of a stage's delay missed.
+proc balance_gates {stage_delay} {
+  set means [branch_means]
+  report_branches $means
+  foreach entry $::rotary_sub_gates {
+    lassign $entry gate_name root_net
+    set root [[net_driver [find_net $root_net]] getInst]
+    set lag [expr {[dict get $means $gate_name] - [dict get $means [$root getName]]}]
+    set stages [expr {int(abs($lag) / $stage_delay + 0.5)}]
+    if {$stages == 0} continue
+    if {$lag > 0} {
+      set pins {}
+      foreach iterm [net_loads [find_net $root_net]] {
+        if {[[$iterm getInst] getName] ne $gate_name} { lappend pins [$iterm getName] }
+      }
+      puts "post_cts: delaying the registers of [$root getName] by $stages stages to meet $gate_name"
+      delay_loads $pins $stages [location_of [$root getName]]
+    } else {
+      puts "post_cts: delaying $gate_name by $stages stages"
+      delay_loads [list $gate_name/CLK] $stages [location_of $gate_name]
+    }
+  }
+  estimate_parasitics -placement
+}
+
+proc balance_roots {stage_delay} {
+  set means [branch_means]
+  report_branches $means
+  set latest 0.0
+  dict for {head mean} $means {
+    if {$head ne "axi_clk"} { set latest [expr {max($latest, $mean)}] }
+  }
+  dict for {head mean} $means {
+    if {$head eq "axi_clk" || [lsearch -index 0 $::rotary_sub_gates $head] >= 0} continue
+    set stages [expr {int(($latest - $mean) / $stage_delay + 0.5)}]
+    if {$stages == 0} continue
+    set pin [expr {$head eq "u_clk_free" ? "u_clk_free/A" : "$head/CLK"}]
+    puts "post_cts: delaying $head by $stages stages"
+    delay_loads [list $pin] $stages [location_of $head]
+  }
+
+  # Bring axi_clk to the core clock's arrival at the crossings
+  set stages [expr {int(($latest - [dict get $means axi_clk]) / $stage_delay + 0.5)}]
+  if {$stages > 0} {
+    set loads [net_loads [find_net axi_clk]]
+    puts "post_cts: delaying axi_clk by $stages stages"
+    delay_loads [lmap iterm $loads {$iterm getName}] $stages [location_of [[[lindex $loads 0] getInst] getName]]
+  }
+  estimate_parasitics -placement
+}
+
+balance_gates 18.0
+balance_roots 18.0
+balance_gates 18.0
+balance_roots 18.0
+report_branches [branch_means]
+
+# Keep the trunk and the balance buffers
+foreach name {clk clk_trunk_west clk_trunk_middle clk_trunk} { [find_net $name] setDoNotTouch 1 }
+foreach name {u_clk_trunk_west u_clk_trunk_middle u_clk_trunk_centre u_clk_free} { [find_inst $name] setDoNotTouch 1 }
+foreach inst $::balance_buffers {
+  $inst setDoNotTouch 1
+  [[$inst findITerm Y] getNet] setDoNotTouch 1
+}
 
 # Repair setup and hold, then legalize
 repair_timing_helper

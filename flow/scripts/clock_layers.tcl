@@ -1,0 +1,35 @@
+# Clock routing layers
+
+# Mark the clock tree above the leaves
+# The global router keeps nets of type CLOCK on the clock layers. Every clock net from the ports down to the last
+# buffer above the registers is of that type, and the leaf nets, which reach the register pins, route as signals.
+set block [ord::get_db_block]
+set queue {}
+foreach port {clk axi_clk} { lappend queue [$block findNet $port] }
+set trunk 0
+set leaves 0
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match BUF* $master] || [string match ICG* $master]} {
+      set out [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$out ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} { lappend queue $out }
+    } else {
+      set leaf 1
+    }
+  }
+  if {$leaf} {
+    $net setSigType SIGNAL
+    incr leaves
+  } else {
+    $net setSigType CLOCK
+    incr trunk
+  }
+}
+puts "clock_layers: $trunk clock nets on M6-M7, $leaves leaf nets with the signals"
+
+set_routing_layers -signal M2-M7 -clock M6-M7
