@@ -15,17 +15,26 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CI_RESULTS_DIR = $(WORK_HOME)/results/asap7/rotary_attention/ci
 CI_LOG_DIR     = $(WORK_HOME)/logs/asap7/rotary_attention/ci
 
-.PHONY: synth floorplan place ci-flow ci-checks check-floorplan check-cells clean-flow
+# The sign-off configuration reads the final files under build/flow, so make signoff keeps the default WORK_HOME.
+FINAL_RESULTS_DIR = $(WORK_HOME)/results/asap7/rotary_attention/base
+FINAL_LOG_DIR     = $(WORK_HOME)/logs/asap7/rotary_attention/base
+FINAL_ODB         = $(FINAL_RESULTS_DIR)/6_final.odb
+FINAL_NETLIST     = $(FINAL_RESULTS_DIR)/6_final.v
+FINAL_GDS         = $(FINAL_RESULTS_DIR)/6_final.gds
+FINAL_CHAINS      = $(FINAL_RESULTS_DIR)/scan_chains.txt
+
+SIGNOFF_CONFIG = signoff/rotary_attention.toml
+SIGNOFF_OUT    = build/signoff/full
+SIGNOFF_LOG    = build/signoff/full.log
+
+VIEW_DIR = build/views
+
+.PHONY: synth floorplan place cts route finish signoff signoff-checks signoff-full views \
+        ci-flow ci-checks check-floorplan check-cells scan-shift-sim clean-flow clean-views
 
 # Flow stages
-synth:
-	$(ORFS) synth
-
-floorplan:
-	$(ORFS) floorplan
-
-place:
-	$(ORFS) place
+synth floorplan place cts route finish:
+	$(ORFS) $@
 
 # CI flow through global placement
 # CI builds its own flow variant with plain global placement. The timing-driven passes double the time of global
@@ -45,17 +54,123 @@ ci-checks:
 	  grep -q "^ci_checks: PASS" $(CI_LOG_DIR)/ci_checks_$$mode.log || exit 1; \
 	done
 
-# Check the floorplan targets on the CI database
-check-floorplan:
-	CI_ODB=3_3_place_gp.odb $(CI_ORFS) run RUN_SCRIPT=scripts/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan
-	grep -q "^check_floorplan: PASS" $(CI_LOG_DIR)/check_floorplan.log
+# Check the floorplan targets
+# CI checks its placed database. Sign-off points the check at the final database of the base variant.
+FLOORPLAN_VARIANT ?= ci
+FLOORPLAN_ODB     ?= 3_3_place_gp.odb
 
-# Check the SLVT share and the flops behind clock gates on a placed database
+check-floorplan:
+	CI_ODB=$(FLOORPLAN_ODB) $(ORFS) FLOW_VARIANT=$(FLOORPLAN_VARIANT) run RUN_SCRIPT=scripts/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
+	grep -q "^check_floorplan: PASS" $(WORK_HOME)/logs/asap7/rotary_attention/$(FLOORPLAN_VARIANT)/check_floorplan.log
+
+# Check the SLVT share and the flops behind clock gates
+# CI checks its placed database, and sign-off the final one.
 CHECK_ODB ?= $(CI_RESULTS_DIR)/3_3_place_gp.odb
 
 check-cells:
 	CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/check_cells.tcl | tee $(WORK_HOME)/check_cells.log
 	grep -q "^check_cells: PASS" $(WORK_HOME)/check_cells.log
 
+# Shift a pattern through every scan chain of the final netlist
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SCAN_CHAINS  ?= $(FINAL_CHAINS)
+
+scan-shift-sim:
+	python3 scripts/scan_shift_sim.py $(SCAN_NETLIST) $(SCAN_CHAINS) | tee $(WORK_HOME)/scan_shift_sim.log
+	grep -q "^scan_shift_sim: PASS" $(WORK_HOME)/scan_shift_sim.log
+
+# Clock, hold buffer, idle power and reset checks
+include $(wildcard mk/*.mk)
+
+# Sign-off
+# make signoff builds the flow to the GDS and then runs every check on it. signoff-checks runs the same checks on
+# an existing build.
+signoff: finish
+	$(MAKE) --no-print-directory signoff-checks
+
+# Run the sign-off command
+# Its verdict is the last line of its output. SIGNOFF OPEN means that every miss is listed in signoff/pending.
+signoff-full:
+	mkdir -p $(dir $(SIGNOFF_LOG))
+	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_LOG)
+	grep "^SIGNOFF " $(SIGNOFF_LOG) | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
+
+# Run every check after the flow
+# Each check runs whatever the others give. A failed check whose name stands at the start of a row of
+# signoff/pending is open, and any other failure fails the run.
+SIGNOFF_CHECKS = signoff-full check-floorplan check-cells scan-shift-sim \
+                 check-clock check-hold-buffers check-idle-power reset-sim
+
+FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_ODB=$(FINAL_ODB) \
+                        SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS)
+
+signoff-checks:
+	@failed=""; open=""; \
+	for check in $(SIGNOFF_CHECKS); do \
+	  echo "=== signoff-checks: $$check ($$(date +%H:%M:%S))"; \
+	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARIABLES); then \
+	    result=PASS; \
+	    if grep -q "^$$check[[:space:]]" signoff/pending; then \
+	      result="PASS, and its row in signoff/pending can go"; \
+	    fi; \
+	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
+	    result="FAIL, pending"; open="$$open $$check"; \
+	  else \
+	    result=FAIL; failed="$$failed $$check"; \
+	  fi; \
+	  echo "=== signoff-checks: $$check $$result"; \
+	  summary="$$summary$$check: $$result\n"; \
+	done; \
+	echo; printf "$$summary" | sed "s/^/signoff-checks: /"; \
+	if [ -n "$$failed" ]; then echo "signoff-checks: FAIL ($$failed )"; exit 1; fi; \
+	if [ -n "$$open" ]; then echo "signoff-checks: OPEN ($$open )"; else echo "signoff-checks: PASS"; fi
+
+# Hand-off views
+# Each timing view is written in a session with only its corner loaded, from constraints without a driving cell.
+# The constraints of each mode are written from a session with both corners, in which the port budgets find the
+# register nearest the mean clock arrival at every corner.
+VIEW_ORFS = VIEW_ODB=$(abspath $(FINAL_ODB)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(ORFS) run
+
+VIEW_FILES = rotary_attention.gds rotary_attention.lef rotary_attention.v \
+             rotary_attention_slow.lib rotary_attention_fast.lib rotary_attention_slow.spef rotary_attention_fast.spef \
+             rotary_attention_func.sdc rotary_attention_shift.sdc grade.tcl rotary_attention_scan_chains.txt
+
+views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+	@ls -l $(VIEW_DIR)
+
+$(VIEW_DIR)/rotary_attention.gds: $(FINAL_GDS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/rotary_attention.lef $(VIEW_DIR)/rotary_attention.v &: $(FINAL_ODB)
+	$(VIEW_ORFS) RUN_SCRIPT=scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
+	grep -q "^write_abstract: PASS" $(FINAL_LOG_DIR)/views_abstract.log
+
+$(VIEW_DIR)/rotary_attention_%.lib $(VIEW_DIR)/rotary_attention_%.spef &: $(FINAL_ODB) constraints/views.sdc \
+    constraints/func.sdc constraints/grade.tcl
+	VIEW_CORNER=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$*
+	grep -q "^write_views: PASS" $(FINAL_LOG_DIR)/views_$*.log
+
+$(VIEW_DIR)/rotary_attention_%.sdc: $(FINAL_ODB) constraints/%.sdc constraints/grade.tcl \
+    $(VIEW_DIR)/rotary_attention_slow.spef $(VIEW_DIR)/rotary_attention_fast.spef
+	VIEW_MODE=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_view_sdc.tcl RUN_LOG_NAME_STEM=views_$*
+	grep -q "^write_view_sdc: PASS" $(FINAL_LOG_DIR)/views_$*.log
+
+$(VIEW_DIR)/grade.tcl: constraints/grade.tcl
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(VIEW_DIR)/rotary_attention_scan_chains.txt: $(FINAL_CHAINS)
+	mkdir -p $(VIEW_DIR)
+	cp $< $@
+
+$(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS):
+	@echo "views: $@ is missing, so run make finish first"
+	@exit 1
+
 clean-flow:
 	rm -rf $(WORK_HOME)
+
+clean-views:
+	rm -rf $(VIEW_DIR)
