@@ -88,11 +88,34 @@ stands beside this table.
      - not timed
      - not run
      - not run
+   * - c2
+     - c4f0ba9
+     - as p4
+     - clock tree and repair
+     - 120,870 with taps
+     - not read
+     - +0.1
+     - not read
+     - -81.6 with the 20 ps margin
+     - not run
+     - not run
+   * - g1
+     - c4f0ba9
+     - as p4
+     - global route and repair
+     - 127,293 with taps
+     - not read
+     - -52.0
+     - -5,667
+     - +6.7, met at SS and FF
+     - 0
+     - not run
 
 Records: `First synthesis and sizing`_ (s1, p1), `Placement at 8 lanes`_
-(p1 to p4) and `First clock tree`_ (c1) below. The layout picture of the latest placement is
-``placement.png``, made by ``scripts/layout_boxes.tcl`` and
-``scripts/layout_picture.py`` from the placed database.
+(p1 to p4), `First clock tree`_ (c1) and `Designed clock tree and global route`_
+(c2, g1) below. The layout pictures are ``placement.png`` (p4) and
+``global_route.png`` (g1), made by ``scripts/layout_boxes.tcl`` and
+``scripts/layout_picture.py`` from the databases.
 
 First synthesis and sizing
 --------------------------
@@ -248,3 +271,93 @@ the centroid of its subtree, a tree below each gate built with its own nets
 listed, the macro clock pins joined to the register tree after it is built, and
 the ``axi_clk`` tree balanced against ``clk`` at the crossing registers. Its
 insertion delay, skew and transition have not been measured.
+Designed clock tree and global route
+------------------------------------
+
+Run c2 built the clock structure of the specification on the placement of p4.
+``flow/scripts/clock_trunk.tcl``, ahead of the tree builder, moves each root
+gate (now ICGx4) to the centroid of its registers, puts the 292 ungated
+registers behind ``u_clk_free``, builds the trunk from the west port through
+``u_clk_trunk_west``, ``u_clk_trunk_middle`` and ``u_clk_trunk_centre`` to the
+seven root gates, and detaches the 23 SRAM clock pins. The tree builder then
+builds a tree below each gate and below ``axi_clk`` with those nets listed.
+``flow/scripts/post_cts.tcl`` joins each SRAM to the nearest leaf net of its own
+gate's tree (or to a new buffer of the same depth beside it, where that leaf is
+more than 40 um away), moves the two register-level gates to the top of their
+root gate's tree, and adds chains of BUFx2 ahead of the early branches:
+
+.. code-block:: text
+
+   post_cts: branch u_gate_softmax.u_icg        mean arrival  278.9 ps   (before)
+   post_cts: branch u_rotator.u_pipe_gate.u_icg mean arrival  425.4 ps   (before)
+   post_cts: branch axi_clk                     mean arrival   99.1 ps   (before)
+   post_cts: branch u_value_array.u_chain_gate.u_icg mean arrival 465.8 ps  (after, lowest)
+   post_cts: branch u_gate_softmax.u_icg        mean arrival  482.9 ps   (after, highest)
+
+The branch means at SS then lie within 17 ps of each other, against 845 ps of
+skew in c1, and setup repair after the tree met setup (+0.1 ps). The cost is
+insertion delay: every branch is brought up to the latest one. Hold repair
+left 1,181 endpoints under 0 ps at FF, 1,011 of them scan inputs. The worst,
+-60 ps, are the first flop of a chain after its ``scan_in`` port, whose minimum
+input delay counts from the mean clock arrival while the flop is clocked 70 ps
+after it.
+
+``scripts/check_clock.tcl`` measured the c2 database (func mode, placement
+parasitics with clock wires on M5):
+
+==================================  =============  =============  ==============
+figure                              limit          SS             FF
+==================================  =============  =============  ==============
+clk insertion, mean / worst         350 ps         531 / 597 ps   330 / 376 ps
+axi_clk insertion, mean             420 ps         571 ps         316 ps
+port to the centre buffer           130 ps         173 ps         116 ps
+centre to the root gates            80 ps          18 to 252 ps   17 to 142 ps
+root gate to the registers          140 ps         129 to 380 ps  76 to 234 ps
+skew within clk                     80 ps          92 ps          69 ps
+skew clk to axi_clk / axi_clk back  80 ps          29 / 58 ps     62 / 50 ps
+tree pins over 80 ps of transition  none           90             35
+hold buffer area                    under 10%      10.1%
+==================================  =============  =============  ==============
+
+Run g1 routed the c2 database globally with the clock nets above the leaves on
+M6 and M7 (``flow/scripts/clock_layers.tcl``) and repaired it. Global routing
+ended with no overflow after its extra iterations, and the repair took 67
+minutes (2 h 16 min for the stage on 8 threads):
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2             1415757        391531           27.66%             0 /  0 /  0
+   M3             1833096        521234           28.43%             0 /  0 /  0
+   M6             1369065        199485           14.57%             0 /  0 /  0
+   Total          9068968       1733455           19.11%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 6077 hold buffers.
+   global route report_wns   wns max -52.03
+   global route report_tns   tns max -5666.68
+   global route max_slew_check_slack -667592.125
+
+Hold is met at both corners in the flow's report (worst +6.7 ps). The worst
+setup path reads key ring bank 0, whose clock pin was joined 38 um from its leaf
+buffer and sees 187 ps of transition:
+
+.. code-block:: text
+
+   11   64.31  111.66   47.80  572.40 ^ clkbuf_leaf_3_key_ring_clk/Y (BUFx8_ASAP7_75t_L)
+                186.55   77.74  650.14 ^ u_key_ring.u_bank0.u_macro/clk (fakeram_256x128)
+                               -52.03   slack (VIOLATED)
+
+``scripts/check_clock.tcl`` on the g1 database (SS, global-route parasitics)
+gave a worst clk insertion of 676 ps, 100 ps of skew within clk and a worst
+tree transition of 196 ps, and ``scripts/check_hold_buffers.tcl`` 12.5% of the
+standard-cell area in hold buffers. The slew figure of the flow's report comes
+from a net far over its limit. The router warns about ``scan_en``, which drives
+15,598 pins from its port without buffers, and that net is the likely source,
+though the report was not traced to it.
+
+Next changes, none of them made yet: give every SRAM clock pin a buffer of its
+own beside the pin, build a buffer tree on ``scan_en`` and ``test_mode``, make
+the deepest branches (the value array's six levels and the rotator pipeline)
+shallower so that the balance target drops, shorten the trunk's first segment,
+and order each scan chain within one clock branch to cut the hold buffers on
+scan inputs. Detailed routing, the GDS and the full sign-off run have not been
+done.
