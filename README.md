@@ -24,7 +24,7 @@ balanced branches) is built by the flow (run c2), and run g1 routed it globally.
 Setup misses by 52 ps after global routing and hold is met there. The clock
 tree is balanced but over its insertion-delay, transition and skew limits, and
 the hold buffers are over their share. Detailed routing, the GDS, a full
-sign-off run, the idle-power and reset checks and RTL freeze have not been done
+sign-off run, and RTL freeze have not been done
 yet. Open items stand in `signoff/pending`; the clock and routing misses are
 listed in the run record and not yet there, because no full sign-off run has
 judged them.
@@ -49,7 +49,9 @@ judged them.
 | clock transition, SS | 80 ps | 90 tree pins over, worst 154 ps (open) | c2 |
 | flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | p4, `make check-cells` |
 | hold buffer area | under 10% of cell area | 10.1% after the tree, 12.5% after global routing (open) | c2, g1, `make check-hold-buffers` |
-| idle power, IR drop | see the specification | not measured yet | |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 3.02% (1.579 of 52.338 mW) | c2, `make check-idle-power` |
+| control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | synthesized netlist of 2192712, `make reset-sim` |
+| IR drop | see the specification | not measured yet | |
 
 Figures come from the runs listed in `runs/README.rst`: p4 at commit 2192712,
 c2 and g1 at commit c4f0ba9 (flow scripts of that commit on the RTL of
@@ -70,6 +72,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `make signoff-checks` | the full `signoff run` and every own check on an existing build, each judged against `signoff/pending` |
 | `make check-clock`, `make check-hold-buffers` | insertion delay by segment, skew, clock transition and trunk layers at each corner and mode, and the hold-buffer area |
 | `make views` | hand-off views into `build/views` (see `doc/integration.rst`) |
+| `make check-idle-power`, `make reset-sim` | idle against full-load power from a gate-level simulation of the workload run, and the four-state reset simulation |
 | `python3 model/generate.py` | regenerates the test cases from the reference model |
 | `python3 scripts/scan_shift_sim.py NETLIST CHAINS` | scan shift simulation through all eight chains |
 
