@@ -62,7 +62,10 @@ export POST_RESIZE_TCL        = flow/scripts/supplies.tcl
 export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
 
 # Repair margin
-export HOLD_SLACK_MARGIN = 20
+# Hold is repaired to 10 ps beyond the constraints' 8 ps of hold uncertainty, which covers the 4 to 6 ps that hold
+# inside a block reads worse in flat timing at the top. With a margin of 20 ps nearly every scan input missed
+# (18,095 endpoints after the tree in run c3 at 20 ps), and the hold buffers went past their share of the cell area.
+export HOLD_SLACK_MARGIN = 10
 
 # Clock tree
 # The project's hook ahead of the tree builds the trunk from the west port to the seven root gates and detaches the

@@ -6,10 +6,14 @@ design = "design.json"
 # axi_clk is clk divided by two in the SoC, with its rising edges on rising edges of clk
 related_clocks = [["clk", "axi_clk"]]
 
+# The flow's work folder; a run on another build names it with -D work=FOLDER
+[vars]
+work = "build/flow"
+
 [files]
-synth = "build/flow/results/asap7/rotary_attention/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rotary_attention/base/6_final.odb"
-gds = "build/flow/results/asap7/rotary_attention/base/6_final.gds"
+synth = "$work/results/asap7/rotary_attention/base/1_2_yosys.v"
+odb = "$work/results/asap7/rotary_attention/base/6_final.odb"
+gds = "$work/results/asap7/rotary_attention/base/6_final.gds"
 
 # Macros, simulated with the project's own models, in which a write replaces the word
 [[macro]]

@@ -1,4 +1,9 @@
 # Clock trunk and root gates
+# The clock cells are SLVT: a tree of them has about a seventh less insertion delay than one of LVT, for a few hundred
+# instances.
+
+# Buffer the scan enable first, so that the tree builder sees its buffers in place
+source flow/scripts/enable_tree.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -96,10 +101,10 @@ foreach gate [concat $root_gates [lmap pair $sub_gates {lindex $pair 0}]] {
 # Upsize the root gates
 # An ICGx1 at the head of a subtree of thousands of registers gives a slow first edge.
 foreach gate $root_gates {
-  $gate swapMaster [find_master ICGx4_ASAP7_75t_L]
+  $gate swapMaster [find_master ICGx4_ASAP7_75t_SL]
 }
 foreach pair $sub_gates {
-  [lindex $pair 0] swapMaster [find_master ICGx4_ASAP7_75t_L]
+  [lindex $pair 0] swapMaster [find_master ICGx4_ASAP7_75t_SL]
 }
 
 # Detach the SRAM clock pins
@@ -131,7 +136,7 @@ foreach iterm $free_sinks {
   $iterm disconnect
   $iterm connect $free_net
 }
-set free_buffer [odb::dbInst_create $block [find_master BUFx16f_ASAP7_75t_L] u_clk_free]
+set free_buffer [odb::dbInst_create $block [find_master BUFx16f_ASAP7_75t_SL] u_clk_free]
 [$free_buffer findITerm Y] connect $free_net
 lassign [sink_centroid $free_net] x y
 place_at $free_buffer $x $y
@@ -154,11 +159,11 @@ set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set port_y [[lindex [$port_pin getBoxes] 0] yMin]
 
 set west_x [expr {[$core xMin] + 1000}]
-set west [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_L] u_clk_trunk_west]
+set west [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_SL] u_clk_trunk_west]
 place_at $west $west_x $port_y
-set middle [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_L] u_clk_trunk_middle]
+set middle [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_SL] u_clk_trunk_middle]
 place_at $middle [expr {($west_x + $branch_x) / 2}] [expr {($port_y + $branch_y) / 2}]
-set centre [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_L] u_clk_trunk_centre]
+set centre [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_SL] u_clk_trunk_centre]
 place_at $centre $branch_x $branch_y
 puts [format "clock_trunk: centre buffer at %7.2f %7.2f" [expr {double($branch_x) / $dbu}] [expr {double($branch_y) / $dbu}]]
 
@@ -196,6 +201,9 @@ set tree_nets [list [$free_net getName]]
 foreach gate $root_gates { lappend tree_nets [[gate_output $gate] getName] }
 foreach pair $sub_gates { lappend tree_nets [[gate_output [lindex $pair 0]] getName] }
 lappend tree_nets axi_clk
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
-  -root_buf BUFx12f_ASAP7_75t_L -clk_nets $tree_nets]
+# Left to size its clusters by the buffers' capacitance limit, the builder made clusters of about eight registers,
+# which gave the largest subtrees six levels. Clusters of up to 20 registers within 40 um take a level or two off.
+set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
+  -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
+  -clk_nets $tree_nets]
 puts "clock_trunk: tree nets $tree_nets"

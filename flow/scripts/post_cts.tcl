@@ -66,13 +66,15 @@ proc find_inst {name} {
 
 
 # Join the SRAM clock pins to the register tree
-# Each pin goes to the leaf net of its own gate's tree whose buffer stands nearest, so the macro is clocked with its
-# registers. Where that buffer is far away, a buffer of the same depth is added beside the macros.
+# Each pin gets a buffer of its own beside the macro's edge, driven from the net that feeds the nearest leaf buffer of
+# its own gate's tree. The macro is then clocked at the depth of its registers, and the long wire to the pin is driven
+# ahead of the buffer, so that the pin sees a short, sharp edge.
 set dbu [$block getDbUnitsPerMicron]
-set far_joins {}
+set macro_buffers 0
 foreach entry $::rotary_sram_clocks {
   lassign $entry inst_name net_name
-  set iterm [[find_inst $inst_name] findITerm clk]
+  set macro [find_inst $inst_name]
+  set iterm [$macro findITerm clk]
   set leaves [tree_leaves [find_net $net_name]]
   set pin [iterm_centre $iterm]
   set best ""
@@ -83,38 +85,37 @@ foreach entry $::rotary_sram_clocks {
       set best_span $span
     }
   }
-  if {$best_span > 40 * $dbu} {
-    dict lappend far_joins [$best getName] $iterm
-    continue
-  }
-  $iterm connect $best
-  puts [format "post_cts: %-44s on %-36s %6.1f um from its buffer" $inst_name [$best getName] \
-    [expr {double($best_span) / $dbu}]]
-}
+  if {$best eq ""} { error "post_cts: no leaf net under $net_name for $inst_name" }
+  set leaf_buffer [[net_driver $best] getInst]
+  set feed [[$leaf_buffer findITerm A] getNet]
 
-set macro_buffers 0
-dict for {leaf_name iterms} $far_joins {
-  set leaf_buffer [[net_driver [find_net $leaf_name]] getInst]
-  set x 0
-  set y 0
-  foreach iterm $iterms {
-    lassign [iterm_centre $iterm] px py
-    set x [expr {$x + $px / [llength $iterms]}]
-    set y [expr {$y + $py / [llength $iterms]}]
-  }
+  # Outside the edge that carries the pin, clear of the halo
+  set box [$macro getBBox]
+  lassign $pin px py
+  set gap [expr {3 * $dbu}]
+  set edges [list \
+    [list [expr {abs($px - [$box xMin])}] [expr {[$box xMin] - $gap - $dbu}] $py] \
+    [list [expr {abs([$box xMax] - $px)}] [expr {[$box xMax] + $gap}] $py] \
+    [list [expr {abs($py - [$box yMin])}] $px [expr {[$box yMin] - $gap - $dbu}]] \
+    [list [expr {abs([$box yMax] - $py)}] $px [expr {[$box yMax] + $gap}]]]
+  lassign [lindex [lsort -real -index 0 $edges] 0] - x y
+  set core [$block getCoreArea]
+  set x [expr {max([$core xMin], min([$core xMax] - 2 * $dbu, $x))}]
+  set y [expr {max([$core yMin], min([$core yMax] - $dbu, $y))}]
+
   set name u_clk_macro_[incr macro_buffers]
   set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
-  $buffer setLocation [expr {int($x) + 2 * $dbu}] [expr {int($y)}]
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
-  foreach iterm $iterms {
-    $iterm connect $net
-    puts "post_cts: [[$iterm getInst] getName] on $name beside [$leaf_buffer getName]"
-  }
+  $iterm connect $net
+  puts [format "post_cts: %-44s on %s, fed from %s %6.1f um away" $inst_name $name [$feed getName] \
+    [expr {double($best_span) / $dbu}]]
 }
+global_connect
 
 # Move the register-level gates to the top of their root gate's tree
 foreach entry $::rotary_sub_gates {
@@ -244,10 +245,13 @@ proc balance_roots {stage_delay} {
   estimate_parasitics -placement
 }
 
-balance_gates 18.0
-balance_roots 18.0
-balance_gates 18.0
-balance_roots 18.0
+# A BUFx2 stage ahead of one gate's clock pin adds about 19 ps at SS, and one ahead of every load of a root gate's net
+# about 28 ps. The estimates lean long, so that a round falls short of its target rather than past it: a branch that
+# is delayed too far raises the target of every other branch.
+balance_gates 30.0
+balance_roots 20.0
+balance_gates 30.0
+balance_roots 20.0
 report_branches [branch_means]
 
 # Keep the trunk and the balance buffers
