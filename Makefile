@@ -15,7 +15,8 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 CI_RESULTS_DIR = $(WORK_HOME)/results/asap7/rotary_attention/ci
 CI_LOG_DIR     = $(WORK_HOME)/logs/asap7/rotary_attention/ci
 
-# The sign-off configuration reads the final files under build/flow, so make signoff keeps the default WORK_HOME.
+# The sign-off configuration reads the final files of the work folder that it is given (-D work=...), so make
+# signoff-checks WORK_HOME=FOLDER judges another build.
 FINAL_RESULTS_DIR = $(WORK_HOME)/results/asap7/rotary_attention/base
 FINAL_LOG_DIR     = $(WORK_HOME)/logs/asap7/rotary_attention/base
 FINAL_ODB         = $(FINAL_RESULTS_DIR)/6_final.odb
@@ -93,7 +94,8 @@ signoff: finish
 # Its verdict is the last line of its output. SIGNOFF OPEN means that every miss is listed in signoff/pending.
 signoff-full:
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run $(SIGNOFF_CONFIG) --out $(SIGNOFF_OUT) -j $(NUM_CORES) 2>&1 | tee $(SIGNOFF_LOG)
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
+	  | tee $(SIGNOFF_LOG)
 	grep "^SIGNOFF " $(SIGNOFF_LOG) | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
 
 # Run every check after the flow

@@ -691,3 +691,16 @@ at all.
 Events that the core reports to the register block (``STREAM_ERROR``,
 ``CHUNK_DONE``) are pulses two ``clk`` cycles long, which ``axi_clk`` samples
 exactly once.
+
+RTL freeze
+----------
+
+The RTL is frozen at the state that the first full layout pass was built from
+(the ``rtl/`` folder as of commit 2192712). From here on, a change to the RTL
+needs a reason from a report, a review finding or a failing test, and the
+reason goes into the change's description. The first full pass called for no
+RTL change. One departure from the power intent above stands and is known: the
+sequencer enables the score and softmax root gates for the whole span from a
+chunk-layer's header to its last value pass, which holds both gates open
+between passes as well. It is coarser than the table, costs power only while a
+chunk-layer is in flight, and leaves the gap between chunk-layers gated.

@@ -110,6 +110,39 @@ stands beside this table.
      - +6.7, met at SS and FF
      - 0
      - not run
+   * - r1
+     - c4f0ba9
+     - as p4
+     - detailed route of g1, stopped in its second iteration
+     - as g1
+     - not read
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 8,886 at 90% of iteration 1
+   * - c3
+     - b72faba
+     - as p4
+     - clock tree and repair
+     - 107,960 without taps
+     - not read
+     - +0.1
+     - 0
+     - met with the 10 ps margin
+     - not run
+     - not run
+   * - g2
+     - b72faba
+     - as p4
+     - global route and repair
+     - 109,423 without taps
+     - not read
+     - -0.05
+     - -0.05
+     - met with the 10 ps margin
+     - 0
+     - not run
 
 Records: `First synthesis and sizing`_ (s1, p1), `Placement at 8 lanes`_
 (p1 to p4), `First clock tree`_ (c1) and `Designed clock tree and global route`_
@@ -361,3 +394,103 @@ shallower so that the balance target drops, shorten the trunk's first segment,
 and order each scan chain within one clock branch to cut the hold buffers on
 scan inputs. Detailed routing, the GDS and the full sign-off run have not been
 done.
+
+Clock tree with its own SRAM buffers and a scan-enable tree
+-----------------------------------------------------------
+
+Run c3 (commit b72faba) rebuilt the clock tree on the placement of p4 with the
+changes that c2 and g1 called for:
+
+- ``flow/scripts/enable_tree.tcl``, ahead of the trunk, builds a tree for
+  ``scan_en`` by location (clusters of up to 32 pins behind a BUFx4, up to 8
+  buffers a level above, a BUFx16f by the port), then runs the design repair
+  with ``scan_en`` and ``test_mode`` free of their case analysis:
+
+  .. code-block:: text
+
+     enable_tree: scan_en drives 15597 pins through 585 buffers in 4 levels
+     [INFO RSZ-0038] Inserted 91 buffers in 94 nets.
+
+- every SRAM clock pin gets a buffer of its own outside the macro's edge, fed
+  from the net ahead of the nearest leaf buffer of its gate's tree;
+- the trunk, root gates and tree buffers are SLVT;
+- the tree builder takes clusters of up to 20 registers within 40 um. Left to
+  size them by the buffers' capacitance limit, it had made clusters of about
+  eight (2,929 score registers became 375 clusters in c2, and 149 in c3);
+- the balance rounds estimate 30 ps for a stage ahead of a root gate's loads and
+  20 ps ahead of one clock pin, since the 18 ps of c2 overshot;
+- ``HOLD_SLACK_MARGIN`` is 10 ps in place of 20. A first attempt of c3 at 20 ps
+  found 18,095 endpoints under the margin after the tree, nearly every scan
+  input, and was stopped; at 10 ps the repair found 6,144 and met hold with all
+  of them (``[INFO RSZ-0032] Inserted 6337 hold buffers.``).
+
+The stage took 11 min 15 s on 6 threads. Before balancing, the branch means
+at SS lay from 249 ps (softmax) to 371 ps (rotator pipeline); after it, from
+384 ps (``axi_clk``) to 408 ps (rotator). The first round still overshot: four
+stages ahead of the rotator's registers added 112 ps, not the 79 ps asked for.
+
+``scripts/check_clock.tcl`` and ``scripts/check_hold_buffers.tcl`` on the c3
+database (func, SS, placement parasitics, clock wires on M5), against c2:
+
+==================================  =============  =============  ==============
+figure                              limit          c2             c3
+==================================  =============  =============  ==============
+clk insertion, mean / worst         350 ps         531 / 597 ps   440 / 481 ps
+axi_clk insertion, mean             420 ps         571 ps         445 ps
+port to the centre buffer           130 ps         173 ps         152 ps
+centre to the root gates            80 ps          18 to 252 ps   53 to 186 ps
+root gate to the registers          140 ps         129 to 380 ps  112 to 277 ps
+skew within clk                     80 ps          92 ps          46 ps
+skew clk to axi_clk / axi_clk back  80 ps          29 / 58 ps     35 / 33 ps
+tree pins over 80 ps of transition  none           90             35
+worst tree transition               80 ps          154 ps         115 ps
+hold buffer area                    under 10%      10.1%          5.5%
+SLVT share                          28%            8.9% (p4)      8.8%
+==================================  =============  =============  ==============
+
+Skew and the hold buffers are now within their limits; insertion delay and
+transition are not. The worst transitions are the inputs of the rotator
+pipeline's leaf buffers (115 ps), whose register-level gate drives them over a
+long net once it is moved to the top of its root gate's tree, the inputs of the
+balance chains' BUFx2 where they drive a root gate's whole net (94 to 104 ps),
+and the inputs of the four angle tables' new buffers (88 to 102 ps), fed from
+a net 37 to 111 um away. The centre-to-gate segments are long because the
+balance chains sit there. The rotator's branch sets the balance target; its
+registers spread over the west half (``input to sinks`` 230 to 277 ps).
+
+Global route of c3
+------------------
+
+Run g2 routed the c3 database globally on 6 threads in 29 min 22 s, against
+2 h 16 min for g1. No layer overflowed (19.06% of all resources used), the
+design repair fixed 224 slew violations with 345 buffers, setup repair met
+setup from 76 failing endpoints, and hold repair met hold at SS and FF with the
+10 ps margin from 792 endpoints:
+
+.. code-block:: text
+
+   Total          9068972       1728471           19.06%             0 /  0 /  0
+   [INFO RSZ-0032] Inserted 601 hold buffers.
+   global route report_wns      wns max -0.05
+   global route max_slew_check_slack   -187.34
+
+The worst slew left is an output port: ``scan_out[0]`` read 392 ps after
+placement, driven by the last flop of a chain with no buffer, and ``out_data``
+ports read up to 168 ps under the constraints' output load. Neither was traced
+further at this stage. ``scan_en`` no longer appears.
+
+``scripts/check_clock.tcl`` on g2 (func, SS, global-route parasitics): clk
+insertion 470 ps mean and 533 ps worst, ``axi_clk`` 458 ps, port to the centre
+buffer 181 ps, skew within clk 84.7 ps (the reset synchronizer behind
+``u_clk_free`` at 533 ps against the key ring's read enable at 449 ps), and 42
+tree pins over 80 ps of transition, the worst 229 ps at the input of
+``clkbuf_leaf_14_clk_free`` and 160 to 180 ps at the value ring's leaf buffers.
+Global-route parasitics lengthen the upper tree's nets, which the placement
+estimate had drawn straight. ``scripts/check_hold_buffers.tcl``: 6.0% of the
+standard-cell area (12,187 buffers named ``hold*``, 897 um2), against 12.5% in
+g1.
+
+Run r1, the detailed route of g1, ran on 8 threads alongside c3 and g2. Its first
+iteration ended with 32,134 violations after 31 min at a peak of 35 GB, and the
+second stood at 8,886 at 90%. It was stopped there, since g2 is the better
+start and the machine's 47 GB hold one detailed route of this size at a time.

@@ -3,6 +3,9 @@
 include = "signoff/rotary_attention.limits.toml"
 design = "design.json"
 
+# The flat design has about 127,000 instances with taps, so every tool gets twice its default time
+patience = 2
+
 # axi_clk is clk divided by two in the SoC, with its rising edges on rising edges of clk
 related_clocks = [["clk", "axi_clk"]]
 
