@@ -104,8 +104,11 @@ signoff-full:
 SIGNOFF_CHECKS = signoff-full check-floorplan check-cells scan-shift-sim \
                  check-clock check-hold-buffers check-idle-power reset-sim
 
+# The clock checks read the parasitics that the sign-off run extracted from the final layout.
 FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_ODB=$(FINAL_ODB) \
-                        SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS)
+                        SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) CLOCK_ODB=$(FINAL_ODB) \
+                        CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
+                        POWER_ODB=$(FINAL_ODB)
 
 signoff-checks:
 	@failed=""; open=""; \

@@ -494,3 +494,77 @@ Run r1, the detailed route of g1, ran on 8 threads alongside c3 and g2. Its firs
 iteration ended with 32,134 violations after 31 min at a peak of 35 GB, and the
 second stood at 8,886 at 90%. It was stopped there, since g2 is the better
 start and the machine's 47 GB hold one detailed route of this size at a time.
+
+Detailed route, GDS and the first full sign-off run
+---------------------------------------------------
+
+Run r2 routed g2 in detail on 14 threads in 42 min 29 s (peak 36.9 GB). The
+router's violations per iteration went 29,225, 3,503, 1,880, 42, 3, 3 and 0.
+Fill cells, the final report and the GDS followed (6 min 48 s for the report).
+The flow's final report, with its own extraction: setup WNS -12.44 ps, TNS
+-22.14 ps, two endpoints in the rotator's second stage. ``runs/routed.png``
+is the routed GDS, drawn by ``scripts/gds_picture.py`` (M2 blue, M3 green, M4
+orange, M5 purple, M6 red, M7 cyan, M8 and M9 outlined).
+
+Run s1 was the first full ``signoff run`` (every group, both modes, SS, TT and
+FF) on r2, on 14 threads in about 29 min, with the configuration of commit
+644c9c9. Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rotary_attention (not signed off): 19 passed; failed: rtl, structure, crossings, grid, ir,
+   slack, clocks, electrical; open: mutants
+
+Passed: lock, size, placement, design, bench, coverage, equiv, macros,
+parasitics, corners, lvs, gatesim, exceptions, constrained, sdc, power,
+routing, drc and goals. Antenna, frozen, rebuilt, levels, faults and record had
+nothing to judge. The misses and their causes:
+
+- structure: ``s_axi_bresp[0]`` and ``s_axi_rresp[0]`` are constant and
+  ``s_axi_araddr[1:0]`` and ``s_axi_awaddr[1:0]`` unread. Both follow the
+  interface specification (OKAY or SLVERR only; address bits [1:0] ignored),
+  and are now listed under ``[[allow]]`` with that reason.
+- crossings: the configuration gave mode shift a crossing from both reset
+  ports, but shift.sdc times them as synchronous test inputs, so the mode has
+  none (``axi_rst_n: matches no crossing``). The entry is removed.
+- grid and ir: 116 supply pins of the 58 clock balance buffers were on no
+  net. ``flow/scripts/post_cts.tcl`` sets them dont_touch before the flow's
+  ``global_connect`` runs, which then skips them; ir could not count their
+  current.
+- electrical: 129 pins over the 0.15 ns slew limit at SS (20 at TT, 25 at FF),
+  the worst ``place30048/A`` at 0.261 ns and ``scan_out[0]`` at 0.229 ns;
+  also the ``test_mode`` net at the ICG enables (0.20 ns) and ``out_data``
+  ports under the 10 fF load.
+- slack: setup func SS -12.4 ps (``u_rotator.s1_valid`` to
+  ``u_rotator.s2_fine[18]``, 2 endpoints); hold func SS -12.0 ps
+  (``scan_in[7]`` to ``u_regs.access_wdata[22]/SI``); hold func FF -0.1 ps;
+  hold shift -129 ps at SS and -106 ps at FF from ``rst_n`` to
+  ``u_core_reset.sync_stage1`` and from ``axi_rst_n`` to ``u_axi_reset``
+  and the register block. The flow times mode func only, where hold from the
+  reset ports is a false path, so nothing repaired them.
+- clocks: port skew 52 ps at SS against 46.9 ps, at
+  ``u_core_reset.sync_stage2`` (448 ps against a mean of 396 ps), and a clock
+  pin slew of 64.7 ps at TT against 60 ps (``u_key_ring.rd_data[118]``).
+- rtl: 249 of 15,776 registers' next states differ from the RTL, all in the
+  rotator's stages 3 to 6 (``s3_cos_rows``, ``s3_sin_rows``, ``s4_*``,
+  ``s5_*_rows``, the output word ``k_data``) and 20 bits of
+  ``u_value_array.partial``; 88 RTL registers there have no partner in the
+  netlist. equiv (final against synthesized netlist) and gatesim (the bench on
+  both netlists) pass. The cause has not been found: the synthesized netlist
+  comes from the RTL of 2192712, which is the current RTL, so an out-of-date
+  layout is ruled out; synthesis removing or merging pipeline registers in
+  unreachable states is the suspicion, not yet checked.
+- mutants: 83% against 85%, listed as before.
+
+Figures from s1 (``runs/signoff.csv``, a generated file written by
+``signoff run signoff/rotary_attention.toml --record``): cell area
+14,928 um2, core 81,755 um2, wire length 997,775 um, power 173.0 mW at the
+sign-off workload, setup slack -12.4 ps, hold slack -129.4 ps, 68,910 timed
+endpoints.
+
+``scripts/check_clock.tcl`` on r2 with the sign-off parasitics (func, SS):
+clk insertion 440 ps mean and 502 ps worst, ``axi_clk`` 439 ps, port to the
+centre buffer 174 ps, skew within clk 76.1 ps (within 80 ps), clk to
+``axi_clk`` 57.5 ps, 34 tree pins over 80 ps of transition (worst 184 ps at the
+input of ``clkbuf_leaf_14_clk_free``), and the trunk on M6 and M7 but for one
+35 um run of ``clk_trunk_west`` on M5 beside the west port.

@@ -93,9 +93,19 @@ scheme = "reset"
 from = ["rst_n", "axi_rst_n"]
 modes = ["func"]
 reason = "asynchronous reset ports, each into the two-flop synchronizer of its own clock"
+# In mode shift, test_mode bypasses both synchronizers, and shift.sdc times rst_n and axi_rst_n as synchronous test
+# inputs against their clocks, so that mode has no crossing from them.
 
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "axi_rst_n"]
-modes = ["shift"]
-reason = "test_mode bypasses both synchronizers, and the tester drives the reset ports in step with the shift clocks"
+# AXI4-Lite
+# The register block answers only OKAY (0b00) and SLVERR (0b10), and every register is a 32-bit word at an aligned
+# address (the interface specification, Registers: address bits [1:0] are ignored), so the low response bit is
+# always 0 and the two low address bits are not read.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
+reason = "the interface specification ignores address bits [1:0] (registers and table lanes are 32-bit words)"

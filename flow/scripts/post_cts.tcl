@@ -254,6 +254,10 @@ balance_gates 30.0
 balance_roots 20.0
 report_branches [branch_means]
 
+# Connect the supplies of the balance buffers before they are kept: global_connect skips dont_touch instances, and
+# the first full sign-off run (s1) found their 116 supply pins on no net.
+global_connect
+
 # Keep the trunk and the balance buffers
 foreach name {clk clk_trunk_west clk_trunk_middle clk_trunk} { [find_net $name] setDoNotTouch 1 }
 foreach name {u_clk_trunk_west u_clk_trunk_middle u_clk_trunk_centre u_clk_free} { [find_inst $name] setDoNotTouch 1 }

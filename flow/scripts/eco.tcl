@@ -1,0 +1,200 @@
+# Timing and electrical ECO on the routed database
+#
+# Run by make eco (mk/eco.mk) in a work folder of its own, from the routed 6_final.odb of another build and the
+# parasitics that the sign-off command extracted from it. It mends what the full sign-off run found:
+#
+# - supply pins of the clock balance buffers, which the flow's global_connect skips once they are kept from repair;
+# - pins over the slew limit (design repair, and a buffer by the driver of each output port over it);
+# - hold in mode shift on the reset ports, which mode func leaves untimed (a false hold path from an asynchronous
+#   port): a delay chain after each port, grown until the pins that missed gain the delay that they need;
+# - setup and hold in mode func (timing repair with the flow's margins).
+#
+# The cells that it adds or moves are placed legally, the wires of every net that they touch are removed, and
+# global and detailed routing are run for those nets only. The result is written as 6_1_fill.odb and 6_1_fill.sdc,
+# from which the flow's final report and GDS steps run.
+#
+# Environment: ECO_ODB (routed database), ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off parasitics), ECO_SDC (the
+# flow's 6_final.sdc of that build), ECO_SLEW_REPORT (the sign-off run's slow-corner slew report), RESULTS_DIR and REPORTS_DIR, and the flow's platform variables.
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+foreach name {ECO_ODB ECO_SPEF_SLOW ECO_SPEF_FAST ECO_SDC} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "eco: $name is unset or missing" }
+}
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+
+# The flow's cell restrictions, which only its own load step applies. Without them the repair of the first ECO
+# attempt (e1) took HB1xp67 delay cells as repeaters and broke setup by 132 ps.
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+
+# Constraints of mode func with the tree built, and the sign-off parasitics
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+proc eco_report {label} {
+  puts "eco: $label"
+  report_worst_slack -max
+  report_worst_slack -min
+}
+eco_report "before"
+
+# Remember every instance's place, master and nets, so that the nets touched by the edits can be found
+proc eco_signature {inst} {
+  set box [$inst getBBox]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+  }
+  return [list [$box xMin] [$box yMin] [[$inst getMaster] getName] $nets]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] in {CORE_SPACER}} continue
+  dict set before [$inst getName] [eco_signature $inst]
+}
+
+# Routing layers and adjustments as in the flow's global route
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source flow/scripts/clock_layers.tcl
+
+remove_fillers
+global_route -start_incremental
+
+# Supply pins of the kept clock cells
+set kept {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch]} {
+    lappend kept $inst
+    $inst setDoNotTouch 0
+  }
+}
+global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
+puts "eco: supplies connected, [llength $kept] kept instances included"
+
+# Hold in mode shift on the reset ports
+# The sign-off run's shift-mode hold misses at FF (ps, with the 10 ps margin added) set how much each port's loads
+# must be delayed. The chain starts with a BUFx4 that drives the loads, and delay cells go in ahead of it until the
+# arrival at the worst pin has grown by the amount needed, measured at the fast corner.
+# Mode func drops the hold check from the reset ports, so it has no early path from them: the late arrival at the
+# fast corner measures the chain instead. Through buffers and delay cells the two differ only by the edge.
+proc eco_arrival {pin corner} {
+  set path [lindex [find_timing_paths -to [get_pins $pin] -path_delay max -corner $corner] 0]
+  if {$path eq ""} { error "eco: no path to $pin" }
+  return [get_property [lindex [get_property $path points] end] arrival]
+}
+
+proc eco_delay_port {port pin need} {
+  set block [ord::get_db_block]
+  set bpin [lindex [[$block findBTerm $port] getBPins] 0]
+  set box [$bpin getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]]
+  set start [eco_arrival $pin fast]
+  set port_net [get_nets [[[$block findBTerm $port] getNet] getName]]
+  insert_buffer -net $port_net -buffer_cell BUFx4_ASAP7_75t_R -location $location \
+    -buffer_name u_eco_${port}_drive -net_name eco_${port}_drive
+  # The delay cell is barred from the flow's repair; it is let in here alone, for the chain
+  unset_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+  set count 0
+  while {[eco_arrival $pin fast] - $start < $need} {
+    if {[incr count] > 24} { error "eco: $port: 24 delay cells did not add $need ps" }
+    insert_buffer -net $port_net -buffer_cell HB4xp67_ASAP7_75t_R \
+      -location $location -buffer_name u_eco_${port}_delay_$count -net_name eco_${port}_delay_$count
+  }
+  set_dont_use [get_lib_cells */HB4xp67_ASAP7_75t_R]
+  puts [format "eco: %s delayed by %.1f ps at FF with %d delay cells (%.1f ps needed at %s)" $port \
+    [expr {[eco_arrival $pin fast] - $start}] $count $need $pin]
+}
+eco_delay_port rst_n {u_core_reset.sync_stage1$_DFF_P_/D} 116.0
+eco_delay_port axi_rst_n {u_axi_reset.sync_stage1$_DFF_P_/D} 60.0
+
+# Slew
+# Design repair takes the nets; output ports over the limit get a buffer beside their driver.
+repair_design
+# The ports come from the sign-off run's slew report (ECO_SLEW_REPORT): every violated line without a pin name.
+if {![info exists ::env(ECO_SLEW_REPORT)] || ![file exists $::env(ECO_SLEW_REPORT)]} {
+  error "eco: ECO_SLEW_REPORT is unset or missing"
+}
+set slow_ports {}
+set report [open $::env(ECO_SLEW_REPORT)]
+while {[gets $report line] >= 0} {
+  if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew] && ![string match */* $name]} {
+    if {[llength [get_ports -quiet $name]] && $name ni $slow_ports} { lappend slow_ports $name }
+  }
+}
+close $report
+foreach name $slow_ports {
+  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
+  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
+  if {$driver eq ""} { error "eco: $name has no driving pin" }
+  set inst [[sta::sta_to_db_pin $driver] getInst]
+  set box [$inst getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set safe [string map {[ _ ] _} $name]
+  insert_buffer -net $net -buffer_cell BUFx6f_ASAP7_75t_R \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name u_eco_out_$safe -net_name eco_out_$safe
+  puts "eco: $name gets a buffer beside [$inst getName]"
+}
+
+# Setup and hold in mode func
+repair_timing -setup -setup_margin 5
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report "after repair, mixed parasitics"
+
+# Legalize, then find the touched nets
+detailed_placement
+check_placement -verbose
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    foreach net [lindex [eco_signature $inst] 3] { dict set touched $net 1 }
+    continue
+  }
+  set old [dict get $before $name]
+  set new [eco_signature $inst]
+  if {$old ne $new} {
+    foreach net [concat [lindex $old 3] [lindex $new 3]] { dict set touched $net 1 }
+  }
+  dict unset before $name
+}
+dict for {name old} $before {
+  foreach net [lindex $old 3] { dict set touched $net 1 }
+}
+set destroyed 0
+foreach name [dict keys $touched] {
+  set net [$block findNet $name]
+  if {$net eq "NULL" || [$net isSpecial]} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+puts "eco: [dict size $touched] nets touched, wires removed from $destroyed"
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -output_maze $::env(RESULTS_DIR)/eco_maze.log \
+  -verbose 1
+if {![design_is_routed]} { error "eco: the design has unrouted nets" }
+
+# Fill and supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+foreach inst $kept { $inst setDoNotTouch 0 }
+global_connect
+foreach inst $kept { $inst setDoNotTouch 1 }
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco: PASS, wrote 6_1_fill.odb"
