@@ -143,6 +143,28 @@ stands beside this table.
      - met with the 10 ps margin
      - 0
      - not run
+   * - r2
+     - b72faba
+     - as p4
+     - detailed route, fill, GDS (sign-off s1)
+     - 109,446 in the netlist
+     - 14,928 cells
+     - -12.4 (s1)
+     - -22.1 (flow)
+     - -129 shift, -12.0 func (s1)
+     - 0
+     - 0; drc passes
+   * - e2
+     - 06e51d4 and the dont-use fix
+     - as p4
+     - ECO on r2, rerouted, GDS (sign-off s3)
+     - 109,856 in the netlist
+     - 14,960 cells
+     - -27.9 (s3)
+     - -27.9 (s3)
+     - -22.6 shift FF, -0.7 func FF (s3)
+     - 0
+     - 0; drc passes
 
 Records: `First synthesis and sizing`_ (s1, p1), `Placement at 8 lanes`_
 (p1 to p4), `First clock tree`_ (c1) and `Designed clock tree and global route`_
@@ -568,3 +590,81 @@ centre buffer 174 ps, skew within clk 76.1 ps (within 80 ps), clk to
 ``axi_clk`` 57.5 ps, 34 tree pins over 80 ps of transition (worst 184 ps at the
 input of ``clkbuf_leaf_14_clk_free``), and the trunk on M6 and M7 but for one
 35 um run of ``clk_trunk_west`` on M5 beside the west port.
+
+ECO on the routed design
+------------------------
+
+``make eco`` runs ``flow/scripts/eco.tcl`` on a routed build with the
+parasitics and the slow-corner slew report of the full sign-off run on it. In
+one session it connects the kept clock cells' supplies, puts a delay chain
+after each reset port (a BUFx4 that drives the loads and HB4xp67 delay cells
+ahead of it, added until the late arrival at the synchronizer's first stage at
+FF has grown by the shift-mode hold miss of s1 plus 10 ps), runs the design
+repair, puts a BUFx6f beside the driver of each output port over the slew
+limit, repairs setup (5 ps margin) and hold (10 ps) in mode func, legalizes,
+removes the wires of every net whose cells were added, moved, resized or
+removed, routes those nets again (incremental global route, then detailed
+route), places the fill and writes ``6_1_fill.odb``, from which the flow's
+final report and GDS steps run.
+
+The first attempt, e1 (on r2, with s1's parasitics), routed clean (8,589, 419,
+308 and 0 violations) but broke setup: the flow's final report read WNS
+-132.4 ps, TNS -2,057 ps. The script had read the libraries without the
+flow's cell restrictions, which only the flow's own load step applies, and the
+design repair took HB1xp67 delay cells as repeaters (``wire43789``, 299 ps of
+slew on the rotator path ``s1_valid`` to ``s2_fine[18]``). Its sign-off run
+was stopped. The script now sets the flow's dont-use list and lets in
+HB4xp67 only while it builds the reset chains. The second attempt, e2, ran
+with that change:
+
+.. code-block:: text
+
+   eco: rst_n delayed by 121.5 ps at FF with 2 delay cells (116.0 ps needed at u_core_reset.sync_stage1$_DFF_P_/D)
+   eco: axi_rst_n delayed by 69.4 ps at FF with 1 delay cells (60.0 ps needed at u_axi_reset.sync_stage1$_DFF_P_/D)
+   [INFO RSZ-0038] Inserted 53 buffers in 52 nets.
+   [INFO RSZ-0032] Inserted 344 hold buffers.
+   eco: 5530 nets touched, wires removed from 5120
+
+The delays are measured by the late arrival at FF, since mode func, which the
+session times, has no hold check from the reset ports; through buffers and
+delay cells the early and late arrivals differ only by the edge.
+
+It routed clean (7,650, 338, 2 and 0 violations). The flow's final report on
+e2 read setup WNS -27.87 ps on one endpoint. Run s3 was the full ``signoff
+run`` on e2 (12 threads, about 33 min, configuration of commit 06e51d4 with
+the pending rows of s1):
+
+- now passing: structure and crossings (the configuration's corrections),
+  grid and ir (the balance buffers' supplies). Both failed in s3 only because
+  their pending rows still stood; ``--only grid`` then passed with the row
+  removed (run s3_grid), and ir's drop is 5.3 mV worst on VDD (0.76%) and
+  7.7 mV on VSS (1.10%), static, fed over the 17 M9 pin shapes of each net;
+- slack: setup func SS -27.9 ps, one endpoint (``u_rotator.s1_valid`` to
+  ``u_rotator.s2_fine[18]``; the repair reached +5.1 ps on mixed parasitics,
+  and the rerouting took it back); func SS hold now met; func FF hold -0.7 ps
+  (``in_data[42]``); shift hold -22.6 ps at FF and -1.9 ps at TT from
+  ``rst_n`` to ``u_core_reset.sync_stage1`` (was -129 ps): the chain was
+  sized on late arrivals at FF and fell short on the early edge;
+- electrical: 64 pins over the slew limit at SS (129 in s1), 8 at TT and FF;
+  the worst, ``scan_out[0]`` at 0.213 ns, got its buffer beside the driver,
+  where the long wire to the port stays behind it;
+- clocks: as s1 (port skew 52.2 ps at ``u_core_reset.sync_stage2``, 64.5 ps
+  of clock slew at TT);
+- mutants open as before; rtl as in s1 (249 registers, 1,869 s).
+
+.. code-block:: text
+
+   SIGNOFF FAIL rotary_attention (not signed off): 21 passed; failed: grid, ir; open: mutants, rtl, slack,
+   clocks, electrical
+
+``runs/signoff.csv`` now holds s3's figures (``--record``): cell area
+14,960 um2, wire length 998,180 um, power 173.0 mW, setup slack -27.9 ps, hold
+slack -22.6 ps.
+
+Own checks on e2: ``make check-cells`` SLVT 7.6% of 216,678 instances (fill
+and taps counted) and 96.7% of flops gated; ``make check-hold-buffers`` 6.16%;
+``make check-floorplan`` PASS; ``make scan-shift-sim`` PASS on all 8 chains of
+the final netlist (502 s); ``make check-clock`` with s3's parasitics (func,
+SS): clk insertion 440 ps mean, 499 ps worst, axi_clk 440 ps, skew within clk
+74.7 ps, 34 tree pins over 80 ps of transition, and the 35 um M5 run of
+``clk_trunk_west``. The idle-power check was not run on a routed build.

@@ -10,7 +10,7 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of run r2 after detailed routing (M2 blue, M3 green, M4
+The picture is the GDS of run r2 after detailed routing, before the ECO (M2 blue, M3 green, M4
 orange, M5 purple, M6 red, M7 cyan, M8 and M9 outlined): the key and value
 rings along the north edge, the angle tables on the west side, the convolution
 history and weights on the east side and the score buffer in the middle.
@@ -19,48 +19,54 @@ history and weights on the east side and the score buffer in the middle.
 
 The design is **not signed off**. The RTL is frozen (see the specification,
 RTL freeze). The flow takes it to a routed GDS with no routing violation (run
-r2), and the first full `signoff run` on it (run s1) ends in SIGNOFF FAIL with
-19 checks passed, among them drc, lvs, routing, equiv, gatesim, power and
-coverage. Still failing in s1: rtl (249 rotator and value-array registers
-whose next state the check cannot match to the RTL, cause not found), slack
-(setup -12.4 ps at SS; hold -129 ps in mode shift from the reset ports),
-electrical (129 pins over the slew limit), clocks (port skew 52 ps against
-46.9 ps at the reset synchronizer, clock slew 64.7 ps against 60 ps at TT),
-grid and ir (the clock balance buffers' supply pins), structure and crossings
-(both configuration entries, now corrected), and mutants (83%, open). Every
-miss has a row in `signoff/pending`. A scripted ECO on the routed database
-(`make eco`, `flow/scripts/eco.tcl`) targets slack, electrical and grid.
+r2), and a scripted ECO on that routed database (`make eco`, run e2) mends
+most of what the first full sign-off run (s1) found. The full `signoff run` on
+e2 (run s3) ends in SIGNOFF FAIL with 21 checks passed, among them drc, lvs, routing, equiv, gatesim,
+structure, crossings, power and coverage. Its two failures, grid and ir,
+are pending rows of s1 under which nothing failed any more; the rows are
+removed, and grid passed alone without its row (run s3_grid), so the verdict
+on e2 stands at SIGNOFF OPEN by the record of s3, not yet by a whole run. Open, each with a
+row in `signoff/pending`: rtl (249 rotator and value-array registers whose
+next state the check cannot match to the RTL, cause not found), slack (setup
+-27.9 ps at SS on one rotator endpoint; hold -22.6 ps in mode shift at FF from
+`rst_n`; -0.7 ps func FF), electrical (64 pins over the slew limit at SS),
+clocks (port skew 52 ps against 46.9 ps at the core reset synchronizer, clock
+slew 64.5 ps against 60 ps at TT), mutants (83%), the clock tree's insertion
+delay, transition and one M5 trunk run (`make check-clock`), and the placed
+instance count.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s1 (bench) |
+| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s3 (bench) |
 | MAC lanes | 8 to 16 | 8 | RTL |
-| placed instances | about 50,000 | 109,446 in the final netlist, taps and fill aside (open) | r2 |
-| synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s1 (size) |
-| setup WNS, both modes, SS/TT/FF, with the grade | 0 | -12.4 ps, func SS, 2 endpoints (open) | s1 |
-| hold WNS, both modes, SS/TT/FF | 0 | -12.0 ps func SS; -129 ps shift SS from the reset ports (open) | s1 |
-| routing | no violation | 0 after 7 iterations; drc, lvs and routing pass | r2, s1 |
-| core shape | 3:2 | 350.5 x 233.3 um | r2 |
-| cell area | | 14,928 um2 of standard cells, 57% utilization with macros | s1, r2 |
-| SLVT share | 28% of instances | 8.8% | c3, `make check-cells` |
-| mutants caught | 85% of 30, 70% of 20 | 83%, 70% (open) | s1 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | s1 (coverage) |
-| clk insertion delay, SS | 350 ps | 440 ps mean, 502 ps worst (open) | r2, `make check-clock` |
-| axi_clk insertion delay, SS | 420 ps | 439 ps (open) | r2 |
-| skew within clk, SS | 80 ps | 76.1 ps | r2 |
-| clock transition, SS | 80 ps | 34 tree pins over, worst 184 ps (open) | r2 |
-| trunk on M6 and M7 | only | all but 35 um of clk_trunk_west on M5 (open) | r2 |
-| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | r2, `make check-cells` |
-| hold buffer area | under 10% of cell area | 6.0% | r2, `make check-hold-buffers` |
-| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | r2, `make scan-shift-sim` |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 3.02% (1.579 of 52.338 mW), on the c2 tree | c2, `make check-idle-power` |
-| power at the sign-off workload | | 173.0 mW | s1 (power) |
+| placed instances | about 50,000 | 109,856 in the final netlist, 216,678 with taps and fill (open) | e2 |
+| synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s3 (size) |
+| setup WNS, both modes, SS/TT/FF, with the grade | 0 | -27.9 ps, func SS, 1 endpoint (open); -12.4 ps before the ECO | s3, s1 |
+| hold WNS, both modes, SS/TT/FF | 0 | -22.6 ps shift FF from `rst_n` (-129 ps before the ECO); -0.7 ps func FF (open) | s3, s1 |
+| slew | 0.15 ns | 64 pins over at SS, worst 0.213 ns at `scan_out[0]` (open) | s3 |
+| routing | no violation | 0; drc, lvs and routing pass | e2, s3 |
+| IR drop, static | see the specification | 5.3 mV (0.76%) on VDD, 7.7 mV (1.10%) on VSS | s3 (ir) |
+| core shape | 3:2 | 350.5 x 233.3 um | e2 |
+| SLVT share | 28% of instances | 7.6% of 216,678 with fill; 8.8% of 107,960 before fill | e2, c3, `make check-cells` |
+| mutants caught | 85% of 30, 70% of 20 | 83%, 70% (open) | s3 |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | coverage in CI and s3 |
+| clk insertion delay, SS | 350 ps | 440 ps mean, 499 ps worst (open) | e2, `make check-clock` |
+| axi_clk insertion delay, SS | 420 ps | 440 ps (open) | e2 |
+| skew within clk, SS | 80 ps | 74.7 ps | e2 |
+| clock transition, SS | 80 ps | 34 tree pins over, worst 184 ps (open) | e2 |
+| trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 (open) | e2 |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e2, `make check-cells` |
+| hold buffer area | under 10% of cell area | 6.16% | e2, `make check-hold-buffers` |
+| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e2, `make scan-shift-sim` |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 3.02% (1.579 of 52.338 mW), on the c2 tree; not run on a routed build | c2, `make check-idle-power` |
+| power at the sign-off workload, TT | | 173.0 mW | s3 (power) |
 | control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | synthesized netlist, `make reset-sim` |
-| IR drop | see the specification | not computed (open) | s1 (ir) |
 
 Figures come from the runs listed in `runs/README.rst`: c3, g2 and r2 at
 commit b72faba on the RTL of 2192712 (unchanged since), s1 with the sign-off
-configuration of commit 644c9c9.
+configuration of commit 644c9c9, the ECO e2 with the scripts of commit 06e51d4
+and the dont-use fix that follows it, and s3 on e2 with the configuration of
+06e51d4.
 
 ## Use
 
