@@ -155,7 +155,7 @@ stands beside this table.
      - 0
      - 0; drc passes
    * - e2
-     - 06e51d4 and the dont-use fix
+     - 06e51d4
      - as p4
      - ECO on r2, rerouted, GDS (sign-off s3)
      - 109,856 in the netlist

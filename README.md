@@ -64,8 +64,8 @@ instance count.
 
 Figures come from the runs listed in `runs/README.rst`: c3, g2 and r2 at
 commit b72faba on the RTL of 2192712 (unchanged since), s1 with the sign-off
-configuration of commit 644c9c9, the ECO e2 with the scripts of commit 06e51d4
-and the dont-use fix that follows it, and s3 on e2 with the configuration of
+configuration of commit 644c9c9, the ECO e2 with the scripts of commit 06e51d4,
+and s3 on e2 with the configuration of
 06e51d4.
 
 ## Use
