@@ -668,3 +668,13 @@ the final netlist (502 s); ``make check-clock`` with s3's parasitics (func,
 SS): clk insertion 440 ps mean, 499 ps worst, axi_clk 440 ps, skew within clk
 74.7 ps, 34 tree pins over 80 ps of transition, and the 35 um M5 run of
 ``clk_trunk_west``. The idle-power check was not run on a routed build.
+
+Run s4 repeated the full ``signoff run`` on e2 with those two rows removed
+(14 threads, about 32 min, commit cb3a459):
+
+.. code-block:: text
+
+   SIGNOFF OPEN rotary_attention (not signed off): 24 passed; open: mutants, rtl, slack, clocks, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its figures lie within 2% of ``runs/signoff.csv`` (the record check passed).

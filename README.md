@@ -21,11 +21,10 @@ The design is **not signed off**. The RTL is frozen (see the specification,
 RTL freeze). The flow takes it to a routed GDS with no routing violation (run
 r2), and a scripted ECO on that routed database (`make eco`, run e2) mends
 most of what the first full sign-off run (s1) found. The full `signoff run` on
-e2 (run s3) ends in SIGNOFF FAIL with 21 checks passed, among them drc, lvs, routing, equiv, gatesim,
-structure, crossings, power and coverage. Its two failures, grid and ir,
-are pending rows of s1 under which nothing failed any more; the rows are
-removed, and grid passed alone without its row (run s3_grid), so the verdict
-on e2 stands at SIGNOFF OPEN by the record of s3, not yet by a whole run. Open, each with a
+e2 (run s3) ended in SIGNOFF FAIL only on two pending rows of s1 that no
+longer applied (grid, ir); with them removed, the full run s4 on e2 ends in
+SIGNOFF OPEN with 24 checks passed, among them drc, lvs, routing, equiv,
+gatesim, structure, crossings, grid, ir, power, coverage and record. Open, each with a
 row in `signoff/pending`: rtl (249 rotator and value-array registers whose
 next state the check cannot match to the RTL, cause not found), slack (setup
 -27.9 ps at SS on one rotator endpoint; hold -22.6 ps in mode shift at FF from
