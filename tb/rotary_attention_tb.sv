@@ -30,16 +30,20 @@ module rotary_attention_tb;
   localparam int MAX_CHUNKS   = 64;
 
   // Stream group sizes
-  localparam int SWAP_WORDS       = 4320;
-  localparam int WEIGHT_WORDS     = 256;
-  localparam int FRAME_WORDS      = 48;
-  localparam int ATTENTION_WORDS  = 128;
+  localparam int SWAP_WORDS        = 4320;
+  localparam int WEIGHT_WORDS      = 256;
+  localparam int FRAME_WORDS       = 48;
+  localparam int ATTENTION_WORDS   = 128;
+  localparam int CONVOLUTION_WORDS = 128;
 
   // Limits
   localparam int CORE_RESET_CYCLES = 8;
   localparam int AXI_RESET_CYCLES  = 4;
   localparam int AXI_TIMEOUT       = 4096;
   localparam int STALL_LIMIT       = 40000;
+
+  // Convolution of 8 frames at 16 lanes, 16 channel groups of 16 steps a frame
+  localparam int CONVOLUTION_CYCLES = 8 * 256;
 
   localparam int CORRUPT_TAG        = 1;
   localparam int CORRUPT_CLEAR_LAST = 2;
@@ -190,6 +194,8 @@ module rotary_attention_tb;
   int     out_stall_longest = 1;
   int     conv_stall_cycles = 0;
   int     history_stall_cycles = 0;
+  bit     conv_time_check = 1'b0;
+  longint conv_first_cycle = 0;
   int     out_taken_total = 0;
   longint hold_exempt_first = -1;
   longint hold_exempt_last = -2;
@@ -506,6 +512,18 @@ module rotary_attention_tb;
       end
     end
 
+    // Time the convolution results
+    if (tag == 2'd0) begin
+      for (int k = 0; k < chunks_run; k++) begin
+        if (index == out_first(k, 0) + ATTENTION_WORDS) begin
+          conv_first_cycle = cycle;
+        end
+        if (index == out_first(k, 0) + ATTENTION_WORDS + CONVOLUTION_WORDS - 1) begin
+          check_conv_time(k, cycle - conv_first_cycle);
+        end
+      end
+    end
+
     // Count completed chunk-layers
     if (tag == 2'd2 && last) begin
       chunk = first_incomplete() - 1;
@@ -516,6 +534,19 @@ module rotary_attention_tb;
                        chunk, out_ptr[0], out_ptr[1]));
       end
       note($sformatf("chunk-layer %0d complete (outputs %0d/%0d/%0d)", chunk, out_ptr[0], out_ptr[1], out_ptr[2]));
+    end
+  endtask
+
+  // Hold the convolution to its share of the frame time
+  // With the consumer always ready, the results of 8 frames go out within the convolution's cycles at LANES
+  // lanes. The first result waits for the GLU of frame 0, which the span leaves out.
+  task automatic check_conv_time(int chunk, longint span);
+    longint limit;
+    limit = (mac_lanes > 0) ? CONVOLUTION_CYCLES * 16 / mac_lanes : CONVOLUTION_CYCLES * 2;
+    note($sformatf("convolution results of chunk-layer %0d sent in %0d cycles (limit %0d)", chunk, span, limit));
+    if (conv_time_check && span > limit) begin
+      fail($sformatf("convolution results of chunk-layer %0d took %0d cycles with the consumer always ready, limit %0d",
+                     chunk, span, limit));
     end
   endtask
 
@@ -1138,6 +1169,7 @@ module rotary_attention_tb;
       out_stall_permille = 20;
       out_stall_longest = 60;
     end
+    conv_time_check = !stalls;
     start_streams();
     wait_run_done();
     final_checks(1'b1, 1'b0);
@@ -1155,6 +1187,7 @@ module rotary_attention_tb;
     $display("FIGURE mac_lanes %0d", mac_lanes);
     gap_index = int'(meta[6]);
     gap_chunk = (gap_index > 0) ? chunk_of_header(gap_index + 1) : -1;
+    conv_time_check = 1'b1;
     start_streams();
 
     // Insert the idle gap
