@@ -8,6 +8,8 @@
 ECO_FROM    ?= build/flow
 ECO_WORK    ?= build/flow_eco
 ECO_SIGNOFF ?= $(SIGNOFF_OUT)
+ECO_EDITS   ?= flow/scripts/eco_round1.tcl
+ECO_TRIAL   ?= 0
 
 ECO_FROM_RESULTS = $(ECO_FROM)/results/asap7/rotary_attention/base
 ECO_RESULTS      = $(ECO_WORK)/results/asap7/rotary_attention/base
@@ -31,6 +33,8 @@ eco:
 	ECO_ODB=$(abspath $(ECO_FROM_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) \
 	  ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF)/parasitics/SS.spef) ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF)/parasitics/FF.spef) \
 	  ECO_SLEW_REPORT=$(abspath $(ECO_SIGNOFF)/timing/func/SS/max_slew.rpt) \
+	  ECO_HOLD_REPORTS="$(abspath $(ECO_SIGNOFF)/timing/func/FF/hold.rpt $(ECO_SIGNOFF)/timing/shift/FF/hold.rpt)" \
+	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_TRIAL=$(ECO_TRIAL) \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
 	grep -q "^eco: PASS" $(ECO_LOGS)/6_eco.log
-	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	test "$(ECO_TRIAL)" = 1 || $(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -1,20 +1,4 @@
-# Timing and electrical ECO on the routed database
-#
-# Run by make eco (mk/eco.mk) in a work folder of its own, from the routed 6_final.odb of another build and the
-# parasitics that the sign-off command extracted from it. It mends what the full sign-off run found:
-#
-# - supply pins of the clock balance buffers, which the flow's global_connect skips once they are kept from repair;
-# - pins over the slew limit (design repair, and a buffer by the driver of each output port over it);
-# - hold in mode shift on the reset ports, which mode func leaves untimed (a false hold path from an asynchronous
-#   port): a delay chain after each port, grown until the pins that missed gain the delay that they need;
-# - setup and hold in mode func (timing repair with the flow's margins).
-#
-# The cells that it adds or moves are placed legally, the wires of every net that they touch are removed, and
-# global and detailed routing are run for those nets only. The result is written as 6_1_fill.odb and 6_1_fill.sdc,
-# from which the flow's final report and GDS steps run.
-#
-# Environment: ECO_ODB (routed database), ECO_SPEF_SLOW and ECO_SPEF_FAST (sign-off parasitics), ECO_SDC (the
-# flow's 6_final.sdc of that build), ECO_SLEW_REPORT (the sign-off run's slow-corner slew report), RESULTS_DIR and REPORTS_DIR, and the flow's platform variables.
+# ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -114,42 +98,63 @@ proc eco_delay_port {port pin need} {
   puts [format "eco: %s delayed by %.1f ps at FF with %d delay cells (%.1f ps needed at %s)" $port \
     [expr {[eco_arrival $pin fast] - $start}] $count $need $pin]
 }
-eco_delay_port rst_n {u_core_reset.sync_stage1$_DFF_P_/D} 116.0
-eco_delay_port axi_rst_n {u_axi_reset.sync_stage1$_DFF_P_/D} 60.0
-
-# Slew
-# Design repair takes the nets; output ports over the limit get a buffer beside their driver.
-repair_design
-# The ports come from the sign-off run's slew report (ECO_SLEW_REPORT): every violated line without a pin name.
-if {![info exists ::env(ECO_SLEW_REPORT)] || ![file exists $::env(ECO_SLEW_REPORT)]} {
-  error "eco: ECO_SLEW_REPORT is unset or missing"
-}
-set slow_ports {}
-set report [open $::env(ECO_SLEW_REPORT)]
-while {[gets $report line] >= 0} {
-  if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew] && ![string match */* $name]} {
-    if {[llength [get_ports -quiet $name]] && $name ni $slow_ports} { lappend slow_ports $name }
+# Output ports over the slew limit in a sign-off slew report: every violated line without a pin name
+proc eco_slow_ports {path} {
+  if {![file exists $path]} { error "eco: $path is missing" }
+  set ports {}
+  set report [open $path]
+  while {[gets $report line] >= 0} {
+    if {[regexp {^(\S+)\s+\S+\s+(\S+)\s+\S+\s+\(VIOLATED\)} $line -> name slew] && ![string match */* $name]} {
+      if {[llength [get_ports -quiet $name]] && $name ni $ports} { lappend ports $name }
+    }
   }
-}
-close $report
-foreach name $slow_ports {
-  set net [get_nets [[[$block findBTerm $name] getNet] getName]]
-  set driver [lindex [get_pins -of_objects $net -filter "direction == output"] 0]
-  if {$driver eq ""} { error "eco: $name has no driving pin" }
-  set inst [[sta::sta_to_db_pin $driver] getInst]
-  set box [$inst getBBox]
-  set dbu [$block getDbUnitsPerMicron]
-  set safe [string map {[ _ ] _} $name]
-  insert_buffer -net $net -buffer_cell BUFx6f_ASAP7_75t_R \
-    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
-    -buffer_name u_eco_out_$safe -net_name eco_out_$safe
-  puts "eco: $name gets a buffer beside [$inst getName]"
+  close $report
+  return $ports
 }
 
-# Setup and hold in mode func
-repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+# Input ports other than the resets that start a violated path in sign-off hold reports
+proc eco_late_ports {paths} {
+  set ports {}
+  foreach path $paths {
+    if {![file exists $path]} { error "eco: $path is missing" }
+    set report [open $path]
+    set start ""
+    while {[gets $report line] >= 0} {
+      if {[regexp {^Startpoint: (\S+) \(input port} $line -> name]} {
+        set start $name
+      } elseif {[regexp {^Startpoint:} $line]} {
+        set start ""
+      } elseif {[regexp {slack \(VIOLATED\)} $line] && $start ni [concat {"" rst_n axi_rst_n} $ports]} {
+        lappend ports $start
+      }
+    }
+    close $report
+  }
+  return $ports
+}
+
+# Put a buffer of the given cell by a port, on the port's side of its net
+proc eco_port_buffer {name cell prefix} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set bterm [$block findBTerm $name]
+  set box [[lindex [$bterm getBPins] 0] getBBox]
+  set safe [string map {[ _ ] _} $name]
+  insert_buffer -net [get_nets [[$bterm getNet] getName]] -buffer_cell $cell \
+    -location [list [expr {double([$box xMin]) / $dbu}] [expr {double([$box yMin]) / $dbu}]] \
+    -buffer_name u_eco_${prefix}_$safe -net_name eco_${prefix}_$safe
+}
+
+# Edits of this round
+if {![info exists ::env(ECO_EDITS)] || ![file exists $::env(ECO_EDITS)]} { error "eco: ECO_EDITS is unset or missing" }
+source $::env(ECO_EDITS)
 eco_report "after repair, mixed parasitics"
+
+# Stop here in a trial, which judges the edits on mixed parasitics and writes nothing
+if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
+  puts "eco: PASS, trial ends before legalization"
+  exit
+}
 
 # Legalize, then find the touched nets
 detailed_placement
