@@ -165,6 +165,28 @@ stands beside this table.
      - -22.6 shift FF, -0.7 func FF (s3)
      - 0
      - 0; drc passes
+   * - e3
+     - 332cf5d
+     - as p4
+     - ECO round 2 on e2, rerouted, GDS (sign-off s5)
+     - 110,098 in the netlist
+     - 14,987 cells
+     - +11.7 (s5)
+     - 0 (s5)
+     - -0.2 func and shift FF (s5)
+     - 0
+     - 0; drc passes
+   * - e4
+     - 332cf5d
+     - as p4
+     - ECO round 3 on e3, rerouted, GDS (sign-off s6t, timing only)
+     - not counted
+     - not counted
+     - -4.2 (s6t)
+     - -7.0 (s6t)
+     - -0.3 func and shift FF (s6t)
+     - 0
+     - 0 (router)
 
 Records: `First synthesis and sizing`_ (s1, p1), `Placement at 8 lanes`_
 (p1 to p4), `First clock tree`_ (c1) and `Designed clock tree and global route`_
@@ -678,3 +700,164 @@ Run s4 repeated the full ``signoff run`` on e2 with those two rows removed
    not applicable: frozen, antenna, rebuilt, levels, faults
 
 Its figures lie within 2% of ``runs/signoff.csv`` (the record check passed).
+
+Second and third ECO rounds
+---------------------------
+
+``flow/scripts/eco.tcl`` now sources the edits of one round from
+``ECO_EDITS``: ``eco_round1.tcl`` is the e2 edit set unchanged, and each later
+round is written from the reports of the sign-off run on the build before it.
+``ECO_TRIAL=1`` stops a round before legalization, so that its edits can be
+judged on mixed parasitics in about 4 minutes.
+
+Round 2 (``eco_round2.tcl``, build e3 from e2 and the parasitics and reports
+of s4) took the causes that s4 showed:
+
+- ``clkbuf_leaf_14_clk_free`` stands beside the west port with the core reset
+  synchronizer, 120 um from the level-1 buffer that drove it, so its input
+  slew was 184 ps and its registers were clocked 52 ps after the mean of the
+  port registers. A BUFx12f halfway on that wire now drives it. A trial that
+  fed it from the level-0 buffer instead put it 45 ps before the mean, too
+  early. With the synchronizer near the mean, the shift-mode hold from
+  ``rst_n`` no longer needs a longer delay chain;
+- two key ring registers 80 and 98 um from their leaf buffer
+  (``u_key_ring.rd_data[118]`` set the 64.5 ps clock slew at TT) moved to the
+  nearest leaf of the same gate;
+- one more delay cell on ``axi_rst_n`` (shift FF hold was -1.3 ps);
+- a buffer by the ``scan_out[0]`` port, and a BUFx2 by ``in_data[42]`` for
+  hold, since sign-off reads input ports about 10 ps tighter than the session;
+- design repair with ``scan_en`` and ``test_mode`` free of case analysis, so
+  that their nets were repaired as well (138 slew violations, 185 buffers);
+- setup repair to 20 ps (150 endpoints), hold repair to the flow's 10 ps
+  (49 buffers).
+
+A first trial read the pin properties as ns where they are ps and upsized
+every clock buffer (1,806 hold buffers followed); it was discarded before
+routing. The round touched 7,128 nets, which routed clean in 34 min 44 s on
+10 threads (11,773, 503, 267, 6, 2, 2 and 0 violations, peak 38.6 GB). The
+flow's final report read setup WNS +10.6 ps and TNS 0.
+
+Run s5 was the full ``signoff run`` on e3 with the rtl entry (40 min 36 s on
+11 threads):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rotary_attention (not signed off): 25 passed; failed: clocks, record; open: slack, electrical;
+   not applicable: frozen, antenna, rebuilt, levels, faults
+
+clocks failed only on its pending row, which no longer applied (port skew and
+clock slew both pass), and record because setup and hold had moved away from
+the recorded figures of s3. rtl passed (15,687 of 15,688 registers proved,
+one on random cycles) and mutants passed (26 of 30 and 14 of 20).
+
+=====================================  ==================  ==================
+item                                   s4 (e2)             s5 (e3)
+=====================================  ==================  ==================
+setup, func SS                         -27.9 ps            +11.7 ps
+hold, worst                            -22.6 ps shift FF   -0.2 ps func FF
+slew pins over 0.15 ns, SS             64                  14
+port skew at SS                        52.2 ps (46.9)      passes
+clock-pin slew at TT                   64.5 ps (60)        passes
+rtl                                    249 registers       passes
+mutants                                25 of 30            26 of 30
+=====================================  ==================  ==================
+
+What s5 left: one hold miss of -0.2 ps at FF on ``scan_in[1]`` to
+``u_score_array.key_code[82]/SI``, and 14 slew pins at SS. The worst two came
+from round 2 itself. Its port buffer was put in with ``insert_buffer -net``,
+which also hung the net's one internal load (``load_slew31059``, beside the
+driver at the far end of the die) behind the buffer, so the wire ran 190 um to
+the port and back. Five value ring leaf inputs on one level-1 clock net were
+at 151 to 161 ps at every corner, a wire-bound edge that round 2's upsizing of
+their driver had not cured.
+
+Round 3 (``eco_round3.tcl``, build e4 from e3 and s5) puts that load back
+ahead of the port buffer and halves the wire to the port with a repeater,
+splits the five value ring leaves onto a BUFx12f at their centroid, repairs
+slew again with the test inputs free (slew margin 15 ps), buffers
+``scan_in[1]`` for hold and repairs setup to 5 ps.
+
+Clock tree trials k4 (CTS only)
+-------------------------------
+
+Runs k4a to k4f rebuilt the ``clk`` tree on the placement of c3 to find where
+its 440 ps go and what the insertion budget of 350 ps would take. They were
+judged with ``make check-clock CLOCK_ROUTED=0`` (placement estimate, func,
+SS) and ``make check-hold-buffers``, and none was routed. The scripts of k4f
+are kept as ``runs/k4_clock_tree.patch`` against ``flow/scripts/clock_trunk.tcl``
+and ``flow/scripts/post_cts.tcl`` of commit b72faba. The flow does not use them,
+because the routed build (r2 and its ECOs) came from the c3 scripts.
+
+The trace of c3 showed three causes. The rotator pipeline's 1,227 registers
+sit in the west half, but their root gate hung on the centre buffer, so their
+clock ran 185 um east and back; the tree builder put one more fanout-1 buffer
+(32 to 37 ps) ahead of the register trees of the rotator and value array
+gates; and the balance rounds overshot and raised their own target from 371
+to 408 ps. k4d and k4f add a tap buffer beside the halfway trunk buffer for
+the west root gates, remove the extra buffer, fix the balance target at the
+latest branch mean and give each load of a gate its own balance chain.
+
+==========  ==================  ========  ==========  ==================  ================
+attempt     clk mean / worst    axi_clk   skew clk    pins over 80 ps     hold buffers
+==========  ==================  ========  ==========  ==================  ================
+c3          440.0 / 481.3       445.4     46.0        35 (114.8)          11,067, 5.51%
+k4c         404.6 / 446.5       414.0     52.5        46 (147.9)          12,421, 6.08%
+k4d         387.1 / 420.3       402.7     54.8        32 (114.8)          10,800, 5.34%
+k4e         394.2 / 427.5       406.0     52.1        23 (111.8)          11,372, 5.61%
+k4f         387.1 / 420.3       402.7     54.8        29 (114.8)          10,761, 5.33%
+==========  ==================  ========  ==========  ==================  ================
+
+k4a and k4b (clusters of 40 with BUFx16f leaves) stopped in the setup repair
+with ``[ERROR EST-0104] inconsistent parasitics state``, which a fresh
+``estimate_parasitics -placement`` ahead of the repair avoids. Setup and hold
+were met after the post-tree repair in every finished attempt.
+
+The best attempt is still 37 to 70 ps over the budget. The value array's chain
+gate sets the target: its clock runs about 255 um from the port to the root
+gate (216 ps at the gate's output), then through a second clock gate (34 ps)
+and a tree of 8,000 registers over 120 x 80 um (163 ps). More trunk repeaters
+do not pay at SS with the grade (a BUFx24 stage costs 27 to 30 ps, so four
+50 um legs would take about 135 ps against 104 for two), and the routed trunk
+of c3 (174 ps) was slower than its M5 estimate (152 ps). Meeting 350 ps needs
+a floorplan or RTL change: the value array nearer the clock port, or the chain
+gate's enable folded into its root gate so that one gate level goes. The
+insertion item stays open.
+
+Round 3 routed clean (14,274, 754, 314, 2 and 0 violations), but it had
+touched 11,730 nets, since legalization moved the neighbours of its 600 new
+cells. Run s6t judged e4 for slack, electrical and clocks only (32 min):
+
+.. code-block:: text
+
+   OPEN  electrical   11 of 13 items passed
+         fail slew/func/SS: 4 pins over; worst hold44771/Y 0.2325 ns (at most 0.15)
+   OPEN  slack        33 of 36 items passed
+         fail setup/func/SS: -0.004153 ns, u_stream_in.key_held to u_stream_out.spare_data[56]; 3 of 34275 endpoints
+         fail hold/func/FF: -0.000342 ns, in_data[53] to u_stream_in.tail_data[53]; 1 of 34271 endpoints
+
+clocks passed. The scan_out[0] and value ring slews were gone, but round 3
+had repaired setup only to 5 ps on mixed parasitics and lost about 10 ps in
+the rerouting, and its hold repair came after its slew repair, so one new hold
+buffer (``hold44771``, a BUFx2 on bit 64 of the write data of three value ring
+banks) drove 232 ps. Each round so far has also uncovered one more input port
+a fraction of a picosecond short of hold (``in_data[42]``, ``scan_in[1]``,
+``in_data[53]``), with ``in_data[60]``, ``[110]``, ``[32]`` and ``[82]``
+within 3 ps.
+
+Round 4 (``eco_round4.tcl``, build e5 from e4 and s6t) repairs slew with the
+test inputs free, buffers every data input whose loads have less than 15 ps of
+hold slack in the session (24 ports: five ``in_data`` bits and 19 AXI inputs),
+repairs setup to 15 ps and hold to 10 ps, and repairs slew once more after the
+hold repair. Its trial (``ECO_TRIAL=1``, 3.5 min) ended at setup +15.1 ps and
+hold +10.0 ps on mixed parasitics. A first attempt locked every unchanged cell
+during legalization and touched only 4,526 nets, but detailed routing stopped
+in its third iteration with ``[ERROR DRT-1231] Pin
+u_value_array.u_conv.u_glu.gate[45]$_DFFE_PP_/SE does not have access point``
+after 52 min. The round now legalizes as rounds 2 and 3 did.
+
+The idle-power check ran on a routed build for the first time: on e3 with the
+TT parasitics of s5 (``make check-idle-power``, 32 min on 4 threads), idle
+standard-cell power over the testbench's gap is 1.428 mW, 3.29% of the
+43.442 mW under load (limit 15%), with 99.5% of the nets annotated from the
+simulation. Own checks on e3: ``make check-cells`` SLVT 7.7% of 216,843
+instances and 96.7% of flops gated, ``make check-hold-buffers`` 6.18%.

@@ -157,7 +157,23 @@ if {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)} {
 }
 
 # Legalize, then find the touched nets
+# A round that sets eco_lock_unchanged holds every cell with its old place and master during legalization, so
+# that only new and resized cells move and the rerouting stays local. Round 3 moved neighbours freely and touched
+# 11,730 nets.
+set locked {}
+if {[info exists eco_lock_unchanged] && $eco_lock_unchanged} {
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+    if {[lrange [dict get $before $name] 0 2] eq [lrange [eco_signature $inst] 0 2]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  puts "eco: [llength $locked] unchanged cells locked for legalization"
+}
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 set touched [dict create]
 foreach inst [$block getInsts] {

@@ -19,53 +19,53 @@ history and weights on the east side and the score buffer in the middle.
 
 The design is **not signed off**. The RTL is frozen (see the specification,
 RTL freeze). The flow takes it to a routed GDS with no routing violation (run
-r2), and a scripted ECO on that routed database (`make eco`, run e2) mends
-most of what the first full sign-off run (s1) found. The full `signoff run` on
-e2 (run s3) ended in SIGNOFF FAIL only on two pending rows of s1 that no
-longer applied (grid, ir); with them removed, the full run s4 on e2 ends in
-SIGNOFF OPEN with 24 checks passed, among them drc, lvs, routing, equiv,
-gatesim, structure, crossings, grid, ir, power, coverage and record. Open, each with a
-row in `signoff/pending`: rtl (249 rotator and value-array registers whose
-next state the check cannot match to the RTL, cause not found), slack (setup
--27.9 ps at SS on one rotator endpoint; hold -22.6 ps in mode shift at FF from
-`rst_n`; -0.7 ps func FF), electrical (64 pins over the slew limit at SS),
-clocks (port skew 52 ps against 46.9 ps at the core reset synchronizer, clock
-slew 64.5 ps against 60 ps at TT), mutants (83%), the clock tree's insertion
-delay, transition and one M5 trunk run (`make check-clock`), and the placed
-instance count.
+r2), and scripted ECO rounds on the routed database (`make eco`, one edit file
+a round) mend what each full sign-off run finds. The last full `signoff run`,
+s5 on the round-2 build e3, passed 25 checks, among them drc, lvs, routing,
+equiv, rtl, gatesim, mutants, clocks, structure, crossings, grid, ir and
+power. It failed clocks only on a pending row that no longer applied, and
+record because setup and hold moved away from the recorded figures. Still
+open in s5, each with a row in `signoff/pending`: slack (hold -0.2 ps at FF
+on one input port path, setup met with 11.7 ps) and electrical (14 pins over
+the slew limit at SS). Rounds 3 and 4 (builds e4 and e5) work on those. Also
+open: the clock tree's insertion delay, transition and one M5 trunk run
+(`make check-clock`), and the placed instance count.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s3 (bench) |
+| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s5 (bench) |
 | MAC lanes | 8 to 16 | 8 | RTL |
-| placed instances | about 50,000 | 109,856 in the final netlist, 216,678 with taps and fill (open) | e2 |
-| synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s3 (size) |
-| setup WNS, both modes, SS/TT/FF, with the grade | 0 | -27.9 ps, func SS, 1 endpoint (open); -12.4 ps before the ECO | s3, s1 |
-| hold WNS, both modes, SS/TT/FF | 0 | -22.6 ps shift FF from `rst_n` (-129 ps before the ECO); -0.7 ps func FF (open) | s3, s1 |
-| slew | 0.15 ns | 64 pins over at SS, worst 0.213 ns at `scan_out[0]` (open) | s3 |
-| routing | no violation | 0; drc, lvs and routing pass | e2, s3 |
-| IR drop, static | see the specification | 5.3 mV (0.76%) on VDD, 7.7 mV (1.10%) on VSS | s3 (ir) |
-| core shape | 3:2 | 350.5 x 233.3 um | e2 |
-| SLVT share | 28% of instances | 7.6% of 216,678 with fill; 8.8% of 107,960 before fill | e2, c3, `make check-cells` |
-| mutants caught | 85% of 30, 70% of 20 | 83%, 70% (open) | s3 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | coverage in CI and s3 |
+| placed instances | about 50,000 | 110,098 in the final netlist, 216,843 with taps and fill (open) | e3 |
+| synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s5 (size) |
+| setup WNS, both modes, SS/TT/FF, with the grade | 0 | +11.7 ps (func SS) | s5 |
+| hold WNS, both modes, SS/TT/FF | 0 | -0.2 ps, func and shift FF, one endpoint `scan_in[1]` (open) | s5 |
+| slew | 0.15 ns | 14 pins over at SS, worst 0.179 ns (open) | s5 |
+| clock-pin slew at TT, port-register skew | 60 ps, 46.9 ps | both pass | s5 (clocks) |
+| routing | no violation | 0; drc, lvs and routing pass | e3, s5 |
+| RTL against the final netlist | equal | 15,687 of 15,688 registers proved, one on random cycles | s5 (rtl) |
+| IR drop, static | see the specification | passes (0.76% VDD, 1.10% VSS in s3) | s5 (ir) |
+| core shape | 3:2 | 350.5 x 233.3 um | e3 |
+| SLVT share | 28% of instances | 7.7% of 216,843 with fill | e3, `make check-cells` |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s5 |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | coverage in CI and s5 |
 | clk insertion delay, SS | 350 ps | 440 ps mean, 499 ps worst (open) | e2, `make check-clock` |
 | axi_clk insertion delay, SS | 420 ps | 440 ps (open) | e2 |
 | skew within clk, SS | 80 ps | 74.7 ps | e2 |
 | clock transition, SS | 80 ps | 34 tree pins over, worst 184 ps (open) | e2 |
 | trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 (open) | e2 |
-| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e2, `make check-cells` |
-| hold buffer area | under 10% of cell area | 6.16% | e2, `make check-hold-buffers` |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e3, `make check-cells` |
+| hold buffer area | under 10% of cell area | 6.18% | e3, `make check-hold-buffers` |
 | scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e2, `make scan-shift-sim` |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 3.02% (1.579 of 52.338 mW), on the c2 tree; not run on a routed build | c2, `make check-idle-power` |
-| power at the sign-off workload, TT | | 173.0 mW | s3 (power) |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 3.29% (1.428 of 43.442 mW) | e3 with the TT parasitics of s5, `make check-idle-power` |
+| power at the sign-off workload, TT | | 173.0 mW | s5 (power) |
 | control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | synthesized netlist, `make reset-sim` |
 
 Figures come from the runs listed in `runs/README.rst`: c3, g2 and r2 at
-commit b72faba on the RTL of 2192712 (unchanged since), s1 with the sign-off
-configuration of commit 644c9c9, the ECO e2 with the scripts of commit 06e51d4,
-and s3 on e2 with the configuration of
-06e51d4.
+commit b72faba on the RTL of 2192712 (unchanged since), the ECO rounds e2
+(scripts of 06e51d4) and e3 (round 2, commit 332cf5d), and s5, the full
+sign-off run on e3 with the configuration of commit 332cf5d. The clock-tree
+figures are from e2; e3 changed the tree only at one leaf, two sinks and one
+driver.
 
 ## Use
 
@@ -80,7 +80,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages into `build/flow` |
 | `make signoff` | the flow to the GDS, then `make signoff-checks` (not run from a clean checkout in one go; its stages were run one by one) |
 | `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` and every own check on an existing build, each judged against `signoff/pending` |
-| `make eco ECO_FROM=FOLDER ECO_WORK=FOLDER` | scripted ECO on a routed build from the sign-off run's parasitics and reports, then the final report and GDS |
+| `make eco ECO_FROM=FOLDER ECO_WORK=FOLDER ECO_SIGNOFF=FOLDER ECO_EDITS=FILE` | one scripted ECO round (`flow/scripts/eco_round*.tcl`) on a routed build from the sign-off run's parasitics and reports, then the final report and GDS; `ECO_TRIAL=1` stops before legalization |
 | `make check-clock`, `make check-hold-buffers` | insertion delay by segment, skew, clock transition and trunk layers at each corner and mode, and the hold-buffer area |
 | `make views` | hand-off views into `build/views` (see `doc/integration.rst`) |
 | `make check-idle-power`, `make reset-sim` | idle against full-load power from a gate-level simulation of the workload run, and the four-state reset simulation |
