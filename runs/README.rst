@@ -861,3 +861,13 @@ standard-cell power over the testbench's gap is 1.428 mW, 3.29% of the
 43.442 mW under load (limit 15%), with 99.5% of the nets annotated from the
 simulation. Own checks on e3: ``make check-cells`` SLVT 7.7% of 216,843
 instances and 96.7% of flops gated, ``make check-hold-buffers`` 6.18%.
+
+Own checks on e3 as well: ``make scan-shift-sim`` passed on all 8 chains of the
+final netlist (424 s), and ``make check-clock-func-slow`` with the SS
+parasitics of s5 read clk insertion 439.2 ps mean and 500.2 ps worst, axi_clk
+439.3 ps, port to the centre buffer 173.6 ps, skew within clk 76.5 ps, 25 tree
+pins over 80 ps of transition (worst 160.8 ps at
+``clkbuf_leaf_15_u_gate_value_ring.gclk/A``, the net that round 3 splits),
+and two trunk runs off M6 and M7: the 34.9 um of ``clk_trunk_west`` on M5 and
+2.7 um of ``clk_free`` on M3. The other three sessions of ``make check-clock``
+were not run on e3.

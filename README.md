@@ -48,14 +48,14 @@ open: the clock tree's insertion delay, transition and one M5 trunk run
 | SLVT share | 28% of instances | 7.7% of 216,843 with fill | e3, `make check-cells` |
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s5 |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | coverage in CI and s5 |
-| clk insertion delay, SS | 350 ps | 440 ps mean, 499 ps worst (open) | e2, `make check-clock` |
-| axi_clk insertion delay, SS | 420 ps | 440 ps (open) | e2 |
-| skew within clk, SS | 80 ps | 74.7 ps | e2 |
-| clock transition, SS | 80 ps | 34 tree pins over, worst 184 ps (open) | e2 |
-| trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 (open) | e2 |
+| clk insertion delay, SS | 350 ps | 439 ps mean, 500 ps worst (open); 387/420 ps at CTS in trial k4f | e3 with s5's parasitics, `make check-clock` |
+| axi_clk insertion delay, SS | 420 ps | 439 ps (open) | e3 |
+| skew within clk, SS | 80 ps | 76.5 ps | e3 |
+| clock transition, SS | 80 ps | 25 tree pins over, worst 161 ps (open) | e3 |
+| trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 and 2.7 um of `clk_free` on M3 (open) | e3 |
 | flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e3, `make check-cells` |
 | hold buffer area | under 10% of cell area | 6.18% | e3, `make check-hold-buffers` |
-| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e2, `make scan-shift-sim` |
+| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e3, `make scan-shift-sim` |
 | idle standard-cell power over the gap, TT | at most 15% of full load | 3.29% (1.428 of 43.442 mW) | e3 with the TT parasitics of s5, `make check-idle-power` |
 | power at the sign-off workload, TT | | 173.0 mW | s5 (power) |
 | control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | synthesized netlist, `make reset-sim` |
@@ -64,8 +64,8 @@ Figures come from the runs listed in `runs/README.rst`: c3, g2 and r2 at
 commit b72faba on the RTL of 2192712 (unchanged since), the ECO rounds e2
 (scripts of 06e51d4) and e3 (round 2, commit 332cf5d), and s5, the full
 sign-off run on e3 with the configuration of commit 332cf5d. The clock-tree
-figures are from e2; e3 changed the tree only at one leaf, two sinks and one
-driver.
+figures are `make check-clock` in mode func at SS on e3 with the parasitics of
+s5.
 
 ## Use
 
