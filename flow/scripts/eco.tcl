@@ -192,6 +192,19 @@ foreach inst [$block getInsts] {
 dict for {name old} $before {
   foreach net [lindex $old 3] { dict set touched $net 1 }
 }
+# Reroute every net of the instances that a round names in eco_reroute_instances
+# Detailed routing can stop with DRT-1231 (a pin without access point) on a net that the edits did not touch
+# but whose pin a new neighbour crowds. Its wires must go too, so that the router finds new access.
+if {[info exists eco_reroute_instances]} {
+  foreach name $eco_reroute_instances {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} { error "eco: no instance $name to reroute" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { dict set touched [$net getName] 1 }
+    }
+  }
+}
 set destroyed 0
 foreach name [dict keys $touched] {
   set net [$block findNet $name]

@@ -8,6 +8,10 @@
 # access point for u_value_array.u_conv.u_glu.gate[45]/SE, beside a new cell).
 set eco_lock_unchanged 0
 
+# Reroute the nets of the flop whose scan enable lost its access point
+# The second attempt, without locking, stopped with the same DRT-1231 on the same pin after 45 min.
+set eco_reroute_instances [list {u_value_array.u_conv.u_glu.gate\[45\]$_DFFE_PP_}]
+
 # Repair slew with the test inputs free
 # Round 3's hold repair came after its design repair and left hold44771, a BUFx2 that drives bit 64 of the write
 # data of three value ring banks, at 232 ps.
