@@ -176,6 +176,17 @@ stands beside this table.
      - -0.2 func and shift FF (s5)
      - 0
      - 0; drc passes
+   * - e5
+     - 1e6b9d6
+     - as p4
+     - ECO round 4 on e4, rerouted, GDS (sign-off s7t, s7)
+     - not counted
+     - not counted
+     - +24.3 (s7t)
+     - 0 (s7t)
+     - met, +3.9 func FF (s7t)
+     - 0
+     - 0 (router)
    * - e4
      - 332cf5d
      - as p4
@@ -871,3 +882,25 @@ pins over 80 ps of transition (worst 160.8 ps at
 and two trunk runs off M6 and M7: the 34.9 um of ``clk_trunk_west`` on M5 and
 2.7 um of ``clk_free`` on M3. The other three sessions of ``make check-clock``
 were not run on e3.
+
+The second attempt of round 4 legalized as rounds 2 and 3 did (5,445 nets
+touched) and stopped with the same DRT-1231 on the same pin after 45 min, so
+the new cells beside that flop, not the locking, took its access. ``eco.tcl``
+now also removes the wires of every net of the instances that a round lists in
+``eco_reroute_instances``, and round 4 lists that flop. The third attempt
+touched 5,450 nets and routed clean in 23 min 42 s on 14 threads (7,394, 290,
+155, 2 and 0 violations, peak 39.5 GB). The flow's final report on e5 read
+setup WNS +24.3 ps and TNS 0.
+
+Run s7t judged e5 for slack, electrical and clocks (stopped once those two had
+reported, to start the full run). Both slack and electrical passed every item
+and failed only on their pending rows, which are removed:
+
+=====================================  ==================  ==================
+item                                   s6t (e4)            s7t (e5)
+=====================================  ==================  ==================
+setup, worst of both modes and corners -4.2 ps, 3 paths    +24.3 ps (func SS)
+hold, worst                            -0.3 ps func FF     +3.9 ps (func FF)
+slew pins over 0.15 ns, SS / TT / FF   4 / 0 / 0           0 / 0 / 0
+worst slew, SS                         0.233 ns            0.147 ns
+=====================================  ==================  ==================
