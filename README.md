@@ -20,16 +20,17 @@ history and weights on the east side and the score buffer in the middle.
 The design is **not signed off**. The RTL is frozen (see the specification,
 RTL freeze). The flow takes it to a routed GDS with no routing violation (run
 r2), and scripted ECO rounds on the routed database (`make eco`, one edit file
-a round) mend what each full sign-off run finds. The last full `signoff run`,
-s5 on the round-2 build e3, passed 25 checks, among them drc, lvs, routing,
-equiv, rtl, gatesim, mutants, clocks, structure, crossings, grid, ir and
-power. It failed clocks only on a pending row that no longer applied, and
-record because setup and hold moved away from the recorded figures. Still
-open in s5, each with a row in `signoff/pending`: slack (hold -0.2 ps at FF
-on one input port path, setup met with 11.7 ps) and electrical (14 pins over
-the slew limit at SS). Rounds 3 and 4 (builds e4 and e5) work on those. Also
-open: the clock tree's insertion delay, transition and one M5 trunk run
-(`make check-clock`), and the placed instance count.
+a round) mend what each sign-off run finds. The last full `signoff run`, s5 on
+the round-2 build e3, passed 25 checks, among them drc, lvs, routing, equiv,
+rtl, gatesim, mutants, clocks, structure, crossings, grid, ir and power; it
+failed clocks only on a pending row that no longer applied and record because
+the figures had moved. Its open items, slack and electrical, were closed by
+rounds 3 and 4: on the round-4 build e5, run s7t (slack, electrical and clocks)
+passed both with setup +24.3 ps, hold +3.9 ps and no pin over the slew limit.
+Still open: the clock
+tree's insertion delay, transition and two short trunk runs off M6 and M7
+(`make check-clock`), and the placed instance count, both listed in
+`signoff/pending`.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -37,10 +38,10 @@ open: the clock tree's insertion delay, transition and one M5 trunk run
 | MAC lanes | 8 to 16 | 8 | RTL |
 | placed instances | about 50,000 | 110,098 in the final netlist, 216,843 with taps and fill (open) | e3 |
 | synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s5 (size) |
-| setup WNS, both modes, SS/TT/FF, with the grade | 0 | +11.7 ps (func SS) | s5 |
-| hold WNS, both modes, SS/TT/FF | 0 | -0.2 ps, func and shift FF, one endpoint `scan_in[1]` (open) | s5 |
-| slew | 0.15 ns | 14 pins over at SS, worst 0.179 ns (open) | s5 |
-| clock-pin slew at TT, port-register skew | 60 ps, 46.9 ps | both pass | s5 (clocks) |
+| setup WNS, both modes, SS/TT/FF, with the grade | 0 | +24.3 ps (func SS) | s7t on e5 |
+| hold WNS, both modes, SS/TT/FF | 0 | +3.9 ps (func FF) | s7t on e5 |
+| slew | 0.15 ns | no pin over, worst 0.147 ns at SS | s7t on e5 |
+| clock-pin slew at TT, port-register skew | 60 ps, 46.9 ps | both pass | s5 on e3 (clocks) |
 | routing | no violation | 0; drc, lvs and routing pass | e3, s5 |
 | RTL against the final netlist | equal | 15,687 of 15,688 registers proved, one on random cycles | s5 (rtl) |
 | IR drop, static | see the specification | passes (0.76% VDD, 1.10% VSS in s3) | s5 (ir) |
@@ -62,8 +63,9 @@ open: the clock tree's insertion delay, transition and one M5 trunk run
 
 Figures come from the runs listed in `runs/README.rst`: c3, g2 and r2 at
 commit b72faba on the RTL of 2192712 (unchanged since), the ECO rounds e2
-(scripts of 06e51d4) and e3 (round 2, commit 332cf5d), and s5, the full
-sign-off run on e3 with the configuration of commit 332cf5d. The clock-tree
+(scripts of 06e51d4), e3 (round 2, commit 332cf5d) and e5 (round 4, commit
+1e6b9d6), s5, the full sign-off run on e3 with the configuration of commit
+332cf5d, and s7t, the timing and electrical run on e5 at commit 1e6b9d6. The clock-tree
 figures are `make check-clock` in mode func at SS on e3 with the parasitics of
 s5.
 
