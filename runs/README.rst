@@ -558,8 +558,9 @@ router's violations per iteration went 29,225, 3,503, 1,880, 42, 3, 3 and 0.
 Fill cells, the final report and the GDS followed (6 min 48 s for the report).
 The flow's final report, with its own extraction: setup WNS -12.44 ps, TNS
 -22.14 ps, two endpoints in the rotator's second stage. ``runs/routed.png``
-is the routed GDS, drawn by ``scripts/gds_picture.py`` (M2 blue, M3 green, M4
-orange, M5 purple, M6 red, M7 cyan, M8 and M9 outlined).
+was first drawn from this GDS by ``scripts/gds_picture.py`` (M2 blue, M3
+green, M4 orange, M5 purple, M6 red, M7 cyan, M8 and M9 outlined); it now shows
+the GDS of e5, drawn the same way.
 
 Run s1 was the first full ``signoff run`` (every group, both modes, SS, TT and
 FF) on r2, on 14 threads in about 29 min, with the configuration of commit
