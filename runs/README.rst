@@ -905,3 +905,12 @@ hold, worst                            -0.3 ps func FF     +3.9 ps (func FF)
 slew pins over 0.15 ns, SS / TT / FF   4 / 0 / 0           0 / 0 / 0
 worst slew, SS                         0.233 ns            0.147 ns
 =====================================  ==================  ==================
+
+Own checks on e5: ``make check-cells`` SLVT 7.7% of 217,316 instances and
+96.7% of flops gated, ``make check-hold-buffers`` 6.33%, ``make
+scan-shift-sim`` PASS on all 8 chains (487 s), and ``make
+check-clock-func-slow`` with the SS parasitics of s7: clk insertion 441.4 ps
+mean and 482.3 ps worst, axi_clk 440.8 ps, port to the centre buffer
+175.7 ps, skew within clk 50.1 ps, 15 tree pins over 80 ps (worst 134.5 ps at
+``u_clk_trunk_middle/A``), and the same two trunk runs off M6 and M7 as on
+e3. The idle-power check and ``make views`` were not run on e5.

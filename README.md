@@ -36,7 +36,7 @@ tree's insertion delay, transition and two short trunk runs off M6 and M7
 | --- | --- | --- | --- |
 | frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s5 (bench) |
 | MAC lanes | 8 to 16 | 8 | RTL |
-| placed instances | about 50,000 | 110,098 in the final netlist, 216,843 with taps and fill (open) | e3 |
+| placed instances | about 50,000 | 110,824 cells in the final netlist, 217,316 instances with taps and fill (open) | e5 |
 | synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s5 (size) |
 | setup WNS, both modes, SS/TT/FF, with the grade | 0 | +24.3 ps (func SS) | s7t on e5 |
 | hold WNS, both modes, SS/TT/FF | 0 | +3.9 ps (func FF) | s7t on e5 |
@@ -46,17 +46,17 @@ tree's insertion delay, transition and two short trunk runs off M6 and M7
 | RTL against the final netlist | equal | 15,687 of 15,688 registers proved, one on random cycles | s5 (rtl) |
 | IR drop, static | see the specification | passes (0.76% VDD, 1.10% VSS in s3) | s5 (ir) |
 | core shape | 3:2 | 350.5 x 233.3 um | e3 |
-| SLVT share | 28% of instances | 7.7% of 216,843 with fill | e3, `make check-cells` |
+| SLVT share | 28% of instances | 7.7% of 217,316 with fill | e5, `make check-cells` |
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s5 |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | coverage in CI and s5 |
-| clk insertion delay, SS | 350 ps | 439 ps mean, 500 ps worst (open); 387/420 ps at CTS in trial k4f | e3 with s5's parasitics, `make check-clock` |
-| axi_clk insertion delay, SS | 420 ps | 439 ps (open) | e3 |
-| skew within clk, SS | 80 ps | 76.5 ps | e3 |
-| clock transition, SS | 80 ps | 25 tree pins over, worst 161 ps (open) | e3 |
-| trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 and 2.7 um of `clk_free` on M3 (open) | e3 |
-| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e3, `make check-cells` |
-| hold buffer area | under 10% of cell area | 6.18% | e3, `make check-hold-buffers` |
-| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e3, `make scan-shift-sim` |
+| clk insertion delay, SS | 350 ps | 441 ps mean, 482 ps worst (open); 387/420 ps at CTS in trial k4f | e5 with s7's parasitics, `make check-clock` |
+| axi_clk insertion delay, SS | 420 ps | 441 ps (open) | e5 |
+| skew within clk, SS | 80 ps | 50.1 ps | e5 |
+| clock transition, SS | 80 ps | 15 tree pins over, worst 134.5 ps (open) | e5 |
+| trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 and 2.7 um of `clk_free` on M3 (open) | e5 |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e5, `make check-cells` |
+| hold buffer area | under 10% of cell area | 6.33% | e5, `make check-hold-buffers` |
+| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e5, `make scan-shift-sim` |
 | idle standard-cell power over the gap, TT | at most 15% of full load | 3.29% (1.428 of 43.442 mW) | e3 with the TT parasitics of s5, `make check-idle-power` |
 | power at the sign-off workload, TT | | 173.0 mW | s5 (power) |
 | control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | synthesized netlist, `make reset-sim` |
@@ -66,8 +66,8 @@ commit b72faba on the RTL of 2192712 (unchanged since), the ECO rounds e2
 (scripts of 06e51d4), e3 (round 2, commit 332cf5d) and e5 (round 4, commit
 1e6b9d6), s5, the full sign-off run on e3 with the configuration of commit
 332cf5d, and s7t, the timing and electrical run on e5 at commit 1e6b9d6. The clock-tree
-figures are `make check-clock` in mode func at SS on e3 with the parasitics of
-s5.
+figures are `make check-clock` in mode func at SS on e5 with the parasitics of
+s7; the other three sessions of the check were not run on e5.
 
 ## Use
 
