@@ -914,3 +914,13 @@ mean and 482.3 ps worst, axi_clk 440.8 ps, port to the centre buffer
 175.7 ps, skew within clk 50.1 ps, 15 tree pins over 80 ps (worst 134.5 ps at
 ``u_clk_trunk_middle/A``), and the same two trunk runs off M6 and M7 as on
 e3. The idle-power check and ``make views`` were not run on e5.
+
+Run s7 was the full ``signoff run`` on e5 with ``--record`` (14 threads, about
+32 min, configuration of commit 1e6b9d6, pending list of 90439da):
+
+.. code-block:: text
+
+   SIGNOFF PASS rotary_attention: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``runs/signoff.csv`` now holds s7's figures (a generated file, written by
+``--record``): cell area 15,061 um2, wire length 999,430 um, power 173.0 mW.
