@@ -6,6 +6,10 @@ export PLATFORM        = asap7
 
 # Sources
 export SYNTH_HDL_FRONTEND = slang
+# No memory is inferred from an array: every array stays a set of registers named as in the RTL, so that the
+# rtl check pairs each of them by name. Left to infer memories, Yosys widened five small arrays into one word each
+# and renumbered their bits (the rotator's s3 and s5 row arrays and the value array's partial sums).
+export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE           = constraints/func.sdc
 
@@ -37,11 +41,11 @@ export SYNTH_ARGS             = -noabc
 export ABC_AREA               = 0
 
 # Floorplan
-# The core holds the synthesized cells and the 31,249 um2 of macros at 53% on a 3:2 rectangle. ORFS takes the
-# aspect ratio as height over width.
-export CORE_UTILIZATION    = 53
-export CORE_ASPECT_RATIO   = 0.6667
-export CORE_MARGIN         = 2
+# The outline is fixed at the RTL freeze (the specification, Floorplan): the core held the synthesized cells and the
+# 31,249 um2 of macros at 53% on a 3:2 rectangle, 350.46 x 233.28 um in a die of 84,277 um2, within the limit of
+# 84,300 um2. It is given here, not derived from the utilization, so that a later netlist cannot move it.
+export DIE_AREA            = 0 0 354.539 237.704
+export CORE_AREA           = 2.052 2.160 352.512 235.440
 export MACRO_PLACEMENT_TCL = flow/scripts/floorplan.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2

@@ -87,3 +87,8 @@ macro_mw = { fakeram_256x128 = 3.0, fakeram7_256x32 = 1.5 }
 figure = "frame_cycles_at_16_lanes"
 value = "bench_frame_cycles * bench_mac_lanes / 16"
 max = 3000
+
+# outline at the RTL freeze: 53% starting utilization of cells and macros on a 3:2 rectangle
+[[goal]]
+figure = "die_area_um2"
+max = 84300
