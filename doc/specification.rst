@@ -606,17 +606,74 @@ M9 carry power only.
 Clock tree
 ~~~~~~~~~~
 
-The ``clk`` port enters on the west edge at the height of the logic rows. A
-trunk on M6 and M7 carries it east to the seven root gates, each placed at the
-centroid of its subtree. The tree builder balances the register-level gates and
-leaves below the root gates, and the SRAM clock pins join the register tree
-after it is built. From the root through the root gates to the last buffer above
-the leaves, clock nets are routed on M6 and M7 only, with at most 80 ps of
-transition at the slow corner. The insertion delay of at most 350 ps is
-budgeted as 130 ps from the port to the centre, 80 ps from the centre to the
-root gates, and 140 ps from a root gate to the leaves. ``axi_clk`` may take up
-to 420 ps. Skew is at most 80 ps within each clock and between the two at the
-registers of a crossing.
+The ``clk`` port enters on M6 on the west edge at mid-height of the logic rows.
+The tree balances by construction. A matched trunk carries the clock to tap
+points spread evenly over the logic area, every root gate is cloned at the tap
+points where its unit has registers, and each clone drives only the registers
+and SRAM clock pins of its own region through a small tree of equal depth.
+
+============================  ================================================
+segment                       structure
+============================  ================================================
+port to centre                a BUFx24 by the port drives about 175 um of M6
+                              to the centre buffer (BUFx24) of the logic area
+centre to taps                an H-tree of two levels: the centre buffer
+                              drives four quadrant buffers (BUFx24) 135 um
+                              away, and each quadrant buffer drives the gate
+                              clones at two tap points 44 um to its east and
+                              west
+tap to registers              one ICGx4 clone for each root gate with
+                              registers in the region, then a tree of BUFx8
+                              and BUFx12f with clusters of up to 20 registers
+                              within 40 um
+============================  ================================================
+
+The eight tap points are the centres of the eighths of the logic area below the
+ring row (four columns and two rows). A tap point or buffer that would fall on a
+macro moves to the nearest free spot beside it. Each register and SRAM clock
+pin belongs to the nearest tap point. A group of fewer than 12 registers joins
+the nearest tap point where its gate has a full group. Each SRAM clock pin has
+its own buffer, fed from the net above the nearest leaf buffer of its clone's
+tree.
+
+Every clone has the enable and the test enable of its root gate. The two
+register-level gates (the rotator's pipeline and the value array's
+accumulator chain) are folded into root-level gates. Each takes the AND of its
+own and its root gate's enable and is clocked from the tap like a root gate, so
+no branch passes two gates. In ``test_mode`` both the folded gate and the pair
+it replaces pass every edge. The ungated registers take a BUFx12f at each tap
+point. ``axi_clk`` enters on M6 beside ``clk``, with a BUFx24 by its port, and
+a tree of its own.
+
+The tree builder balances each clone's tree. Chains of BUFx2 ahead of the
+early clones then raise every branch to the latest one, and ``axi_clk`` to
+``clk`` at the crossing registers.
+
+===========================  =========  ======================================
+segment                      budget     basis at SS with the grade
+===========================  =========  ======================================
+port to centre buffer out    90 ps      two BUFx24 stages, 175 um of M6 at
+                                        double width
+centre to tap points         90 ps      one BUFx24 stage and 180 um of
+                                        H-tree wire, into up to 20 clone pins
+tap to registers             140 ps     ICGx4, two or three buffer levels,
+                                        leaf wire
+``clk`` insertion            320 ps     against the limit of 350 ps
+===========================  =========  ======================================
+
+The nets from each port through the trunk to the tap points are routed on M6
+and M7 on a rule of double width and spacing. From the root through the clones
+to the last buffer above the leaves, every clock net is routed on M6 and M7
+only, with at most 80 ps of transition at every tree pin at the slow corner.
+``axi_clk`` may take up to 420 ps. Skew is at most 80 ps within each clock and
+between the two at the registers of a crossing.
+
+The clones bring three hazards, each checked on the final build. The enable of
+a clone is launched by a register at the end of the tree and captured at the
+tap, about 120 ps earlier, so the enable paths lose that time. Equivalence must
+hold with cloned and folded gates. A scan chain that runs through registers of
+several clones crosses branches, so each chain is ordered within one clock
+branch where it can be, to keep hold buffers down.
 
 The grade
 ~~~~~~~~~

@@ -33,3 +33,15 @@ while {[llength $queue]} {
 puts "clock_layers: $trunk clock nets on M6-M7, $leaves leaf nets with the signals"
 
 set_routing_layers -signal M2-M7 -clock M6-M7
+
+# Give the trunk double width and spacing
+# The trunk from each port to the tap points carries the whole clock, so its nets are widened to halve their
+# resistance and spaced to keep coupling off the edge.
+create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+set trunk_nets 0
+foreach net [$block getNets] {
+  if {![regexp {^(clk|axi_clk|clk_trunk_.*|clk_htree_.*|clk_tap_[0-9]+)$} [$net getName]]} continue
+  assign_ndr -ndr clock_trunk -net [$net getName]
+  incr trunk_nets
+}
+puts "clock_layers: $trunk_nets trunk nets on the double width and spacing rule"

@@ -1,14 +1,11 @@
-# Clock trunk and root gates
-# The clock cells are SLVT: a tree of them has about a seventh less insertion delay than one of LVT, for a few hundred
-# instances.
+# Clock trunk, H-tree and gate clones
 
 # Buffer the scan enable first, so that the tree builder sees its buffers in place
 source flow/scripts/enable_tree.tcl
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set ::trunk_core [$block getCoreArea]
-set core $::trunk_core
+set core [$block getCoreArea]
 
 proc find_master {name} {
   set master [[ord::get_db] findMaster $name]
@@ -16,17 +13,11 @@ proc find_master {name} {
   return $master
 }
 
-proc inst_centre {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
 proc iterm_centre {iterm} {
   set box [$iterm getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Loads of a net, without its driver
 proc net_loads {net} {
   set loads {}
   foreach iterm [$net getITerms] {
@@ -35,43 +26,88 @@ proc net_loads {net} {
   return $loads
 }
 
+proc is_gate {inst} { string match ICG* [[$inst getMaster] getName] }
+
 proc gate_output {inst} {
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} { error "clock_trunk: [$inst getName] drives nothing" }
   return $net
 }
 
-proc is_gate {iterm} { string match ICG* [[[$iterm getInst] getMaster] getName] }
-
-proc is_macro {iterm} { [[$iterm getInst] getMaster] isBlock }
-
-# Centroid of the registers and macro pins on a gated net, without its sub-gates
-proc sink_centroid {net} {
-  set x 0
-  set y 0
-  set count 0
-  foreach iterm [net_loads $net] {
-    if {[is_gate $iterm]} continue
-    lassign [iterm_centre $iterm] px py
-    set x [expr {$x + $px}]
-    set y [expr {$y + $py}]
-    incr count
-  }
-  if {$count == 0} { error "clock_trunk: [$net getName] has no sinks" }
-  return [list [expr {$x / $count}] [expr {$y / $count}]]
+proc new_net {name} {
+  set net [odb::dbNet_create [ord::get_db_block] $name]
+  if {$net eq "NULL"} { error "clock_trunk: net $name exists" }
+  $net setSigType CLOCK
+  return $net
 }
 
-proc snap {x y} {
-  set core $::trunk_core
-  set x [expr {max([$core xMin], min([$core xMax] - 2000, $x))}]
-  set y [expr {max([$core yMin], min([$core yMax] - 2000, $y))}]
-  return [list [expr {int($x)}] [expr {int($y)}]]
-}
-
-proc place_at {inst x y} {
-  lassign [snap $x $y] x y
-  $inst setLocation $x $y
+proc new_inst {master name x y} {
+  set inst [odb::dbInst_create [ord::get_db_block] [find_master $master] $name]
+  if {$inst eq "NULL"} { error "clock_trunk: instance $name exists" }
+  $inst setLocation [expr {int($x)}] [expr {int($y)}]
   $inst setPlacementStatus PLACED
+  return $inst
+}
+
+proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicron]} }
+
+# Structure
+# The H-tree splits the logic area below the ring row. Each group of axes is one net level: the driver at the
+# centre of a region drives the centres of the regions that the splits make. The last level ends at the tap points,
+# where the gate clones stand. CLOCK_HTREE is set by a trial; the default is four quadrant buffers, each with two
+# tap points.
+set levels [expr {[info exists ::env(CLOCK_HTREE)] ? $::env(CLOCK_HTREE) : {{x y} {x}}}]
+set min_clone_sinks 12
+set halo [expr {2 * $dbu}]
+
+# Find the macros and the top of the logic area
+set macro_boxes {}
+set logic_top [$core yMax]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if {[$box yMax] >= [$core yMax] - $dbu} { set logic_top [expr {min($logic_top, [$box yMin])}] }
+}
+set area [list [$core xMin] [$core yMin] [$core xMax] [expr {$logic_top - $halo}]]
+
+# Move a point off the macros to the nearest free spot
+proc free_point {x y} {
+  set halo [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  foreach box $::macro_boxes {
+    lassign $box x1 y1 x2 y2
+    if {$x < $x1 - $halo || $x > $x2 + $halo || $y < $y1 - $halo || $y > $y2 + $halo} continue
+    set options [list [list [expr {$x - $x1 + $halo}] [expr {$x1 - $halo}] $y] \
+      [list [expr {$x2 + $halo - $x}] [expr {$x2 + $halo}] $y] \
+      [list [expr {$y - $y1 + $halo}] $x [expr {$y1 - $halo}]] \
+      [list [expr {$y2 + $halo - $y}] $x [expr {$y2 + $halo}]]]
+    lassign [lindex [lsort -real -index 0 $options] 0] - x y
+  }
+  return [list $x $y]
+}
+
+proc split_region {region axes} {
+  set regions [list $region]
+  foreach axis $axes {
+    set next {}
+    foreach box $regions {
+      lassign $box x1 y1 x2 y2
+      if {$axis eq "x"} {
+        set xm [expr {($x1 + $x2) / 2}]
+        lappend next [list $x1 $y1 $xm $y2] [list $xm $y1 $x2 $y2]
+      } else {
+        set ym [expr {($y1 + $y2) / 2}]
+        lappend next [list $x1 $y1 $x2 $ym] [list $x1 $ym $x2 $y2]
+      }
+    }
+    set regions $next
+  }
+  return $regions
+}
+
+proc region_centre {box} {
+  lassign $box x1 y1 x2 y2
+  return [list [expr {($x1 + $x2) / 2}] [expr {($y1 + $y2) / 2}]]
 }
 
 # Collect the root and register-level gates
@@ -79,131 +115,257 @@ set clk_net [$block findNet clk]
 set root_gates {}
 set free_sinks {}
 foreach iterm [net_loads $clk_net] {
-  if {[is_gate $iterm]} { lappend root_gates [$iterm getInst] } else { lappend free_sinks $iterm }
+  if {[is_gate [$iterm getInst]]} { lappend root_gates [$iterm getInst] } else { lappend free_sinks $iterm }
 }
 if {[llength $root_gates] != 7} { error "clock_trunk: expected 7 root gates on clk, found [llength $root_gates]" }
 
 set sub_gates {}
 foreach gate $root_gates {
   foreach iterm [net_loads [gate_output $gate]] {
-    if {[is_gate $iterm]} { lappend sub_gates [list [$iterm getInst] $gate] }
+    if {[is_gate [$iterm getInst]]} { lappend sub_gates [list [$iterm getInst] $gate] }
   }
 }
-puts "clock_trunk: [llength $root_gates] root gates, [llength $sub_gates] register-level gates, [llength $free_sinks] ungated sinks"
+puts "clock_trunk: [llength $root_gates] root gates, [llength $sub_gates] register-level gates,\
+  [llength $free_sinks] ungated sinks"
 
-# Move each gate to the centroid of its own sinks
-foreach gate [concat $root_gates [lmap pair $sub_gates {lindex $pair 0}]] {
-  lassign [sink_centroid [gate_output $gate]] x y
-  place_at $gate $x $y
-  puts [format "clock_trunk: %-36s at %7.2f %7.2f" [$gate getName] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
-}
-
-# Upsize the root gates
-# An ICGx1 at the head of a subtree of thousands of registers gives a slow first edge.
-foreach gate $root_gates {
-  $gate swapMaster [find_master ICGx4_ASAP7_75t_SL]
-}
-foreach pair $sub_gates {
-  [lindex $pair 0] swapMaster [find_master ICGx4_ASAP7_75t_SL]
-}
-
-# Detach the SRAM clock pins
-# The tree builder would otherwise give the macros a tree of their own, clocked apart from the registers. The pins
-# are joined to the register tree after it is built.
-set ::rotary_sram_clocks {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  set iterm [$inst findITerm clk]
-  set net [$iterm getNet]
-  if {$net eq "NULL"} { error "clock_trunk: [$inst getName]/clk is unconnected" }
-  lappend ::rotary_sram_clocks [list [$inst getName] [$net getName]]
-  $iterm disconnect
-}
-puts "clock_trunk: detached [llength $::rotary_sram_clocks] SRAM clock pins"
-
-# Remember the register-level gates
-# They are moved to the top of their root gate's tree once it is built, so that their registers see the same depth.
-set ::rotary_sub_gates {}
+# Fold each register-level gate into a root-level gate
+# Its enable becomes the AND of its own and its root gate's, and it is clocked from the trunk like a root gate, so
+# that no branch passes two gates. Both gates have test_mode on SE, so the folded gate passes the clock in test mode
+# as the pair did.
+set gates $root_gates
 foreach pair $sub_gates {
   lassign $pair sub root
-  lappend ::rotary_sub_gates [list [$sub getName] [[gate_output $root] getName]]
+  set root_enable [[$root findITerm ENA] getNet]
+  set sub_enable [[$sub findITerm ENA] getNet]
+  set fold_name u_clk_fold_[string map {. _} [$sub getName]]
+  set and [new_inst AND2x2_ASAP7_75t_SL $fold_name [lindex [iterm_centre [$sub findITerm CLK]] 0] \
+    [lindex [iterm_centre [$sub findITerm CLK]] 1]]
+  set fold_net [odb::dbNet_create $block ${fold_name}_enable]
+  [$and findITerm A] connect $root_enable
+  [$and findITerm B] connect $sub_enable
+  [$and findITerm Y] connect $fold_net
+  [$sub findITerm ENA] disconnect
+  [$sub findITerm ENA] connect $fold_net
+  [$sub findITerm CLK] disconnect
+  [$sub findITerm CLK] connect $clk_net
+  lappend gates $sub
+  puts "clock_trunk: [$sub getName] folded into an enable with [$root getName]"
 }
 
-# Put the ungated registers behind a buffer of their own
-set free_net [odb::dbNet_create $block clk_free]
-$free_net setSigType CLOCK
-foreach iterm $free_sinks {
-  $iterm disconnect
-  $iterm connect $free_net
+# Lay out the tap points
+set tree_regions [list [list $area]]
+foreach axes $levels {
+  set next {}
+  foreach box [lindex $tree_regions end] { lappend next {*}[split_region $box $axes] }
+  lappend tree_regions $next
 }
-set free_buffer [odb::dbInst_create $block [find_master BUFx16f_ASAP7_75t_SL] u_clk_free]
-[$free_buffer findITerm Y] connect $free_net
-lassign [sink_centroid $free_net] x y
-place_at $free_buffer $x $y
+set tap_points {}
+foreach box [lindex $tree_regions end] { lappend tap_points [free_point {*}[region_centre $box]] }
+puts "clock_trunk: [llength $tap_points] tap points"
 
-# Build the trunk
-# One buffer stands by the port and one at the centre of the branch points, and the centre buffer drives the root
-# gates and the free branch. A buffer halfway keeps the edge sharp. The trunk is kept from repair once the tree is
-# built.
-set branch_x 0
-set branch_y 0
-foreach inst [concat $root_gates [list $free_buffer]] {
-  lassign [inst_centre $inst] x y
-  set branch_x [expr {$branch_x + $x}]
-  set branch_y [expr {$branch_y + $y}]
+proc nearest_tap {x y taps} {
+  set best 0
+  set best_distance ""
+  set index 0
+  foreach point $taps {
+    set distance [expr {abs($x - [lindex $point 0]) + abs($y - [lindex $point 1])}]
+    if {$best_distance eq "" || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
 }
-set branch_x [expr {$branch_x / 8}]
-set branch_y [expr {$branch_y / 8}]
 
+# Group each gate's sinks by tap
+# A group below min_clone_sinks registers joins the nearest tap where the gate has a full group. SRAM clock pins go
+# with the nearest group of registers of their gate, since they are detached from the tree and joined after it.
+proc group_sinks {sinks taps minimum} {
+  set groups {}
+  set macros {}
+  foreach iterm $sinks {
+    lassign [iterm_centre $iterm] x y
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      lappend macros [list $iterm $x $y]
+    } else {
+      dict lappend groups [nearest_tap $x $y $taps] [list $iterm $x $y]
+    }
+  }
+  set full [dict filter $groups script {tap members} {expr {[llength $members] >= $minimum}}]
+  if {[dict size $full] == 0} { set full $groups }
+  set full_taps [lmap tap [dict keys $full] {lindex $taps $tap}]
+  set full_index [dict keys $full]
+  set result {}
+  dict for {tap members} $groups {
+    foreach member $members {
+      lassign $member iterm x y
+      set target $tap
+      if {![dict exists $full $tap]} { set target [lindex $full_index [nearest_tap $x $y $full_taps]] }
+      dict lappend result $target $iterm
+    }
+  }
+  set joins {}
+  foreach member $macros {
+    lassign $member iterm x y
+    lappend joins [list $iterm [lindex $full_index [nearest_tap $x $y $full_taps]]]
+  }
+  return [list $result $joins]
+}
+
+# Build the H-tree
+# One buffer stands by the port and drives the centre buffer. Every level below is a buffer at the centre of each
+# region, and the last level's nets reach the tap points. The trunk nets get the double width and spacing rule and
+# the trunk layers before global routing.
 set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set port_y [[lindex [$port_pin getBoxes] 0] yMin]
+set port_box [$port_pin getBBox]
+set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
+set port_buffer [new_inst BUFx24_ASAP7_75t_SL u_clk_trunk_port [expr {[$core xMin] + $dbu}] $port_y]
+[$port_buffer findITerm A] connect $clk_net
+set port_net [new_net clk_trunk_port]
+[$port_buffer findITerm Y] connect $port_net
 
-set west_x [expr {[$core xMin] + 1000}]
-set west [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_SL] u_clk_trunk_west]
-place_at $west $west_x $port_y
-set middle [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_SL] u_clk_trunk_middle]
-place_at $middle [expr {($west_x + $branch_x) / 2}] [expr {($port_y + $branch_y) / 2}]
-set centre [odb::dbInst_create $block [find_master BUFx24_ASAP7_75t_SL] u_clk_trunk_centre]
-place_at $centre $branch_x $branch_y
-puts [format "clock_trunk: centre buffer at %7.2f %7.2f" [expr {double($branch_x) / $dbu}] [expr {double($branch_y) / $dbu}]]
+lassign [free_point {*}[region_centre $area]] centre_x centre_y
+set centre [new_inst BUFx24_ASAP7_75t_SL u_clk_trunk_centre $centre_x $centre_y]
+[$centre findITerm A] connect $port_net
+set drivers [list [list $centre [region_centre $area]]]
+puts [format "clock_trunk: centre buffer at %.2f %.2f" [um $centre_x] [um $centre_y]]
 
-set west_net [odb::dbNet_create $block clk_trunk_west]
-set middle_net [odb::dbNet_create $block clk_trunk_middle]
-set trunk_net [odb::dbNet_create $block clk_trunk]
-foreach net [list $west_net $middle_net $trunk_net] { $net setSigType CLOCK }
-
-foreach gate $root_gates {
-  set iterm [$gate findITerm CLK]
-  $iterm disconnect
-  $iterm connect $trunk_net
+set tap_nets {}
+set tap_of_point {}
+set level_count [llength $levels]
+for {set level 1} {$level <= $level_count} {incr level} {
+  set regions [lindex $tree_regions $level]
+  set per_driver [expr {[llength $regions] / [llength $drivers]}]
+  set next {}
+  set index 0
+  foreach entry $drivers {
+    lassign $entry driver -
+    if {$level == 1} {
+      set net [new_net clk_trunk_centre]
+    } elseif {$level == $level_count} {
+      set net [new_net clk_tap_[llength $tap_nets]]
+      lappend tap_nets $net
+    } else {
+      set net [new_net clk_htree_[expr {$level - 1}]_[llength $next]]
+    }
+    [$driver findITerm Y] connect $net
+    for {set k 0} {$k < $per_driver} {incr k} {
+      set box [lindex $regions $index]
+      if {$level == $level_count} {
+        dict set tap_of_point $index $net
+      } else {
+        lassign [free_point {*}[region_centre $box]] x y
+        if {$level == $level_count - 1} {
+          set name u_clk_tap_[llength $next]
+        } else {
+          set name u_clk_htree_${level}_[llength $next]
+        }
+        set buffer [new_inst BUFx24_ASAP7_75t_SL $name $x $y]
+        [$buffer findITerm A] connect $net
+        lappend next [list $buffer [region_centre $box]]
+        puts [format "clock_trunk: %-20s at %7.2f %7.2f" $name [um $x] [um $y]]
+      }
+      incr index
+    }
+  }
+  if {$level < $level_count} { set drivers $next }
 }
-[$free_buffer findITerm A] connect $trunk_net
-[$centre findITerm Y] connect $trunk_net
-[$centre findITerm A] connect $middle_net
-[$middle findITerm Y] connect $middle_net
-[$middle findITerm A] connect $west_net
-[$west findITerm Y] connect $west_net
-[$west findITerm A] connect $clk_net
+if {$level_count == 1} { error "clock_trunk: the H-tree needs at least two levels" }
+
+# Clone the gates at the taps
+# Each clone has the gate's enable and test enable and drives one tap's registers. The gate itself becomes the
+# clone of its largest group. SRAM clock pins are detached here and joined to their clone's tree after it is built.
+set tree_nets {}
+set ::rotary_sram_clocks {}
+set clone_count 0
+foreach gate $gates {
+  set gclk [gate_output $gate]
+  lassign [group_sinks [net_loads $gclk] $tap_points $min_clone_sinks] groups joins
+  set order [lsort -decreasing -integer -stride 2 -index 1 [dict map {tap members} $groups {llength $members}]]
+  set first 1
+  set clone_nets {}
+  foreach {tap -} $order {
+    lassign [lindex $tap_points $tap] x y
+    if {$first} {
+      set clone $gate
+      set net $gclk
+      set first 0
+    } else {
+      set clone [new_inst [[$gate getMaster] getName] [$gate getName]_t$tap $x $y]
+      [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
+      [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
+      set net [new_net [$gclk getName]_t$tap]
+      [$clone findITerm GCLK] connect $net
+      foreach iterm [dict get $groups $tap] {
+        $iterm disconnect
+        $iterm connect $net
+      }
+      incr clone_count
+    }
+    $clone swapMaster [find_master ICGx4_ASAP7_75t_SL]
+    $clone setLocation [expr {int($x)}] [expr {int($y)}]
+    $clone setPlacementStatus PLACED
+    [$clone findITerm CLK] disconnect
+    [$clone findITerm CLK] connect [dict get $tap_of_point $tap]
+    dict set clone_nets $tap $net
+    lappend tree_nets [$net getName]
+    puts [format "clock_trunk: %-40s tap %2d, %5d sinks" [$clone getName] $tap [llength [dict get $groups $tap]]]
+  }
+  foreach join $joins {
+    lassign $join iterm tap
+    set inst [$iterm getInst]
+    lappend ::rotary_sram_clocks [list [$inst getName] [[dict get $clone_nets $tap] getName]]
+    $iterm disconnect
+  }
+}
+puts "clock_trunk: $clone_count gate clones, [llength $::rotary_sram_clocks] SRAM clock pins detached"
+
+# Put the ungated registers behind a buffer at each tap
+lassign [group_sinks $free_sinks $tap_points $min_clone_sinks] groups joins
+if {[llength $joins]} { error "clock_trunk: SRAM clock pins on the ungated clock" }
+dict for {tap members} $groups {
+  lassign [lindex $tap_points $tap] x y
+  set buffer [new_inst BUFx12f_ASAP7_75t_SL u_clk_free_t$tap $x $y]
+  set net [new_net clk_free_t$tap]
+  [$buffer findITerm A] connect [dict get $tap_of_point $tap]
+  [$buffer findITerm Y] connect $net
+  foreach iterm $members {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  lappend tree_nets [$net getName]
+  puts [format "clock_trunk: %-40s tap %2d, %5d sinks" [$buffer getName] $tap [llength $members]]
+}
+
+# Buffer axi_clk by its port
+set axi_net [$block findNet axi_clk]
+set axi_pin [lindex [[$block findBTerm axi_clk] getBPins] 0]
+set axi_box [$axi_pin getBBox]
+set axi_buffer [new_inst BUFx24_ASAP7_75t_SL u_axi_clk_trunk_port [expr {[$core xMin] + $dbu}] \
+  [expr {([$axi_box yMin] + [$axi_box yMax]) / 2}]]
+set axi_trunk [new_net axi_clk_trunk]
+foreach iterm [net_loads $axi_net] {
+  $iterm disconnect
+  $iterm connect $axi_trunk
+}
+[$axi_buffer findITerm A] connect $axi_net
+[$axi_buffer findITerm Y] connect $axi_trunk
+lappend tree_nets axi_clk_trunk
 
 # Estimate clock wires on the upper layers
 # The platform's clock estimate of 51 ohm/um is for thin layers; the tree runs on M5 and above.
 set_wire_rc -clock -layer M5
 
 # Record the joins for the stage's hook after the tree
-set joins [open $::env(RESULTS_DIR)/clock_joins.tcl w]
-puts $joins "set ::rotary_sram_clocks [list $::rotary_sram_clocks]"
-puts $joins "set ::rotary_sub_gates [list $::rotary_sub_gates]"
-close $joins
+set joins_file [open $::env(RESULTS_DIR)/clock_joins.tcl w]
+puts $joins_file "set ::rotary_sram_clocks [list $::rotary_sram_clocks]"
+close $joins_file
 
 # Tree builder arguments
-# Only the nets below the gates get a tree. The trunk above them is the one built here.
-set tree_nets [list [$free_net getName]]
-foreach gate $root_gates { lappend tree_nets [[gate_output $gate] getName] }
-foreach pair $sub_gates { lappend tree_nets [[gate_output [lindex $pair 0]] getName] }
-lappend tree_nets axi_clk
-# Left to size its clusters by the buffers' capacitance limit, the builder made clusters of about eight registers,
-# which gave the largest subtrees six levels. Clusters of up to 20 registers within 40 um take a level or two off.
+# Only the nets below the clones and the axi_clk trunk get a tree. Clusters of up to 20 registers within 40 um keep
+# the subtrees shallow.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
   -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
   -clk_nets $tree_nets]
-puts "clock_trunk: tree nets $tree_nets"
+puts "clock_trunk: [llength $tree_nets] tree nets"

@@ -168,5 +168,17 @@ set clock_y [expr {$core_ly + $lower_band / 2.0}]
 set_io_pin_constraint -pin_names $south_west -region bottom:[expr {$core_lx + $pin_margin}]-[expr {$die_cx - $pin_margin}]
 set_io_pin_constraint -pin_names $south_east -region bottom:[expr {$die_cx + $pin_margin}]-[expr {$core_ux - $pin_margin}]
 set_io_pin_constraint -pin_names $west -region left:[expr {$core_ly + $pin_margin}]-[expr {$ring_y - $pin_margin}]
-set_io_pin_constraint -pin_names $west_clocks -region left:[expr {$clock_y - 2.0}]-[expr {$clock_y + 2.0}]
+
+# Place the clock pins on the trunk layer
+# Each clock pin sits on an M6 track at mid-height of the logic rows, twice the wire width to match the trunk's
+# rule, so that the trunk leaves the port without a run on the layers below.
+set track_offset 0.016
+set track_pitch 0.064
+set clock_track [expr {round(($clock_y - $track_offset) / $track_pitch)}]
+foreach name $west_clocks {
+  set y [expr {$track_offset + $clock_track * $track_pitch}]
+  place_pin -pin_name $name -layer M6 -location [list 0.0 $y] -pin_size {0.384 0.064} -force_to_die_boundary
+  puts [format "floorplan: %s on M6 at y %.3f" $name $y]
+  incr clock_track -16
+}
 puts "floorplan: [llength $south_west] pins south-west, [llength $south_east] south-east, [llength $west] west, clocks [join $west_clocks]"

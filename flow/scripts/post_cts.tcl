@@ -117,22 +117,6 @@ foreach entry $::rotary_sram_clocks {
 }
 global_connect
 
-# Move the register-level gates to the top of their root gate's tree
-foreach entry $::rotary_sub_gates {
-  lassign $entry gate_name root_net
-  set iterm [[find_inst $gate_name] findITerm CLK]
-  set old [$iterm getNet]
-  $iterm disconnect
-  $iterm connect [find_net $root_net]
-  if {![llength [net_loads $old]]} {
-    set driver [[net_driver $old] getInst]
-    puts "post_cts: removing [$driver getName], left without loads"
-    odb::dbInst_destroy $driver
-    odb::dbNet_destroy $old
-  }
-  puts "post_cts: $gate_name now on $root_net"
-}
-
 # Read the constraints with the tree built
 # The port budgets count from the mean clock arrival at the registers, which exists only once the tree is built.
 set ::clock_tree_built 1
@@ -147,7 +131,7 @@ proc branch_head {pin} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} { return [$net getName] }
     set inst [$driver getInst]
-    if {[is_buffer $inst] && [$inst getName] ne "u_clk_free"} {
+    if {[is_buffer $inst] && ![string match u_clk_free_t* [$inst getName]]} {
       set net [[$inst findITerm A] getNet]
     } else {
       return [$inst getName]
@@ -192,33 +176,9 @@ proc location_of {inst_name} {
 }
 
 # Balance the branches
-# The tree builder balances each gated net on its own. Buffers ahead of a branch's head bring its mean arrival up to
-# the latest branch of the same clock, and the register-level gates to their root gate's registers. Each step is
-# measured again, and a last round takes up what the estimate of a stage's delay missed.
-proc balance_gates {stage_delay} {
-  set means [branch_means]
-  report_branches $means
-  foreach entry $::rotary_sub_gates {
-    lassign $entry gate_name root_net
-    set root [[net_driver [find_net $root_net]] getInst]
-    set lag [expr {[dict get $means $gate_name] - [dict get $means [$root getName]]}]
-    set stages [expr {int(abs($lag) / $stage_delay + 0.5)}]
-    if {$stages == 0} continue
-    if {$lag > 0} {
-      set pins {}
-      foreach iterm [net_loads [find_net $root_net]] {
-        if {[[$iterm getInst] getName] ne $gate_name} { lappend pins [$iterm getName] }
-      }
-      puts "post_cts: delaying the registers of [$root getName] by $stages stages to meet $gate_name"
-      delay_loads $pins $stages [location_of [$root getName]]
-    } else {
-      puts "post_cts: delaying $gate_name by $stages stages"
-      delay_loads [list $gate_name/CLK] $stages [location_of $gate_name]
-    }
-  }
-  estimate_parasitics -placement
-}
-
+# The tree builder balances each clone's net on its own. Buffers ahead of a clone or free buffer bring its mean
+# arrival up to the latest branch of the core clock, and axi_clk to the core clock at the crossings. Each step is
+# measured again, and a second round takes up what the estimate of a stage's delay missed.
 proc balance_roots {stage_delay} {
   set means [branch_means]
   report_branches $means
@@ -227,10 +187,10 @@ proc balance_roots {stage_delay} {
     if {$head ne "axi_clk"} { set latest [expr {max($latest, $mean)}] }
   }
   dict for {head mean} $means {
-    if {$head eq "axi_clk" || [lsearch -index 0 $::rotary_sub_gates $head] >= 0} continue
+    if {$head eq "axi_clk"} continue
     set stages [expr {int(($latest - $mean) / $stage_delay + 0.5)}]
     if {$stages == 0} continue
-    set pin [expr {$head eq "u_clk_free" ? "u_clk_free/A" : "$head/CLK"}]
+    set pin [expr {[string match u_clk_free_t* $head] ? "$head/A" : "$head/CLK"}]
     puts "post_cts: delaying $head by $stages stages"
     delay_loads [list $pin] $stages [location_of $head]
   }
@@ -238,9 +198,8 @@ proc balance_roots {stage_delay} {
   # Bring axi_clk to the core clock's arrival at the crossings
   set stages [expr {int(($latest - [dict get $means axi_clk]) / $stage_delay + 0.5)}]
   if {$stages > 0} {
-    set loads [net_loads [find_net axi_clk]]
     puts "post_cts: delaying axi_clk by $stages stages"
-    delay_loads [lmap iterm $loads {$iterm getName}] $stages [location_of [[[lindex $loads 0] getInst] getName]]
+    delay_loads [list u_axi_clk_trunk_port/A] $stages [location_of u_axi_clk_trunk_port]
   }
   estimate_parasitics -placement
 }
@@ -248,9 +207,7 @@ proc balance_roots {stage_delay} {
 # A BUFx2 stage ahead of one gate's clock pin adds about 19 ps at SS, and one ahead of every load of a root gate's net
 # about 28 ps. The estimates lean long, so that a round falls short of its target rather than past it: a branch that
 # is delayed too far raises the target of every other branch.
-balance_gates 30.0
 balance_roots 20.0
-balance_gates 30.0
 balance_roots 20.0
 report_branches [branch_means]
 
@@ -259,14 +216,23 @@ report_branches [branch_means]
 global_connect
 
 # Keep the trunk and the balance buffers
-foreach name {clk clk_trunk_west clk_trunk_middle clk_trunk} { [find_net $name] setDoNotTouch 1 }
-foreach name {u_clk_trunk_west u_clk_trunk_middle u_clk_trunk_centre u_clk_free} { [find_inst $name] setDoNotTouch 1 }
+foreach net [$block getNets] {
+  if {[regexp {^(clk|clk_trunk_.*|clk_htree_.*|clk_tap_.*)$} [$net getName]]} { $net setDoNotTouch 1 }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk_(trunk|htree|tap|free_t)} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 foreach inst $::balance_buffers {
   $inst setDoNotTouch 1
   [[$inst findITerm Y] getNet] setDoNotTouch 1
 }
 
 # Repair setup and hold, then legalize
+# A clock trial stops here, with the tree balanced and the timing unrepaired.
+if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL)} {
+  detailed_placement
+  return
+}
 repair_timing_helper
 detailed_placement
 check_placement -verbose
