@@ -756,7 +756,14 @@ The RTL is frozen at the state that the first full layout pass was built from
 (the ``rtl/`` folder as of commit 2192712). From here on, a change to the RTL
 needs a reason from a report, a review finding or a failing test, and the
 reason goes into the change's description. The first full pass called for no
-RTL change. One departure from the power intent above stands and is known: the
+RTL change. At closure, five small register arrays were declared packed in
+place of unpacked: the rotator's stage 3 and stage 5 row registers
+(``s3_cos_rows``, ``s3_sin_rows``, ``s5_x_rows``, ``s5_y_rows``) and the value
+array's normalization partial sums (``partial``). Synthesis had inferred a
+one-word memory from each, widened it and dropped its constant columns, so the
+flip-flops it made carried bit numbers that no longer matched the RTL, and the
+equivalence of RTL and netlist could pair them only by random simulation.
+Packed, they are plain vectors on both sides. The function is unchanged. One departure from the power intent above stands and is known: the
 sequencer enables the score and softmax root gates for the whole span from a
 chunk-layer's header to its last value pass, which holds both gates open
 between passes as well. It is coarser than the table, costs power only while a

@@ -6,10 +6,6 @@ export PLATFORM        = asap7
 
 # Sources
 export SYNTH_HDL_FRONTEND = slang
-# No memory is inferred from an array: every array stays a set of registers named as in the RTL, so that the
-# rtl check pairs each of them by name. Left to infer memories, Yosys widened five small arrays into one word each
-# and renumbered their bits (the rotator's s3 and s5 row arrays and the value array's partial sums).
-export SYNTH_SLANG_ARGS   = --no-implicit-memories
 export VERILOG_FILES      = $(sort $(wildcard rtl/*.sv))
 export SDC_FILE           = constraints/func.sdc
 

@@ -303,8 +303,8 @@ module rotator (
   logic [3:0]  s3_index;
   logic [6:0]  s3_slot;
   logic [31:0] s3_data;
-  logic [1:0][33:0] s3_cos_rows [0:1];
-  logic [1:0][33:0] s3_sin_rows [0:1];
+  logic [1:0][1:0][33:0] s3_cos_rows;
+  logic [1:0][1:0][33:0] s3_sin_rows;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin
@@ -417,8 +417,8 @@ module rotator (
   logic        s5_key;
   logic [3:0]  s5_index;
   logic [6:0]  s5_slot;
-  logic [1:0][25:0] s5_x_rows [0:1];
-  logic [1:0][25:0] s5_y_rows [0:1];
+  logic [1:0][1:0][25:0] s5_x_rows;
+  logic [1:0][1:0][25:0] s5_y_rows;
 
   always_ff @(posedge pipe_clk) begin
     if (rst) begin

@@ -170,7 +170,7 @@ module value_array #(
   logic                    clearing;
   logic [GROUP_BITS-1:0]   clear_count;
   logic signed [25:0]      norm_sum [LANES];
-  logic signed [25:0]      partial [LANES];
+  logic [LANES-1:0][25:0]  partial;
 
   // Normalization
   logic                  normalizing;
@@ -669,7 +669,7 @@ module value_array #(
   // product alone, chosen after the adder to keep the byte flag off the critical path.
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
-      norm_sum[l] = 26'(partial[l] >>> 8) + 26'($signed(product[l]));
+      norm_sum[l] = 26'($signed(partial[l]) >>> 8) + 26'($signed(product[l]));
     end
   end
 

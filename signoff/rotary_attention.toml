@@ -109,13 +109,3 @@ reason = "AXI4-Lite responses are OKAY or SLVERR only, whose low bit is 0"
 what = "unread_input"
 names = ["s_axi_araddr[0]", "s_axi_araddr[1]", "s_axi_awaddr[0]", "s_axi_awaddr[1]"]
 reason = "the interface specification ignores address bits [1:0] (registers and table lanes are 32-bit words)"
-
-# Arrays renumbered by synthesis
-# Yosys infers a one-word memory from each of these arrays, widens it to hold every lane in one word (opt_mem_widen)
-# and drops its constant or unread columns, so the flip-flops that memory_map makes carry the array's name with bit
-# numbers that no longer match the RTL's. The same flip-flops and next states remain, but a netlist name such as
-# u_rotator.s3_cos_rows[0][36] holds the RTL's bit [0][37].
-[[retimed]]
-registers = ["u_rotator.s3_cos_rows", "u_rotator.s3_sin_rows", "u_rotator.s5_x_rows", "u_rotator.s5_y_rows",
-             "u_value_array.partial"]
-reason = "synthesis widens each array into one memory word and drops constant or unread columns (opt_mem, opt_mem_widen), so memory_map names its flip-flops with shifted bit numbers that pair by name with the wrong RTL bits"
