@@ -160,3 +160,163 @@ named ``test=...`` are runs of the top-level testbench.
      - With ``utterance_start`` set the engine writes zeros in place of the
        history swap-in words.
      - ``test=utterance`` (nonzero old history)
+
+Clock structure
+---------------
+
+A third round reviewed the clock structure of the Clock tree section against
+the requirements and the rest of the specification. The scripts that build the
+tree were not read. Delays and transitions were estimated with OpenSTA on a
+hand-made netlist and parasitics of one branch from the ``clk`` port to the
+registers, with the kit's SS Liberty tables (SLVT buffers, ICGx4 and ICGx8DC),
+the grade's derates, the driving cell of the constraints, and wire RC of 5.9
+ohm/um and 0.18 fF/um for M6 and M7 at double width, 11.9 ohm/um and 0.176
+fF/um at single width, and 36.3 ohm/um and 0.154 fF/um on M3 for the leaf nets.
+Register counts were taken from the cell positions of build c3, by the
+nearest-tap rule of the specification. Taps are named by column, 1 to 4 from
+the west, and row, S or N. Case A uses the lengths of the specification as
+drawn. Case B uses 0.20 fF/um, the quadrant buffers and taps moved off the
+angle tables, register tree wires 15% longer, BUFx8 leaves and leaf clusters 46
+um long. No flow run was made, so every figure below is an estimate.
+
+Several cases showed no fault. A folded gate passes exactly the edges of the
+pair it replaces, because ``(a or t) and (b or t)`` equals ``(a and b) or t``
+and the lower latch of the pair is transparent whenever the upper gate is off.
+Every clone carries its root gate's enable, reset term and test enable, so the
+gated registers see their reset, every clone is off in the gap between
+chunk-layers, and the gating share stays at the 96.7% of build e5. The clone
+clock pins and balance chains add about 0.45 pF that switches in the gap, or
+roughly 0.3 mW, which would move the idle figure of build e3 from 3.3% to
+about 4% of full load.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CT-1
+     - The score gate has 2,094 registers at tap 2N, and the accumulator chain
+       1,898 and 1,974 at taps 3N and 4N. At SS an ICGx4 reaches 80 ps of
+       transition at about 30 fF (63 ps at 23 fF, 120 ps at 46 fF), so a clone
+       can drive only three BUFx12f and needs three buffer levels for such a
+       group. With six first-level buffers its output reaches 96 ps. Tap to
+       registers is then 139 ps in case A and 155 ps in case B against 140 ps,
+       and ``clk`` insertion is 312 ps and 339 ps, or 353 ps with the trunk and
+       H-tree wires also 15% longer. Groups range from 12 to 2,094 registers, so
+       the trees below the clones cannot have equal depth (44 ps for 20
+       registers).
+     - serious
+     - A clone whose group has more than 600 registers is an ICGx8DC, the kit's
+       gate of the same function with twice the drive, or the group is split
+       into clones of at most 600 registers at the same tap. An ICGx4 clone
+       drives at most 25 fF. Tap to registers is then 118 ps in case A and
+       126 ps in case B, and its budget is 130 ps. The trees take one to three
+       levels, and chains of up to four BUFx2 ahead of the small clones make up
+       the difference.
+     - ``make check-clock`` at SS on the routed build (insertion, segments,
+       transition)
+   * - CT-2
+     - The centre BUFx24 drives the whole first level of the H-tree as one net,
+       324 um of double-width wire and four BUFx24 inputs (64 to 74 fF). The
+       transition at the quadrant buffers' inputs is 65 ps in case A, 75 ps in
+       case B and 89 ps with the trunk and H-tree 15% longer. Both west
+       quadrant buffers and the west junction of the H (x = 89.7 um) fall on
+       angle table A3 (x 79.2 to 95.9 um, y 34.5 to 118.5 um), so the west legs
+       grow by about 6 um each and no repeater can stand at that junction.
+     - serious
+     - The centre holds two BUFx24 side by side on the end of the trunk, each
+       driving one half of the H-tree (58 ps at the quadrant inputs in case B).
+       Every trunk and H-tree net is sized for at most 70 ps at SS on the
+       placement estimate, which leaves 10 ps for routing.
+     - ``make check-clock`` in both modes at SS and FF (transition at every
+       tree pin)
+   * - CT-3
+     - The budget of 90 ps from the port to the centre buffer's output counts
+       two BUFx24 stages and the trunk wire only. The BUFx2 driving cell of the
+       constraints adds 12 ps at the port buffer's input, the port buffer with
+       175 um of double-width M6 takes 48 ps, and the centre buffer takes 44 ps
+       because it drives the H-tree. The segment is 104 ps in case A and 109 ps
+       in case B. Centre to the clone clock pins is 69 ps and 76 ps against its
+       90 ps.
+     - moderate
+     - Port to centre buffer output 110 ps, centre buffer output to clone clock
+       pin 80 ps, clone clock pin to register 130 ps (CT-1), 320 ps in all.
+       With the fixes of CT-1 and CT-2 the estimate is 286 ps in case A and
+       303 ps in case B.
+     - ``make check-clock`` at SS (segment figures)
+   * - CT-4
+     - The clock pins of the four angle tables (x 33.8 to 79.2 um, y 35.1 um)
+       belong to tap 1S. None of the 311 registers of the rotator's root gate
+       sits in that region (42 at 2S, 260 at 3S and 9 in the north), so the rule
+       of one clone for each gate with registers in the region gives these pins
+       no clone. Fed from the clone at 2S, whose registers sit at x 166 to
+       177 um, their buffers hang 100 to 145 um from the nearest leaf buffer.
+       Build c3 read 88 to 102 ps at the same four buffers, fed from 37 to
+       111 um away.
+     - moderate
+     - A region gets a clone of every gate that has registers or SRAM clock
+       pins in it, and the SRAM clock pins of a gate count as a full group.
+     - ``make check-clock`` (transition, SRAM arrivals)
+   * - CT-5
+     - ``make check-clock`` expects exactly seven root gates with registers
+       below them and one buffer for the ungated registers, and applies the
+       segment budgets of DR-9 (130, 80 and 140 ps). On the specified structure
+       each clone heads a branch of its own (28 clones and four tap buffers in
+       the c3 placement), and the ungated registers at three of the taps hang
+       below no known head, so the check fails on the structure itself and
+       does not judge the budget of this section.
+     - moderate
+     - The specification names the points between the segments (port, centre
+       buffer output, clone or tap buffer clock pin, register or SRAM clock pin)
+       and says that the clones and the tap buffers head the branches. The
+       check takes its budgets and heads from there.
+     - not yet covered
+   * - CT-6
+     - The section limits skew to 80 ps within each clock and between the two
+       at the crossings, but does not say how skew is measured. With the
+       grade's early and late derates and no common path, a ``clk`` register
+       and an ``axi_clk`` register of equal arrival differ by 66 ps (late
+       312 ps against early 246 ps in case A), and two ``clk`` registers below
+       different quadrant buffers by 47 ps, because their paths part at the
+       centre buffer. A reading that counts this variation leaves 14 ps for
+       the balance at the crossings, while the project's check judges the
+       difference of late arrivals.
+     - minor
+     - Skew is the largest difference of late arrivals, at SS with the grade,
+       between the two clock pins of a timed register pair. The grade's
+       variation is left to the setup and hold checks. The balance delay of
+       ``axi_clk`` (about 200 ps) is one BUFx2 chain after its port buffer, so
+       that it is common to every AXI register.
+     - ``make check-clock`` (judged skew), setup and hold of the sign-off
+       timing
+   * - CT-7
+     - The section puts the loss on a clone's enable at about 120 ps. The
+       enable is launched at the registers (late 312 to 339 ps) and captured at
+       the clone's clock pin (early 138 to 148 ps), 174 to 191 ps earlier, and
+       the ICGx4 needs 40 to 51 ps of enable setup at SS. With the setup
+       uncertainty of 28 ps an enable has about 670 ps after its launching
+       edge, in which it must reach clones up to about 250 um apart (the value
+       array has clones at 2N, 3N, 4N, 3S and 4S). The AND of each folded gate
+       is on the same path.
+     - minor
+     - The section gives the enable budget. A clone's enable must settle
+       within 660 ps of its launching edge at SS with the grade, and the AND of
+       a folded gate sits beside its clone.
+     - setup of the sign-off timing (``func``, SS) at the clone enable pins
+   * - CT-8
+     - The chains are to be ordered within one clock branch, but the branches
+       exist only once the clones are placed at the clock-tree step, after the
+       chains are stitched at placement. In the chain order of build c3, 2,127
+       of the 15,589 scan links join registers of different clones as this
+       section defines them, 211 of them across taps. At FF such a link sees 20
+       to 29 ps of variation plus the 8 ps hold uncertainty against a
+       clock-to-output of about 26 ps, so nearly every one needs a hold buffer.
+     - minor
+     - The chains are stitched by region and gate, with the nearest-tap rule of
+       the clones, so that a chain leaves a clone's group only where it must.
+       The hold-buffer limit judges the rest.
+     - ``make check-hold-buffers``, ``make scan-shift-sim``
