@@ -607,43 +607,48 @@ Clock tree
 ~~~~~~~~~~
 
 The ``clk`` port enters on M6 on the west edge at mid-height of the logic rows.
-The tree balances by construction. A matched trunk carries the clock to tap
-points spread evenly over the logic area, every root gate is cloned at the tap
-points where its unit has registers, and each clone drives only the registers
-and SRAM clock pins of its own region through a small tree of equal depth.
+The tree balances by construction. A matched trunk carries the clock to eight
+tap points spread evenly over the logic area, every root gate is cloned at the
+tap points where its unit has registers, and each clone drives only the
+registers and SRAM clock pins of its own region through a small tree.
 
 ============================  ================================================
 segment                       structure
 ============================  ================================================
 port to centre                a BUFx24 by the port drives about 175 um of M6
-                              to the centre buffer (BUFx24) of the logic area
-centre to taps                an H-tree of two levels: the centre buffer
-                              drives four quadrant buffers (BUFx24) 135 um
-                              away, and each quadrant buffer drives the gate
-                              clones at two tap points 44 um to its east and
-                              west
-tap to registers              one ICGx4 clone for each root gate with
-                              registers in the region, then a tree of BUFx8
-                              and BUFx12f with clusters of up to 20 registers
-                              within 40 um
+                              to two BUFx24 side by side at the centre of the
+                              logic area below the ring row
+centre to taps                each centre buffer drives a BUFx24 at the
+                              centre of its half (88 um), which drives a
+                              BUFx24 at the centre of each quadrant (37 um);
+                              each quadrant buffer drives the clones at two tap
+                              points 44 um to its east and west
+tap to registers              ICGx4 clones of at most 500 registers each, then
+                              a tree of BUFx8 and BUFx12f with clusters of up
+                              to 20 registers within 40 um, driven by the
+                              clone without a root buffer
 ============================  ================================================
 
-The eight tap points are the centres of the eighths of the logic area below the
-ring row (four columns and two rows). A tap point or buffer that would fall on a
-macro moves to the nearest free spot beside it. Each register and SRAM clock
-pin belongs to the nearest tap point. A group of fewer than 12 registers joins
-the nearest tap point where its gate has a full group. Each SRAM clock pin has
-its own buffer, fed from the net above the nearest leaf buffer of its clone's
-tree.
+The tap points are the centres of the eighths of the logic area (four columns
+and two rows). A buffer or tap point that would fall on a macro moves to the
+nearest free spot beside it. Each register belongs to the nearest tap point. A
+group of fewer than 12 registers joins the nearest tap point where its gate has
+a full group, and a group of more than 500 is split by location among several
+clones at the same tap point. Every clone stands at its tap point, so the tap
+nets stay short. Each SRAM clock pin has its own BUFx16f beside the macro, fed
+from the net above the nearest leaf buffer of its clone's tree. The SRAMs of a
+tap point where their gate has no registers hang on a clone of their own.
 
 Every clone has the enable and the test enable of its root gate. The two
 register-level gates (the rotator's pipeline and the value array's
 accumulator chain) are folded into root-level gates. Each takes the AND of its
 own and its root gate's enable and is clocked from the tap like a root gate, so
-no branch passes two gates. In ``test_mode`` both the folded gate and the pair
-it replaces pass every edge. The ungated registers take a BUFx12f at each tap
-point. ``axi_clk`` enters on M6 beside ``clk``, with a BUFx24 by its port, and
-a tree of its own.
+no branch passes two gates. The pair and the folded gate pass the same edges,
+because ``(a | t) & (b | t)`` equals ``(a & b) | t`` for the enables ``a`` and
+``b`` and the test enable ``t``, and the lower latch of the pair is transparent
+whenever the upper gate is off. The ungated registers take a BUFx12f at each
+tap point. ``axi_clk`` enters on M6 beside ``clk``, with a BUFx24 by its port
+and a tree of its own.
 
 The tree builder balances each clone's tree. Chains of BUFx2 ahead of the
 early clones then raise every branch to the latest one, and ``axi_clk`` to
@@ -652,11 +657,12 @@ early clones then raise every branch to the latest one, and ``axi_clk`` to
 ===========================  =========  ======================================
 segment                      budget     basis at SS with the grade
 ===========================  =========  ======================================
-port to centre buffer out    90 ps      two BUFx24 stages, 175 um of M6 at
-                                        double width
-centre to tap points         90 ps      one BUFx24 stage and 180 um of
-                                        H-tree wire, into up to 20 clone pins
-tap to registers             140 ps     ICGx4, two or three buffer levels,
+port to centre buffer out    110 ps     two BUFx24 stages and 175 um of M6 at
+                                        double width, with the port's driving
+                                        cell
+centre to tap points         80 ps      two BUFx24 stages and 169 um of
+                                        H-tree wire
+tap to registers             130 ps     ICGx4, one to three buffer levels,
                                         leaf wire
 ``clk`` insertion            320 ps     against the limit of 350 ps
 ===========================  =========  ======================================
@@ -664,16 +670,16 @@ tap to registers             140 ps     ICGx4, two or three buffer levels,
 The nets from each port through the trunk to the tap points are routed on M6
 and M7 on a rule of double width and spacing. From the root through the clones
 to the last buffer above the leaves, every clock net is routed on M6 and M7
-only, with at most 80 ps of transition at every tree pin at the slow corner.
+only, with at most 80 ps of transition at every tree pin at every corner.
 ``axi_clk`` may take up to 420 ps. Skew is at most 80 ps within each clock and
-between the two at the registers of a crossing.
+between the two at the registers of a crossing, measured as the difference of
+late arrivals.
 
 The clones bring three hazards, each checked on the final build. The enable of
 a clone is launched by a register at the end of the tree and captured at the
-tap, about 120 ps earlier, so the enable paths lose that time. Equivalence must
+tap about 180 ps earlier, so the enable paths lose that time. Equivalence must
 hold with cloned and folded gates. A scan chain that runs through registers of
-several clones crosses branches, so each chain is ordered within one clock
-branch where it can be, to keep hold buffers down.
+several clones crosses branches and needs hold buffers.
 
 The grade
 ~~~~~~~~~
@@ -688,13 +694,45 @@ and routing stages.
 Size
 ~~~~
 
-The first synthesis at 16 lanes gave 198,715 cells and 23,528 um2 of standard
-cells, about three times the plan's estimate, and more than the sign-off size
-check allows. ``LANES`` is therefore 8. The run records give the
-cell count and core size of every run. With ``A_cells`` the standard-cell area
-of the synthesis (11,700 um2 at 8 lanes), the core is
-``(11,700 + 31,249) / 0.53 = 81,000`` um2, or about 349 x 233 um; the flow adds
-its margins.
+The plan estimated about 50,000 placed instances. The first synthesis at 16
+lanes gave 198,715 cells and 23,528 um2 of standard cells, most of them in the
+value array, the rotator's composition and rotation multipliers and the
+convolution, so ``LANES`` is 8, the end of the accepted range nearest the
+estimate. At 8 lanes the design synthesizes flat to 93,656 cells and 11,571 um2
+of standard cells. The clock tree, the scan and repair buffers and the hold
+buffers raise that to about 111,000 logic cells in the routed netlist, with
+taps, fill and decaps counted apart. That is the planned size, and nothing is
+padded or cut to move it.
+
+The table splits a synthesis that keeps the unit boundaries (``make
+size-by-unit``), which optimizes less across units than the flat synthesis of
+the flow, so its total is about 13% higher. The area includes each unit's
+macros.
+
+================  =======  =====  ==========  ====================================
+unit              cells    share  area um2    most of it
+================  =======  =====  ==========  ====================================
+value array       45,112   42.7%  8,785       128 accumulators of 31 bits, the
+                                              multipliers, softmax, convolution,
+                                              2 macros
+rotator           24,854   23.5%  8,553       angle composition and rotation
+                                              multipliers, 4 macros
+query buffer      11,061   10.5%  1,370       16 query words and their muxes
+score array       7,753    7.3%   1,382       MACs, adder tree, running maximum,
+                                              score buffer macro
+output stream     7,206    6.8%   920         result buffer and swap-out
+input stream      3,166    3.0%   371         decode and hold registers
+key ring          1,896    1.8%   11,284      capture register, 8 macros
+value ring        1,896    1.8%   11,284      capture register, 8 macros
+registers         1,483    1.4%   177         AXI4-Lite slave
+sequencer         1,300    1.2%   161
+other             38       0.0%   5           gates, synchronizers, top level
+total             105,765         44,292
+================  =======  =====  ==========  ====================================
+
+The outline is fixed at the freeze: a core of 350.46 x 233.28 um in a die of
+354.54 x 237.70 um (84,277 um2), within the limit of 84,300 um2. It is set in
+the flow settings, not derived from the utilization of each run.
 
 Microarchitecture
 -----------------

@@ -54,19 +54,19 @@ proc um {value} { expr {double($value) / [[ord::get_db_block] getDbUnitsPerMicro
 # Structure
 # The H-tree splits the logic area below the ring row. Each group of axes is one net level: the driver at the
 # centre of a region drives the centres of the regions that the splits make. The last level ends at the tap points,
-# where the gate clones stand. CLOCK_HTREE is set by a trial; the default is four quadrant buffers, each with two
-# tap points.
-set levels [expr {[info exists ::env(CLOCK_HTREE)] ? $::env(CLOCK_HTREE) : {{x y} {x}}}]
+# where the gate clones stand. CLOCK_HTREE is set by a trial. The default has a buffer in each half, one in each
+# quadrant, and two tap points in each quadrant.
+set levels [expr {[info exists ::env(CLOCK_HTREE)] ? $::env(CLOCK_HTREE) : {{x} {y} {x}}}]
 set min_clone_sinks 12
 set halo [expr {2 * $dbu}]
 
 # Find the macros and the top of the logic area
-set macro_boxes {}
+set ::macro_boxes {}
 set logic_top [$core yMax]
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
   set box [$inst getBBox]
-  lappend macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  lappend ::macro_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   if {[$box yMax] >= [$core yMax] - $dbu} { set logic_top [expr {min($logic_top, [$box yMin])}] }
 }
 set area [list [$core xMin] [$core yMin] [$core xMax] [expr {$logic_top - $halo}]]
@@ -226,10 +226,13 @@ set port_net [new_net clk_trunk_port]
 [$port_buffer findITerm Y] connect $port_net
 
 lassign [free_point {*}[region_centre $area]] centre_x centre_y
-set centre [new_inst BUFx24_ASAP7_75t_SL u_clk_trunk_centre $centre_x $centre_y]
-[$centre findITerm A] connect $port_net
-set drivers [list [list $centre [region_centre $area]]]
-puts [format "clock_trunk: centre buffer at %.2f %.2f" [um $centre_x] [um $centre_y]]
+set drivers {}
+foreach name {u_clk_trunk_centre u_clk_trunk_centre_east} offset {-1 1} {
+  set centre [new_inst BUFx24_ASAP7_75t_SL $name [expr {$centre_x + $offset * $dbu}] $centre_y]
+  [$centre findITerm A] connect $port_net
+  lappend drivers [list $centre [region_centre $area]]
+}
+puts [format "clock_trunk: centre buffers at %.2f %.2f" [um $centre_x] [um $centre_y]]
 
 set tap_nets {}
 set tap_of_point {}
@@ -242,7 +245,7 @@ for {set level 1} {$level <= $level_count} {incr level} {
   foreach entry $drivers {
     lassign $entry driver -
     if {$level == 1} {
-      set net [new_net clk_trunk_centre]
+      set net [new_net [expr {[llength $next] ? "clk_trunk_centre_east" : "clk_trunk_centre"}]]
     } elseif {$level == $level_count} {
       set net [new_net clk_tap_[llength $tap_nets]]
       lappend tap_nets $net
@@ -275,44 +278,85 @@ if {$level_count == 1} { error "clock_trunk: the H-tree needs at least two level
 
 # Clone the gates at the taps
 # Each clone has the gate's enable and test enable and drives one tap's registers. The gate itself becomes the
-# clone of its largest group. SRAM clock pins are detached here and joined to their clone's tree after it is built.
+# clone of its largest group. A group of more than max_group registers is split by location among several clones
+# at the tap, since a tree of 1,800 registers took four levels below its clone in trial A. Every clone stands at
+# its tap point, so that the tap net stays short: clones placed halfway to their parts spread one tap net over
+# 120 um and cost 71 ps in trial A3. SRAM clock pins are detached here and joined to their clone's tree after it is built. The SRAMs of a tap
+# where their gate has no registers stay on a clone of their own.
+set max_group 500
 set tree_nets {}
 set ::rotary_sram_clocks {}
 set clone_count 0
+proc place_clone {clone x y sinks} {
+  $clone swapMaster [find_master ICGx4_ASAP7_75t_SL]
+  $clone setLocation [expr {int($x)}] [expr {int($y)}]
+  $clone setPlacementStatus PLACED
+}
 foreach gate $gates {
   set gclk [gate_output $gate]
   lassign [group_sinks [net_loads $gclk] $tap_points $min_clone_sinks] groups joins
-  set order [lsort -decreasing -integer -stride 2 -index 1 [dict map {tap members} $groups {llength $members}]]
+  set parts {}
+  dict for {tap members} $groups {
+    set items [lmap iterm $members {concat [iterm_centre $iterm] [list $iterm]}]
+    set count [expr {([llength $items] + $max_group - 1) / $max_group}]
+    set size [expr {([llength $items] + $count - 1) / $count}]
+    set index 0
+    foreach part [enable_tree::bisect $items $size] {
+      lappend parts [list $tap $index [lmap item $part {lindex $item 2}]]
+      incr index
+    }
+  }
+
+  # Add the taps where the gate drives only SRAMs
+  set macro_taps {}
+  set kept_joins {}
+  foreach join $joins {
+    lassign $join iterm tap
+    lassign [iterm_centre $iterm] x y
+    set own [nearest_tap $x $y $tap_points]
+    if {[lsearch -index 0 $parts $own] < 0} {
+      dict lappend macro_taps $own $iterm
+    } else {
+      lappend kept_joins [list $iterm $own]
+    }
+  }
+  dict for {tap members} $macro_taps { lappend parts [list $tap 0 $members] }
+
+  set parts [lsort -decreasing -command {apply {{a b} {expr {[llength [lindex $a 2]] - [llength [lindex $b 2]]}}}} $parts]
   set first 1
   set clone_nets {}
-  foreach {tap -} $order {
-    lassign [lindex $tap_points $tap] x y
+  foreach part $parts {
+    lassign $part tap index members
+    lassign [lindex $tap_points $tap] tx ty
+    set x $tx
+    set y $ty
+    set suffix _t$tap[expr {$index ? "_$index" : ""}]
     if {$first} {
       set clone $gate
       set net $gclk
       set first 0
     } else {
-      set clone [new_inst [[$gate getMaster] getName] [$gate getName]_t$tap $x $y]
+      set clone [new_inst [[$gate getMaster] getName] [$gate getName]$suffix $x $y]
       [$clone findITerm ENA] connect [[$gate findITerm ENA] getNet]
       [$clone findITerm SE] connect [[$gate findITerm SE] getNet]
-      set net [new_net [$gclk getName]_t$tap]
+      set net [new_net [$gclk getName]$suffix]
       [$clone findITerm GCLK] connect $net
-      foreach iterm [dict get $groups $tap] {
+      foreach iterm $members {
         $iterm disconnect
         $iterm connect $net
       }
       incr clone_count
     }
-    $clone swapMaster [find_master ICGx4_ASAP7_75t_SL]
-    $clone setLocation [expr {int($x)}] [expr {int($y)}]
-    $clone setPlacementStatus PLACED
+    place_clone $clone {*}[free_point $x $y] [llength $members]
     [$clone findITerm CLK] disconnect
     [$clone findITerm CLK] connect [dict get $tap_of_point $tap]
-    dict set clone_nets $tap $net
-    lappend tree_nets [$net getName]
-    puts [format "clock_trunk: %-40s tap %2d, %5d sinks" [$clone getName] $tap [llength [dict get $groups $tap]]]
+    if {![dict exists $macro_taps $tap]} {
+      if {![dict exists $clone_nets $tap]} { dict set clone_nets $tap $net }
+      lappend tree_nets [$net getName]
+    }
+    puts [format "clock_trunk: %-40s tap %2d, %5d sinks" [$clone getName] $tap [llength $members]]
   }
-  foreach join $joins {
+  foreach join $kept_joins {
     lassign $join iterm tap
     set inst [$iterm getInst]
     lappend ::rotary_sram_clocks [list [$inst getName] [[dict get $clone_nets $tap] getName]]
@@ -360,6 +404,7 @@ set_wire_rc -clock -layer M5
 # Record the joins for the stage's hook after the tree
 set joins_file [open $::env(RESULTS_DIR)/clock_joins.tcl w]
 puts $joins_file "set ::rotary_sram_clocks [list $::rotary_sram_clocks]"
+puts $joins_file "set ::rotary_tree_nets [list $tree_nets]"
 close $joins_file
 
 # Tree builder arguments

@@ -65,10 +65,32 @@ proc find_inst {name} {
 }
 
 
+# Remove the tree builder's buffer below each clone
+# The tree builder starts every tree with a root buffer of fanout 1, about 25 ps at SS. The clone, sized for its
+# group, drives the tree's first level itself.
+set removed 0
+foreach name $::rotary_tree_nets {
+  set net [find_net $name]
+  set loads [net_loads $net]
+  if {[llength $loads] != 1} continue
+  set buffer [[lindex $loads 0] getInst]
+  if {![string match clkbuf_0_* [$buffer getName]]} continue
+  set out [[$buffer findITerm Y] getNet]
+  foreach iterm [net_loads $out] {
+    $iterm disconnect
+    $iterm connect $net
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $out
+  incr removed
+}
+puts "post_cts: removed $removed root buffers of fanout 1"
+
 # Join the SRAM clock pins to the register tree
 # Each pin gets a buffer of its own beside the macro's edge, driven from the net that feeds the nearest leaf buffer of
 # its own gate's tree. The macro is then clocked at the depth of its registers, and the long wire to the pin is driven
-# ahead of the buffer, so that the pin sees a short, sharp edge.
+# ahead of the buffer, so that the pin sees a short, sharp edge. A BUFx8 there took 46 ps to the score buffer's pin
+# at placement (trial A4), so each gets a BUFx16f.
 set dbu [$block getDbUnitsPerMicron]
 set macro_buffers 0
 foreach entry $::rotary_sram_clocks {
@@ -104,7 +126,7 @@ foreach entry $::rotary_sram_clocks {
   set y [expr {max([$core yMin], min([$core yMax] - $dbu, $y))}]
 
   set name u_clk_macro_[incr macro_buffers]
-  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL] $name]
   $buffer setLocation [expr {int($x)}] [expr {int($y)}]
   $buffer setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
