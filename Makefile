@@ -99,26 +99,43 @@ signoff-full:
 	grep "^SIGNOFF " $(SIGNOFF_LOG) | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
 
 # Run every check after the flow
-# Each check runs whatever the others give. A failed check whose name stands at the start of a row of
-# signoff/pending is open, and any other failure fails the run.
-SIGNOFF_CHECKS = signoff-full check-floorplan check-cells scan-shift-sim \
-                 check-clock check-hold-buffers check-idle-power reset-sim
+# Each check runs whatever the others give, and make keeps going within a check, so every session of the clock
+# check runs. A failed check whose name stands at the start of a row of signoff/pending is open, and any other
+# failure fails the run. A check that could not run (its tool stopped, or an input or a rule was missing) fails
+# even when it is listed.
+SIGNOFF_CHECKS = signoff-full views check-floorplan check-cells check-hold-buffers scan-shift-sim reset-sim \
+                 check-clock check-idle-power
 
-# The clock checks read the parasitics that the sign-off run extracted from the final layout.
+SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+SIGNOFF_VIEW_DIR   ?= $(VIEW_DIR)
+SIGNOFF_CHECK_LOGS ?= $(WORK_HOME)/logs/signoff_checks
+
+# The clock and power checks read the parasitics that the sign-off run extracted from the final layout. Idle power
+# is measured at TT, the corner of its cell libraries.
 FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_ODB=$(FINAL_ODB) \
-                        SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) CLOCK_ODB=$(FINAL_ODB) \
-                        CLOCK_SPEF_SLOW=$(SIGNOFF_OUT)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_OUT)/parasitics/FF.spef \
-                        POWER_ODB=$(FINAL_ODB)
+                        SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) \
+                        CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) CLOCK_ROUTED=1 \
+                        CLOCK_MODES='func shift' CLOCK_CORNERS='slow typical fast' \
+                        CLOCK_LOG_DIR=$(WORK_HOME)/logs/clock \
+                        POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(SIGNOFF_PARASITICS)/TT.spef POWER_WORK=$(WORK_HOME)/power \
+                        RESET_NETLIST=$(FINAL_NETLIST) RESET_WORK=$(WORK_HOME)/reset_sim \
+                        VIEW_DIR=$(SIGNOFF_VIEW_DIR) VIEW_SPEF_DIR=$(SIGNOFF_PARASITICS)
 
 signoff-checks:
-	@failed=""; open=""; \
+	@mkdir -p $(SIGNOFF_CHECK_LOGS); \
+	failed=""; open=""; summary=""; \
 	for check in $(SIGNOFF_CHECKS); do \
+	  log=$(SIGNOFF_CHECK_LOGS)/$$check.log; \
 	  echo "=== signoff-checks: $$check ($$(date +%H:%M:%S))"; \
-	  if $(MAKE) --no-print-directory $$check $(FINAL_CHECK_VARIABLES); then \
+	  { $(MAKE) -k --no-print-directory $$check $(FINAL_CHECK_VARIABLES) 2>&1; echo $$? > $$log.status; } \
+	    | tee $$log; \
+	  if [ "$$(cat $$log.status)" = 0 ]; then \
 	    result=PASS; \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then \
 	      result="PASS, and its row in signoff/pending can go"; \
 	    fi; \
+	  elif grep -Eq "^[a-z_ -]+: FAIL cannot run|No rule to make target" $$log; then \
+	    result="FAIL, could not run"; failed="$$failed $$check"; \
 	  elif grep -q "^$$check[[:space:]]" signoff/pending; then \
 	    result="FAIL, pending"; open="$$open $$check"; \
 	  else \

@@ -22,7 +22,7 @@ clock_spef = $(CLOCK_SPEF_$(subst slow,SLOW,$(subst fast,FAST,$(subst typical,TY
 # $(1) log, $(2) pattern of a pass, $(3) pattern of a measured miss, $(4) name of the check
 check_verdict = last="$$(tail -n 1 $(1))"; \
   if printf '%s\n' "$$last" | grep -Eq '$(2)'; then exit 0; fi; \
-  if printf '%s\n' "$$last" | grep -Eq '$(3)'; then exit 1; fi; \
+  if printf '%s\n' "$$last" | grep -Eq '$(3)|: FAIL cannot run'; then exit 1; fi; \
   echo "$(4): FAIL cannot run: $(1) ends without a verdict"; exit 1
 
 .PHONY: check-clock check-hold-buffers $(CLOCK_SESSIONS)
@@ -36,7 +36,7 @@ $(CLOCK_SESSIONS): check-clock-%:
 	  CLOCK_SPEF=$(call clock_spef,$(word 2,$(subst -, ,$*))) CLOCK_ROUTED=$(CLOCK_ROUTED) FLOW_HOME=$(FLOW_HOME) \
 	  $(OPENROAD) -no_init -threads $(CLOCK_THREADS) -exit scripts/check_clock.tcl 2>&1 \
 	  | tee $(CLOCK_LOG_DIR)/check_clock_$*.log
-	@$(call check_verdict,$(CLOCK_LOG_DIR)/check_clock_$*.log,^check_clock: PASS,^check_clock: FAIL [0-9]+ checks,check_clock $*)
+	@$(call check_verdict,$(CLOCK_LOG_DIR)/check_clock_$*.log,^check_clock: PASS,^check_clock: FAIL in mode,check_clock $*)
 
 check-hold-buffers:
 	@mkdir -p $(CLOCK_LOG_DIR)

@@ -129,7 +129,7 @@ if {$gated_pct < $gated_min} {
 }
 
 if {$failures > 0} {
-  say "FAIL $failures checks"
+  say "FAIL ($failures failed)"
   exit 1
 }
 say "PASS"

@@ -733,7 +733,7 @@ if {!$routed} {
 
 # Verdict
 if {$failures} {
-  say "FAIL $failures checks in mode $mode at corner $corner"
+  say "FAIL in mode $mode at corner $corner ($failures failed)"
   exit 1
 }
 if {!$routed} {

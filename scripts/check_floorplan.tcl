@@ -1,6 +1,10 @@
 # Floorplan and scan targets on the placed design
 
 source $::env(SCRIPTS_DIR)/util.tcl
+if {![file readable $::env(RESULTS_DIR)/$::env(CI_ODB)]} {
+  puts "check_floorplan: FAIL cannot run: no $::env(RESULTS_DIR)/$::env(CI_ODB)"
+  exit 1
+}
 read_db $::env(RESULTS_DIR)/$::env(CI_ODB)
 
 set block [ord::get_db_block]
@@ -22,6 +26,10 @@ lassign [microns [$block getDieArea]] die_lx die_ly die_ux die_uy
 set core_width [expr {$core_ux - $core_lx}]
 set core_height [expr {$core_uy - $core_ly}]
 set core_cx [expr {($core_lx + $core_ux) / 2.0}]
+if {$core_width <= 0 || $core_height <= 0} {
+  puts "check_floorplan: FAIL cannot run: $::env(CI_ODB) has no core area"
+  exit 1
+}
 set die_cx [expr {($die_lx + $die_ux) / 2.0}]
 
 # Check the core shape
@@ -34,6 +42,10 @@ if {abs($aspect - 1.5) > 0.015} {
 # Check the starting utilization
 # Synthesis gives the area that sized the core, macros included.
 set synth_area ""
+if {![file readable $::env(REPORTS_DIR)/synth_stat.txt]} {
+  puts "check_floorplan: FAIL cannot run: no $::env(REPORTS_DIR)/synth_stat.txt"
+  exit 1
+}
 set stat [open $::env(REPORTS_DIR)/synth_stat.txt]
 foreach line [split [read $stat] \n] {
   regexp {Chip area for module .*: ([0-9.]+)} $line -> synth_area
@@ -50,10 +62,12 @@ if {$synth_area eq ""} {
 }
 
 # Sort the instances
+# Taps, fill and decaps stay out of the placed utilization, but they are checked against the keep-outs.
 set macros {}
 set cells {}
 set cell_area 0.0
 set macro_area 0.0
+set logic 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {[$master getWidth] * [$master getHeight] / $dbu / $dbu}]
@@ -62,11 +76,15 @@ foreach inst [$block getInsts] {
     set macro_area [expr {$macro_area + $area}]
   } else {
     lappend cells $inst
-    set cell_area [expr {$cell_area + $area}]
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+      incr logic
+      set cell_area [expr {$cell_area + $area}]
+    }
   }
 }
-puts [format "check_floorplan: placed utilization %.1f%% (%d cells, %.0f um2, macros %.0f um2)" \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] [llength $cells] $cell_area $macro_area]
+puts [format "check_floorplan: placed utilization %.1f%% (%d logic cells, %.0f um2, macros %.0f um2; %d cells in all)" \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] $logic $cell_area $macro_area \
+  [llength $cells]]
 
 # Sort the macros by role
 set ring {}
@@ -301,12 +319,20 @@ foreach inst $cells {
     incr scan_flops
   }
 }
+
+# Require the scan flops
+# Every flop is swapped to its scan twin right after the floorplan, so each database that this check reads has them.
 if {$scan_flops == 0} {
-  puts "check_floorplan: chains not yet inserted (no scan flop in the database)"
+  lappend failures "no scan flop in the database, so the chains cannot be traced"
 } else {
   set chained 0
   for {set chain 0} {$chain < 8} {incr chain} {
-    set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
+    set port [$block findBTerm "scan_in\[$chain\]"]
+    if {$port eq "NULL"} {
+      lappend failures "no port scan_in\[$chain\]"
+      continue
+    }
+    set net [$port getNet]
     set length 0
     set ended nothing
     set last ""

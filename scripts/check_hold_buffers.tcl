@@ -13,6 +13,7 @@ proc abort {text} {
 set odb_file [expr {[info exists ::env(CHECK_ODB)] ? $::env(CHECK_ODB) : ""}]
 set limit [expr {[info exists ::env(HOLD_BUFFER_MAX_PCT)] ? $::env(HOLD_BUFFER_MAX_PCT) : 10.0}]
 set pattern [expr {[info exists ::env(HOLD_BUFFER_PATTERN)] ? $::env(HOLD_BUFFER_PATTERN) : "hold*"}]
+set allow_none [expr {[info exists ::env(HOLD_BUFFER_ALLOW_NONE)] ? $::env(HOLD_BUFFER_ALLOW_NONE) : 0}]
 
 say "database $odb_file"
 if {$odb_file eq "" || ![file readable $odb_file]} {
@@ -65,7 +66,13 @@ dict for {name count} $masters {
 if {[llength $others]} {
   say "[llength $others] cells named $pattern are no buffers and are not counted: [lrange $others 0 9]"
 }
+# Refuse a database without hold buffers
+# Every routed build has been through hold repair, so no match means that the buffers carry another name. A
+# database before hold repair is checked with HOLD_BUFFER_ALLOW_NONE=1.
 if {$hold_count == 0} {
+  if {!$allow_none} {
+    abort "no buffer is named $pattern, so the hold buffers were not found (HOLD_BUFFER_PATTERN)"
+  }
   say "note: no hold buffers found, as on a database before hold repair"
 }
 

@@ -27,7 +27,7 @@ def say(message):
 
 
 def fail(message):
-    print(f"idle_power: FAIL {message}", flush=True)
+    print(f"idle_power: FAIL cannot run: {message}", flush=True)
     sys.exit(1)
 
 
@@ -495,7 +495,8 @@ def main():
     if failures:
         for failure in failures:
             print(f"idle_power: {failure}")
-        fail(f"{len(failures)} of the checks")
+        print(f"idle_power: FAIL ({len(failures)} failed)", flush=True)
+        return 1
     say("done")
     print("idle_power: PASS")
     return 0

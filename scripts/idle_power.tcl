@@ -7,7 +7,7 @@ read_db $::env(POWER_ODB)
 read_sdc $::env(POWER_SDC)
 
 # Propagate the clocks once the tree is built
-if {[llength [get_cells -quiet clkbuf_*]] > 0} {
+if {[llength [get_cells -quiet {clkbuf_* u_clk_*}]] > 0} {
   set_propagated_clock [all_clocks]
   puts "idle_power: clock tree found, clocks propagated"
 }

@@ -33,7 +33,7 @@ def say(message):
 
 
 def fail(message):
-    print(f"reset_sim: FAIL {message}", flush=True)
+    print(f"reset_sim: FAIL cannot run: {message}", flush=True)
     sys.exit(1)
 
 
@@ -206,7 +206,8 @@ def main():
     for name, count in counts.items():
         print(f"reset_sim: {name:14s} {'known' if count == 0 else f'unknown in {count} samples'}")
     if bad:
-        fail(f"{len(bad)} control outputs unknown after reset: {', '.join(sorted(bad))}")
+        print(f"reset_sim: FAIL control outputs unknown after reset: {', '.join(sorted(bad))}", flush=True)
+        return 1
     say("done")
     print("reset_sim: PASS")
     return 0
