@@ -46,9 +46,9 @@ set require_routing [setting CLOCK_ROUTED 1]
 # where every delay is shorter.
 set clk_insertion_max [setting CLOCK_INSERTION_MAX_PS 350]
 set axi_insertion_max [setting AXI_CLOCK_INSERTION_MAX_PS 420]
-set trunk_budget [setting CLOCK_TRUNK_BUDGET_PS 90]
-set tap_budget [setting CLOCK_TAP_BUDGET_PS 90]
-set leaf_budget [setting CLOCK_LEAF_BUDGET_PS 140]
+set trunk_budget [setting CLOCK_TRUNK_BUDGET_PS 110]
+set tap_budget [setting CLOCK_TAP_BUDGET_PS 80]
+set leaf_budget [setting CLOCK_LEAF_BUDGET_PS 130]
 set skew_max [setting CLOCK_SKEW_MAX_PS 80]
 set slew_max [setting CLOCK_SLEW_MAX_PS 80]
 set pin_access [setting CLOCK_PIN_ACCESS_UM 2]
@@ -63,9 +63,11 @@ set tap_nets [setting CLOCK_TAP_NETS "clk_tap_*"]
 set free_buffers [setting CLOCK_FREE_BUFFERS "u_clk_free u_clk_free_t*"]
 set macro_buffers [setting CLOCK_MACRO_BUFFERS "u_clk_macro_*"]
 set axi_trunk_buffers [setting AXI_CLOCK_TRUNK_BUFFERS "u_axi_clk_trunk_*"]
-set clone_suffix [setting CLOCK_CLONE_SUFFIX {_t[0-9]+$}]
-set root_gate_count [setting CLOCK_ROOT_GATES 7]
-set register_gate_count [setting CLOCK_REGISTER_GATES 2]
+set clone_suffix [setting CLOCK_CLONE_SUFFIX {_t[0-9]+(_[0-9]+)?$}]
+# The two register-level gates are folded into root-level gates, so nine gates head branches and none sits below
+# another.
+set root_gate_count [setting CLOCK_ROOT_GATES 9]
+set register_gate_count [setting CLOCK_REGISTER_GATES 0]
 set register_gate_direct [setting CLOCK_REGISTER_GATE_DIRECT 1]
 
 say "mode $mode, corner $corner, database $odb_file"

@@ -40,7 +40,7 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
 set trunk_nets 0
 foreach net [$block getNets] {
-  if {![regexp {^(clk|axi_clk|clk_trunk_.*|clk_htree_.*|clk_tap_[0-9]+)$} [$net getName]]} continue
+  if {![regexp {^(clk|axi_clk|clk_trunk_.*|clk_htree_.*|clk_spine_.*|clk_tap_[0-9]+)$} [$net getName]]} continue
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunk_nets
 }

@@ -225,56 +225,87 @@ set port_buffer [new_inst BUFx24_ASAP7_75t_SL u_clk_trunk_port [expr {[$core xMi
 set port_net [new_net clk_trunk_port]
 [$port_buffer findITerm Y] connect $port_net
 
-lassign [free_point {*}[region_centre $area]] centre_x centre_y
-set drivers {}
-foreach name {u_clk_trunk_centre u_clk_trunk_centre_east} offset {-1 1} {
-  set centre [new_inst BUFx24_ASAP7_75t_SL $name [expr {$centre_x + $offset * $dbu}] $centre_y]
-  [$centre findITerm A] connect $port_net
-  lappend drivers [list $centre [region_centre $area]]
-}
-puts [format "clock_trunk: centre buffers at %.2f %.2f" [um $centre_x] [um $centre_y]]
-
 set tap_nets {}
 set tap_of_point {}
-set level_count [llength $levels]
-for {set level 1} {$level <= $level_count} {incr level} {
-  set regions [lindex $tree_regions $level]
-  set per_driver [expr {[llength $regions] / [llength $drivers]}]
-  set next {}
+set style [expr {[info exists ::env(CLOCK_TRUNK_STYLE)] ? $::env(CLOCK_TRUNK_STYLE) : "htree"}]
+if {$style eq "spine"} {
+  # Run a spine east from the port at mid-height, with one buffer at each column of tap points and a tap buffer
+  # beside it that drives the clones of that column. The columns are clocked one stage apart, and the balance
+  # chains make up the difference.
+  set columns [dict create]
   set index 0
-  foreach entry $drivers {
-    lassign $entry driver -
-    if {$level == 1} {
-      set net [new_net [expr {[llength $next] ? "clk_trunk_centre_east" : "clk_trunk_centre"}]]
-    } elseif {$level == $level_count} {
-      set net [new_net clk_tap_[llength $tap_nets]]
-      lappend tap_nets $net
-    } else {
-      set net [new_net clk_htree_[expr {$level - 1}]_[llength $next]]
-    }
-    [$driver findITerm Y] connect $net
-    for {set k 0} {$k < $per_driver} {incr k} {
-      set box [lindex $regions $index]
-      if {$level == $level_count} {
-        dict set tap_of_point $index $net
-      } else {
-        lassign [free_point {*}[region_centre $box]] x y
-        if {$level == $level_count - 1} {
-          set name u_clk_tap_[llength $next]
-        } else {
-          set name u_clk_htree_${level}_[llength $next]
-        }
-        set buffer [new_inst BUFx24_ASAP7_75t_SL $name $x $y]
-        [$buffer findITerm A] connect $net
-        lappend next [list $buffer [region_centre $box]]
-        puts [format "clock_trunk: %-20s at %7.2f %7.2f" $name [um $x] [um $y]]
-      }
-      incr index
-    }
+  foreach point $tap_points {
+    dict lappend columns [lindex $point 0] $index
+    incr index
   }
-  if {$level < $level_count} { set drivers $next }
+  set centre_y [lindex [region_centre $area] 1]
+  set feed $port_net
+  set column 0
+  foreach x [lsort -real [dict keys $columns]] {
+    lassign [free_point $x $centre_y] bx by
+    set spine [new_inst BUFx24_ASAP7_75t_SL u_clk_spine_$column $bx $by]
+    [$spine findITerm A] connect $feed
+    set feed [new_net clk_spine_$column]
+    [$spine findITerm Y] connect $feed
+    set tap [new_inst BUFx24_ASAP7_75t_SL u_clk_tap_$column [expr {$bx + 2 * $dbu}] $by]
+    [$tap findITerm A] connect $feed
+    set net [new_net clk_tap_$column]
+    [$tap findITerm Y] connect $net
+    lappend tap_nets $net
+    foreach point [dict get $columns $x] { dict set tap_of_point $point $net }
+    puts [format "clock_trunk: u_clk_spine_%d at %7.2f %7.2f" $column [um $bx] [um $by]]
+    incr column
+  }
+} else {
+  lassign [free_point {*}[region_centre $area]] centre_x centre_y
+  set drivers {}
+  foreach name {u_clk_trunk_centre u_clk_trunk_centre_east} offset {-1 1} {
+    set centre [new_inst BUFx24_ASAP7_75t_SL $name [expr {$centre_x + $offset * $dbu}] $centre_y]
+    [$centre findITerm A] connect $port_net
+    lappend drivers [list $centre [region_centre $area]]
+  }
+  puts [format "clock_trunk: centre buffers at %.2f %.2f" [um $centre_x] [um $centre_y]]
+
+  set level_count [llength $levels]
+  for {set level 1} {$level <= $level_count} {incr level} {
+    set regions [lindex $tree_regions $level]
+    set per_driver [expr {[llength $regions] / [llength $drivers]}]
+    set next {}
+    set index 0
+    foreach entry $drivers {
+      lassign $entry driver -
+      if {$level == 1} {
+        set net [new_net [expr {[llength $next] ? "clk_trunk_centre_east" : "clk_trunk_centre"}]]
+      } elseif {$level == $level_count} {
+        set net [new_net clk_tap_[llength $tap_nets]]
+        lappend tap_nets $net
+      } else {
+        set net [new_net clk_htree_[expr {$level - 1}]_[llength $next]]
+      }
+      [$driver findITerm Y] connect $net
+      for {set k 0} {$k < $per_driver} {incr k} {
+        set box [lindex $regions $index]
+        if {$level == $level_count} {
+          dict set tap_of_point $index $net
+        } else {
+          lassign [free_point {*}[region_centre $box]] x y
+          if {$level == $level_count - 1} {
+            set name u_clk_tap_[llength $next]
+          } else {
+            set name u_clk_htree_${level}_[llength $next]
+          }
+          set buffer [new_inst BUFx24_ASAP7_75t_SL $name $x $y]
+          [$buffer findITerm A] connect $net
+          lappend next [list $buffer [region_centre $box]]
+          puts [format "clock_trunk: %-20s at %7.2f %7.2f" $name [um $x] [um $y]]
+        }
+        incr index
+      }
+    }
+    if {$level < $level_count} { set drivers $next }
+  }
+  if {$level_count == 1} { error "clock_trunk: the H-tree needs at least two levels" }
 }
-if {$level_count == 1} { error "clock_trunk: the H-tree needs at least two levels" }
 
 # Clone the gates at the taps
 # Each clone has the gate's enable and test enable and drives one tap's registers. The gate itself becomes the

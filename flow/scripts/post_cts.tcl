@@ -201,13 +201,17 @@ proc location_of {inst_name} {
 # The tree builder balances each clone's net on its own. Buffers ahead of a clone or free buffer bring its mean
 # arrival up to the latest branch of the core clock, and axi_clk to the core clock at the crossings. Each step is
 # measured again, and a second round takes up what the estimate of a stage's delay missed.
-proc balance_roots {stage_delay} {
-  set means [branch_means]
-  report_branches $means
+proc latest_branch {means} {
   set latest 0.0
   dict for {head mean} $means {
     if {$head ne "axi_clk"} { set latest [expr {max($latest, $mean)}] }
   }
+  return $latest
+}
+
+proc balance_roots {stage_delay latest} {
+  set means [branch_means]
+  report_branches $means
   dict for {head mean} $means {
     if {$head eq "axi_clk"} continue
     set stages [expr {int(($latest - $mean) / $stage_delay + 0.5)}]
@@ -229,8 +233,12 @@ proc balance_roots {stage_delay} {
 # A BUFx2 stage ahead of one gate's clock pin adds about 19 ps at SS, and one ahead of every load of a root gate's net
 # about 28 ps. The estimates lean long, so that a round falls short of its target rather than past it: a branch that
 # is delayed too far raises the target of every other branch.
-balance_roots 20.0
-balance_roots 20.0
+# The target stays at the latest branch before balancing, so that a branch raised too far in the first round
+# does not raise every other branch in the second (a round-2 target of 370 against 360 ps in run n2's first try).
+set target [latest_branch [branch_means]]
+puts [format "post_cts: balance target %.1f ps" $target]
+balance_roots 20.0 $target
+balance_roots 20.0 $target
 report_branches [branch_means]
 
 # Connect the supplies of the balance buffers before they are kept: global_connect skips dont_touch instances, and
@@ -239,10 +247,10 @@ global_connect
 
 # Keep the trunk and the balance buffers
 foreach net [$block getNets] {
-  if {[regexp {^(clk|clk_trunk_.*|clk_htree_.*|clk_tap_.*)$} [$net getName]]} { $net setDoNotTouch 1 }
+  if {[regexp {^(clk|clk_trunk_.*|clk_htree_.*|clk_spine_.*|clk_tap_.*)$} [$net getName]]} { $net setDoNotTouch 1 }
 }
 foreach inst [$block getInsts] {
-  if {[regexp {^u_clk_(trunk|htree|tap|free_t)} [$inst getName]]} { $inst setDoNotTouch 1 }
+  if {[regexp {^u_clk_(trunk|htree|spine|tap|free_t)} [$inst getName]]} { $inst setDoNotTouch 1 }
 }
 foreach inst $::balance_buffers {
   $inst setDoNotTouch 1
@@ -255,6 +263,9 @@ if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL)} {
   detailed_placement
   return
 }
+# Estimate again ahead of the repair, which otherwise stops with EST-0104 (inconsistent parasitics state) after the
+# balance buffers and the dont_touch marks.
+estimate_parasitics -placement
 repair_timing_helper
 detailed_placement
 check_placement -verbose
