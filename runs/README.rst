@@ -924,3 +924,56 @@ Run s7 was the full ``signoff run`` on e5 with ``--record`` (14 threads, about
 
 ``runs/signoff.csv`` now holds s7's figures (a generated file, written by
 ``--record``): cell area 15,061 um2, wire length 999,430 um, power 173.0 mW.
+
+Clock structure at closure (trials A to C, run n2)
+--------------------------------------------------
+
+The first structure (one centre buffer driving seven root gates at their
+centroids, then delay chains) measured 441 ps mean and 482 ps worst at SS on
+e5. The specification's Clock tree section now gives a structure that
+balances by construction. Each trial below rebuilt only the clock tree step
+(``CLOCK_TRIAL=1``, which stops after the balance chains and before the timing
+repair) on a placement, and is judged by the mean clock arrival of each branch
+at placement estimates (M5 wire RC for every clock net, func, SS with the
+grade), as the tree step's hook reports it. Trials A to B3 used the placement
+of the netlist before the packed arrays (run trial_A, which also placed both
+clock pins on M6), C1 and n2 the placement of n2.
+
+========  =================================================  ======  ===================  ================
+trial     structure                                          clones  branches before      after balance
+                                                                     balance, ps          (mean / max), ps
+========  =================================================  ======  ===================  ================
+A         one centre buffer into four quadrant buffers,      20      294 / 329 / 381      387 / 398
+          eight tap points, clones at the tap points
+A2        two centre buffers, groups over 450 split,         52      300 / 334 / 389      382 / 396
+          clones halfway to their parts, no root buffer
+A3        a buffer in each half and quadrant, a repeater     43      293 / 325 / 354      357 / 368
+          halfway to the centre, ICGx4 clones
+A4        A3 without the repeater, every clone at its tap    43      291 / 323 / 352      356 / 366
+          point
+B1 to B3  as A to A4 with sixteen tap points                 54-59   306 / 325 / 368      not finished
+C1        a spine of four buffers east from the port, one    45      200 / 308 / 370      stopped
+          tap buffer a column
+n2        A4 on the n2 placement, balance target fixed       45      289 / 329 / 360      354 / 370
+========  =================================================  ======  ===================  ================
+
+The branch columns give the minimum, median and maximum of the branch means.
+In trial A the single centre buffer left the quadrant buffers at 131 to 147 ps
+of input transition, and the largest clones (1,793 and 2,061 registers) took
+four buffer levels. Splitting the groups and dropping the tree builder's
+fanout-1 root buffer (A2) did not pay as long as the clones stood halfway to
+their parts: one tap net then spread over 120 um and cost 71 ps. A3 and A4
+keep every clone at its tap point.
+
+The sixteen tap points of B1 to B3 did not lower the latest branch, and their
+balance round stopped on a branch that walks up to the port (``post_cts: no
+instance clk``), so they were not finished. The spine of C1 clocked the west
+columns 100 to 170 ps before the east ones, and its latest branch (370 ps) was
+no earlier than the H-tree's, so it would only have added balance chains; it
+was stopped before its balance round ended.
+
+At placement every trunk net is estimated on M5 (19.3 ohm/um). The trunk is
+routed on M6 and M7 at double width, so the estimate is pessimistic for its
+175 um to the centre and 169 um to the taps: the same A3 tree read 64 ps
+earlier at the tap buffers with the RC of double-width M6 on every clock net.
+The routed build n2 gives the figure that counts.

@@ -258,11 +258,14 @@ proc walk {port head} {
   if {$start eq ""} {
     abort "no net named after the port $port"
   }
-  set queue [list [list $start $head $head 0]]
+  set queue [list [list $start $head $head 0 ""]]
   while {[llength $queue]} {
     set queue [lassign $queue item]
-    lassign $item net root gate direct
+    lassign $item net root gate direct tap
     set net_name [get_full_name $net]
+    if {$root eq "" && [matches $net_name $::tap_nets]} {
+      set tap $net
+    }
     if {$root eq ""} {
       lappend above_nets $net
     }
@@ -295,8 +298,10 @@ proc walk {port head} {
       set next_gate $gate
       set next_direct 0
       if {$root eq "" && ($is_gate || $is_free)} {
+        # A balance chain between the tap net and the clone counts with the clone
+        set tap_net [expr {$tap eq "" ? $net : $tap}]
         dict set clones $cell_name [dict create kind [expr {$is_gate ? "gate" : "free"}] \
-          base [base_name $cell_name] tap $net_name tap_net $net input $pin root $cell_name]
+          base [base_name $cell_name] tap [get_full_name $tap_net] tap_net $tap_net input $pin root $cell_name]
         set next_root $cell_name
         set next_gate $cell_name
         set next_direct 1
@@ -312,7 +317,7 @@ proc walk {port head} {
           tap_net $net input $pin root $root]
         set next_gate $cell_name
       }
-      lappend queue [list $next $next_root $next_gate $next_direct]
+      lappend queue [list $next $next_root $next_gate $next_direct $tap]
     }
     if {!$sink_count} {
       lappend branch_nets $net
@@ -472,12 +477,14 @@ dict for {name clone} $clones {
     dict set tap_of [dict get $clone tap] [dict get $clone tap_net]
   }
 }
+set tap_arrival {}
 foreach tap [lsort -dictionary [dict keys $taps]] {
-  set inputs [lmap name [dict get $taps $tap] {arrival [dict get $clones $name input] max}]
+  set inputs [lmap pin [get_pins -of_objects [dict get $tap_of $tap] -filter "direction == input"] {arrival $pin max}]
+  dict set tap_arrival $tap [lindex [summary $inputs] 2]
   lassign [summary $inputs] mean least worst
   set driver [driver_of [dict get $tap_of $tap]]
-  set line [format "  tap %-26s from %-24s clones %2d, inputs at %6.1f to %6.1f ps" $tap $driver \
-    [llength $inputs] $least $worst]
+  set line [format "  tap %-26s from %-24s clones %2d, loads at %6.1f to %6.1f ps" $tap $driver \
+    [llength [dict get $taps $tap]] $least $worst]
   if {$centre ne ""} {
     append line [format ", centre to tap %6.1f ps (budget %s)" [expr {$worst - $centre}] $tap_budget]
   }
@@ -508,6 +515,7 @@ say [format "  %-40s %-24s %6s %7s %7s %6s %7s" clone "input net" own mean input
 foreach name [lsort -dictionary [dict keys $clones]] {
   set clone [dict get $clones $name]
   set start [arrival [dict get $clone input] max]
+  set from [expr {[dict exists $tap_arrival [dict get $clone tap]] ? [dict get $tap_arrival [dict get $clone tap]] : $start}]
   set count 0
   set mean "-"
   if {[dict exists $own $name]} {
@@ -518,7 +526,7 @@ foreach name [lsort -dictionary [dict keys $clones]] {
   set leaf ""
   if {[dict get $clone kind] ne "register" && [dict exists $below $name]} {
     set all [llength [dict get $below $name]]
-    set leaf [expr {[lindex [summary [dict get $below $name]] 2] - $start}]
+    set leaf [expr {[lindex [summary [dict get $below $name]] 2] - $from}]
   }
   say [format "  %-40s %-24s %6d %7s %7.1f %6s %7s" $name [dict get $clone tap] $count $mean $start $all \
     [expr {$leaf eq "" ? "-" : [format %.1f $leaf]}]]

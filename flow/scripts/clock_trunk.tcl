@@ -384,6 +384,11 @@ foreach gate $gates {
     if {![dict exists $macro_taps $tap]} {
       if {![dict exists $clone_nets $tap]} { dict set clone_nets $tap $net }
       lappend tree_nets [$net getName]
+    } else {
+      foreach iterm $members {
+        lappend ::rotary_sram_clocks [list [[$iterm getInst] getName] [$net getName]]
+        $iterm disconnect
+      }
     }
     puts [format "clock_trunk: %-40s tap %2d, %5d sinks" [$clone getName] $tap [llength $members]]
   }

@@ -107,9 +107,13 @@ foreach entry $::rotary_sram_clocks {
       set best_span $span
     }
   }
-  if {$best eq ""} { error "post_cts: no leaf net under $net_name for $inst_name" }
-  set leaf_buffer [[net_driver $best] getInst]
-  set feed [[$leaf_buffer findITerm A] getNet]
+  if {$best eq ""} {
+    # A clone that drives only SRAMs has no tree, and feeds their buffers itself
+    set feed [find_net $net_name]
+    set best_span 0
+  } else {
+    set feed [[[[net_driver $best] getInst] findITerm A] getNet]
+  }
 
   # Outside the edge that carries the pin, clear of the halo
   set box [$macro getBBox]
