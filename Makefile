@@ -132,35 +132,61 @@ signoff-checks:
 	if [ -n "$$open" ]; then echo "signoff-checks: OPEN ($$open )"; else echo "signoff-checks: PASS"; fi
 
 # Hand-off views
-# Each timing view is written in a session with only its corner loaded, from constraints without a driving cell.
-# The constraints of each mode are written from a session with both corners, in which the port budgets find the
-# register nearest the mean clock arrival at every corner.
-VIEW_ORFS = VIEW_ODB=$(abspath $(FINAL_ODB)) VIEW_DIR=$(abspath $(VIEW_DIR)) $(ORFS) run
+# The views are written from the final database of the build in WORK_HOME and from the parasitics that the
+# sign-off run extracted from it (VIEW_SPEF_DIR). Their sessions log into VIEW_WORK, so the build is only read.
+# Run make without -j here, because every session takes NUM_CORES threads and a few GB.
+VIEW_WORK     ?= build/views_work
+VIEW_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+VIEW_LOG_DIR   = $(VIEW_WORK)/logs/asap7/rotary_attention/base
+VIEW_CORNERS   = ss tt ff
+VIEW_MODES     = func shift
 
-VIEW_FILES = rotary_attention.gds rotary_attention.lef rotary_attention.v \
-             rotary_attention_slow.lib rotary_attention_fast.lib rotary_attention_slow.spef rotary_attention_fast.spef \
-             rotary_attention_func.sdc rotary_attention_shift.sdc grade.tcl rotary_attention_scan_chains.txt
+VIEW_ORFS = VIEW_ODB=$(abspath $(FINAL_ODB)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
+            $(ORFS) WORK_HOME=$(abspath $(VIEW_WORK)) run
 
-views: $(addprefix $(VIEW_DIR)/,$(VIEW_FILES))
+VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rotary_attention_$(corner).spef)
+VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rotary_attention_$(corner).lib)
+VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rotary_attention_$(mode).sdc)
+VIEW_FILES = $(VIEW_DIR)/rotary_attention.gds $(VIEW_DIR)/rotary_attention.lef $(VIEW_DIR)/rotary_attention.v \
+             $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/grade.tcl \
+             $(VIEW_DIR)/rotary_attention_scan_chains.txt
+
+.PHONY: views-readback
+
+views: $(VIEW_FILES)
 	@ls -l $(VIEW_DIR)
 
 $(VIEW_DIR)/rotary_attention.gds: $(FINAL_GDS)
 	mkdir -p $(VIEW_DIR)
 	cp $< $@
 
+# Write the abstract and the netlist
+# The verdict is read from the log as well as from the exit status, and a failed step removes what it wrote.
 $(VIEW_DIR)/rotary_attention.lef $(VIEW_DIR)/rotary_attention.v &: $(FINAL_ODB)
-	$(VIEW_ORFS) RUN_SCRIPT=scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_abstract
-	grep -q "^write_abstract: PASS" $(FINAL_LOG_DIR)/views_abstract.log
+	$(VIEW_ORFS) RUN_SCRIPT=scripts/write_abstract.tcl RUN_LOG_NAME_STEM=views_abstract \
+	  && tail -n 1 $(VIEW_LOG_DIR)/views_abstract.log | grep -q "^write_abstract: PASS" \
+	  || { rm -f $(VIEW_DIR)/rotary_attention.lef $(VIEW_DIR)/rotary_attention.v; exit 1; }
 
-$(VIEW_DIR)/rotary_attention_%.lib $(VIEW_DIR)/rotary_attention_%.spef &: $(FINAL_ODB) constraints/views.sdc \
+# Copy the sign-off parasitics
+$(VIEW_DIR)/rotary_attention_ss.spef: $(VIEW_SPEF_DIR)/SS.spef
+$(VIEW_DIR)/rotary_attention_tt.spef: $(VIEW_SPEF_DIR)/TT.spef
+$(VIEW_DIR)/rotary_attention_ff.spef: $(VIEW_SPEF_DIR)/FF.spef
+
+$(VIEW_SPEFS):
+	mkdir -p $(VIEW_DIR)
+	sed -n 2p $< | grep -q '^\*DESIGN "rotary_attention"' || { echo "views: $< is no SPEF of rotary_attention"; exit 1; }
+	cp $< $@
+
+# Write the timing model of each corner
+$(VIEW_DIR)/rotary_attention_%.lib: $(VIEW_DIR)/rotary_attention_%.spef $(FINAL_ODB) constraints/views.sdc \
     constraints/func.sdc constraints/grade.tcl
-	VIEW_CORNER=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_views.tcl RUN_LOG_NAME_STEM=views_$*
-	grep -q "^write_views: PASS" $(FINAL_LOG_DIR)/views_$*.log
+	VIEW_CORNER=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lib_$* \
+	  && tail -n 1 $(VIEW_LOG_DIR)/views_lib_$*.log | grep -q "^write_views: PASS" || { rm -f $@; exit 1; }
 
-$(VIEW_DIR)/rotary_attention_%.sdc: $(FINAL_ODB) constraints/%.sdc constraints/grade.tcl \
-    $(VIEW_DIR)/rotary_attention_slow.spef $(VIEW_DIR)/rotary_attention_fast.spef
-	VIEW_MODE=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_view_sdc.tcl RUN_LOG_NAME_STEM=views_$*
-	grep -q "^write_view_sdc: PASS" $(FINAL_LOG_DIR)/views_$*.log
+# Write the constraints of each mode
+$(VIEW_DIR)/rotary_attention_%.sdc: constraints/%.sdc constraints/grade.tcl $(FINAL_ODB) $(VIEW_SPEFS)
+	VIEW_MODE=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_view_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
+	  && tail -n 1 $(VIEW_LOG_DIR)/views_sdc_$*.log | grep -q "^write_view_sdc: PASS" || { rm -f $@; exit 1; }
 
 $(VIEW_DIR)/grade.tcl: constraints/grade.tcl
 	mkdir -p $(VIEW_DIR)
@@ -173,6 +199,31 @@ $(VIEW_DIR)/rotary_attention_scan_chains.txt: $(FINAL_CHAINS)
 $(FINAL_ODB) $(FINAL_GDS) $(FINAL_CHAINS):
 	@echo "views: $@ is missing, so run make finish first"
 	@exit 1
+
+$(VIEW_SPEF_DIR)/SS.spef $(VIEW_SPEF_DIR)/TT.spef $(VIEW_SPEF_DIR)/FF.spef:
+	@echo "views: $@ is missing, so run the sign-off first or name its parasitics with VIEW_SPEF_DIR"
+	@exit 1
+
+# Read the views back
+# Every corner and mode is timed in its own session from the views alone, as the SoC reads them, and each timing
+# model against the flat netlist. The figures are then held to those of the sign-off run in VIEW_SIGNOFF.
+VIEW_SIGNOFF  ?= $(SIGNOFF_OUT)
+VIEW_READBACK ?= $(VIEW_WORK)/readback
+VIEW_READ     = VIEW_DIR=$(abspath $(VIEW_DIR)) VIEW_READBACK=$(abspath $(VIEW_READBACK)) \
+                $(ORFS) WORK_HOME=$(abspath $(VIEW_WORK)) run RUN_SCRIPT=scripts/readback_views.tcl
+
+views-readback: $(VIEW_FILES)
+	rm -rf $(VIEW_READBACK)
+	mkdir -p $(VIEW_READBACK)
+	for corner in $(VIEW_CORNERS); do \
+	  for session in func shift arcs model; do \
+	    VIEW_CORNER=$$corner VIEW_SESSION=$$session $(VIEW_READ) RUN_LOG_NAME_STEM=readback_$${session}_$$corner; \
+	    cp $(VIEW_LOG_DIR)/readback_$${session}_$$corner.log $(VIEW_READBACK)/; \
+	  done; \
+	done
+	python3 scripts/compare_views.py $(VIEW_DIR) $(VIEW_READBACK) $(VIEW_SIGNOFF) $(FINAL_ODB) \
+	  | tee $(VIEW_READBACK)/compare_views.log
+	tail -n 1 $(VIEW_READBACK)/compare_views.log | grep -q "^compare_views: PASS"
 
 clean-flow:
 	rm -rf $(WORK_HOME)

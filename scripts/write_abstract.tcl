@@ -13,13 +13,30 @@ foreach library $::env(SLOW_LIB_FILES) {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
-puts "write_abstract: $::env(VIEW_ODB)"
+puts "write_abstract: read $::env(VIEW_ODB)"
 
 # Write the abstract
 write_abstract_lef -bloat_occupied_layers $views/$name.lef
 puts "write_abstract: wrote $views/$name.lef"
 
 # Write the netlist
-write_verilog -remove_cells [find_physical_only_masters] $views/$name.v
-puts "write_abstract: wrote $views/$name.v"
+set physical [find_physical_only_masters]
+write_verilog -remove_cells $physical $views/$name.v
+puts "write_abstract: wrote $views/$name.v without the [llength $physical] physical-only masters"
+
+# Count what the netlist kept and left out
+set kept 0
+set left 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] in $physical} {
+    incr left
+  } else {
+    incr kept
+  }
+}
+puts "write_abstract: $kept instances written, $left taps, fill and decaps left out"
+if {$kept == 0} {
+  puts "write_abstract: FAIL the netlist holds no instance"
+  exit 1
+}
 puts "write_abstract: PASS"

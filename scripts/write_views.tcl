@@ -1,53 +1,49 @@
-# Timing views of one corner
+# Timing model of one corner
 
 set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set name $::env(DESIGN_NAME)
-set started [clock seconds]
-file mkdir $views
+set spef $views/${name}_$corner.spef
+set model $views/${name}_$corner.lib
 
 # Load the corner's libraries and the final database
 # Only this corner is loaded. With several corners in one session, every view gets the slow corner's clock to
 # output.
+set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
 suppress_message STA 1212
-foreach library $::env([string toupper $corner]_LIB_FILES) {
+foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
   read_liberty $library
 }
 read_db $::env(VIEW_ODB)
-puts "write_views: $::env(VIEW_ODB) at the $corner corner"
+puts "write_views: read $::env(VIEW_ODB) at corner $corner"
 
-# Check that the database is routed
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    incr routed
-  }
-}
-if {$routed == 0} {
-  puts "write_views: FAIL $::env(VIEW_ODB) has no routed net"
-  exit 1
-}
-puts "write_views: $routed routed nets"
+# Read the corner's parasitics
+read_spef $spef
+puts "write_views: read $spef"
 
-# Set the cut resistances
-# The extraction rules hold no via resistance, so the cuts take the platform's values, as in the flow's final report.
-source $::env(PLATFORM_DIR)/setRC.tcl
-
-# Extract the parasitics
-# The kit has one set of extraction rules, so the SPEF of every corner holds the same values.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $views/${name}_$corner.spef
-read_spef $views/${name}_$corner.spef
-puts "write_views: wrote $views/${name}_$corner.spef ([expr {[clock seconds] - $started}] s)"
-
-# Read the constraints with the tree built
+# Read the functional constraints with the tree built
 set ::clock_tree_built 1
 read_sdc constraints/views.sdc
 set_propagated_clock [all_clocks]
 
+# Read the parasitics again
+# Once the budget reference has asked for an arrival, the timer keeps each net's reduced model, which the
+# constraints' set_load does not reach.
+read_spef $spef
+
 # Write the timing model
 # write_timing_model leaves out every derate, so the grade is applied where the view is read.
-write_timing_model -library_name ${name}_$corner -cell_name $name $views/${name}_$corner.lib
-puts "write_views: wrote $views/${name}_$corner.lib ([expr {[clock seconds] - $started}] s)"
+write_timing_model -library_name ${name}_$corner -cell_name $name $model
+puts "write_views: wrote $model"
+
+# Check the model
+set file [open $model]
+set text [read $file]
+close $file
+set arcs [regexp -all {related_pin} $text]
+puts "write_views: $arcs timing groups"
+if {![regexp "cell \\(\"?$name\"?\\)" $text] || $arcs == 0} {
+  puts "write_views: FAIL $model holds no timing of $name"
+  exit 1
+}
 puts "write_views: PASS"
