@@ -9,13 +9,11 @@ set constraints $views/${name}_$mode.sdc
 # Load every corner
 # The budgets count from one register whose clock arrival is near the mean at every corner, so all three are
 # loaded here.
+source [file dirname [info script]]/view_libraries.tcl
 suppress_message STA 1212
 define_corners {*}$corners
 foreach corner $corners {
-  set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
-  foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-    read_liberty -corner $corner $library
-  }
+  read_view_libraries $corner $::env(OBJECTS_DIR)/liberty_$corner $corner
 }
 read_db $::env(VIEW_ODB)
 puts "write_view_sdc: read $::env(VIEW_ODB) for mode $mode"

@@ -9,11 +9,9 @@ set model $views/${name}_$corner.lib
 # Load the corner's libraries and the final database
 # Only this corner is loaded. With several corners in one session, every view gets the slow corner's clock to
 # output.
-set libraries [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
+source [file dirname [info script]]/view_libraries.tcl
 suppress_message STA 1212
-foreach library [concat $::env($libraries) $::env(ADDITIONAL_LIBS)] {
-  read_liberty $library
-}
+read_view_libraries $corner $::env(OBJECTS_DIR)/liberty_$corner
 read_db $::env(VIEW_ODB)
 puts "write_views: read $::env(VIEW_ODB) at corner $corner"
 
