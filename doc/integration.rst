@@ -3,99 +3,127 @@ Rotary attention engine integration
 
 The rotary attention engine (``rotary_attention``) is delivered as one flat
 hard block in ASAP7. You place it beside the NPU's matrix array with its south
-edge facing the array, since both streams leave on that edge. The AXI4-Lite
-port, the interrupt, both clocks, both resets and the scan ports are on the west
-edge. The north and east edges have no pins. Inside, the block holds its 23 SRAM
-macros, its clock tree with seven root clock gates and its own power grid up to
-M9.
+edge facing the array, because both 128-bit streams leave on that edge. The
+AXI4-Lite port, the interrupt, both clocks, both resets and the scan ports are on
+the west edge, and the north and east edges have no pins. Inside, the block
+holds its 23 SRAM macros, its clock tree with seven root clock gates and its own
+power grid up to M9.
 
 The ports, registers and their behaviour are given in *Rotary attention engine
-interface*. The clocks, resets, modes and the floorplan are derived in *Rotary
+interface*. The clocks, resets, modes and floorplan are derived in *Rotary
 attention engine specification*, sections *Clocks and resets* and *Floorplan
 and clocking*.
+
+Every figure in this guide comes from the routed build e5, its full sign-off
+run s7, and the read-back of the hand-off views of e5 that the run record *Hand-off
+views of e5* describes. They will be replaced by the figures of the final build
+of ``make signoff``.
 
 Hand-off views
 --------------
 
-``make views`` writes every view from the final database of the flow into
-``build/views/``. It needs the database of ``make finish`` or ``make signoff``
-and takes a few minutes. The views are built, never committed, so each hand-off
-names the commit that it was built from.
+``make views`` writes the views from the final database of a build, and
+``make views-readback`` reads them back as your flow would and holds them to
+the sign-off run of the same database::
 
-======================================  ========================================  ===================================
-file                                    content                                   written by
-======================================  ========================================  ===================================
-``rotary_attention.gds``                layout, with the macros and cells merged  copy of the flow's final GDS
-``rotary_attention.lef``                abstract: size, pins, supply straps,      ``write_abstract_lef`` on the final
-                                        obstructions                              database
-``rotary_attention.v``                  flat gate-level netlist, without taps,    ``write_verilog`` on the final
-                                        fill and decap cells                      database
-``rotary_attention_slow.lib``           timing view at SS (0.63 V, 100 C)         ``write_timing_model``, SS alone
-``rotary_attention_fast.lib``           timing view at FF                         ``write_timing_model``, FF alone
-``rotary_attention_slow.spef``,         parasitics of the routed block            OpenRCX on the final database
-``rotary_attention_fast.spef``
-``rotary_attention_func.sdc``,          constraints of the modes ``func`` and     ``write_sdc`` after the mode's
-``rotary_attention_shift.sdc``          ``shift``, as sign-off reads them         constraints, with both corners
-``grade.tcl``                           the long-life grade                       copy of ``constraints/grade.tcl``
-``rotary_attention_scan_chains.txt``    order of the scan chains                  scan stitching in the flow
-======================================  ========================================  ===================================
+    make views WORK_HOME=BUILD VIEW_SPEF_DIR=SIGNOFF/parasitics VIEW_DIR=VIEWS VIEW_WORK=WORK NUM_CORES=4
+    make views-readback WORK_HOME=BUILD VIEW_SPEF_DIR=SIGNOFF/parasitics VIEW_SIGNOFF=SIGNOFF \
+      VIEW_DIR=VIEWS VIEW_WORK=WORK NUM_CORES=4
 
-Each timing view is written in an OpenROAD session that has only its own corner
-loaded, because with several corners loaded every view gets the slow corner's
-clock-to-output delay. The views are written from the functional constraints
-without their driving cell (``constraints/views.sdc``), because
-``write_timing_model`` would otherwise count the driver of the clock port into
-every arc. Your own drivers then come in at the top.
+The views are built, never committed, so each hand-off names the commit that it
+was built from. Times are in ps and capacitances in fF, the units of the kit's
+Liberty files.
 
-The kit has one set of extraction rules, so both SPEF files hold the same
-parasitics. They are written per corner so that your flow can read one for
-each corner.
+======================================  ================================================  ===========================
+file                                    content                                           corner and mode
+======================================  ================================================  ===========================
+``rotary_attention.gds``                layout, copy of the flow's final GDS              \
+``rotary_attention.lef``                abstract: outline, pins, supply pins,             \
+                                        obstructions
+``rotary_attention.v``                  flat netlist without taps, fill and decaps        \
+                                        (110,847 instances on e5)
+``rotary_attention_ss.spef``,           parasitics that the sign-off run extracted        SS, TT, FF
+``_tt.spef``, ``_ff.spef``              from the final layout
+``rotary_attention_ss.lib``,            timing model, one OpenROAD session per corner     SS, TT, FF; mode ``func``
+``_tt.lib``, ``_ff.lib``                with only that corner loaded
+``rotary_attention_func.sdc``,          constraints of each mode, standing alone          every corner
+``rotary_attention_shift.sdc``
+``grade.tcl``                           the long-life grade, copy of                      every corner and mode
+                                        ``constraints/grade.tcl``
+``rotary_attention_scan_chains.txt``    order of the scan chains                          mode ``shift``
+======================================  ================================================  ===========================
 
-The two SDC files stand alone. They hold the grade and the port budgets as
-plain commands, with the budget reference resolved to the engine's register
-that lies nearest the mean clock arrival at both corners. Use them to time the
-engine flat with its netlist and SPEF. ``grade.tcl`` is the same grade for your
-own logic.
+The GDS has the standard cells merged. The 23 macros are placed as the cells
+``fakeram_256x128`` and ``fakeram7_256x32``, which are empty, because the kit has
+no layout of its fakeram macros.
 
-Placement, pins and keep-outs
------------------------------
+The kit has one set of extraction rules, so the three SPEF files hold the same
+parasitics. They are given per corner so that your flow can read one for each
+corner.
+
+The timing models are written from the functional constraints without their
+driving cell, because ``write_timing_model`` would otherwise count the driver of
+the clock port into every arc. They hold no derate.
+
+The SDC files read no other file. The grade and the port budgets are written
+out as plain commands, and every port budget counts from one register of its
+clock, whose arrival is near the mean at all three corners (``-reference_pin``).
+On e5 these are ``u_rotator.k_data[76]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_regs.access_wdata[10]$_SDFFE_PP0P_/CLK`` for ``axi_clk``, in both modes.
+
+Placement and pins
+------------------
 
 Place the block as built (orientation R0), so that the streams face the matrix
-array to the south. The abstract gives the exact size, about 355 x 238 um, and
-every pin position.
+array to the south. Its outline is 354.539 x 237.704 um. The abstract
+obstructs every layer from M1 to M9 over the whole block, so none of your wires
+can cross it. The engine keeps its own rows 2 um inside its edge, and your cells
+may stand next to it.
 
-==================  ================  =======  ===================================================
-ports               edge              layer    place
-==================  ================  =======  ===================================================
-``in_*``            south             M5       just west of the centre of the edge
-``out_*``           south             M5       just east of the centre of the edge
-``s_axi_*``,        west              M4       spread over the lower two thirds of the edge
-``irq``, ``clk``,
-``axi_clk``,
-``rst_n``,
-``axi_rst_n``,
-``scan_*``,
-``test_mode``
-``VDD``, ``VSS``    top               M9       vertical straps over the whole block
-==================  ================  =======  ===================================================
+=============================================  ======  =====  ==================================
+ports                                          edge    layer  span along the edge (um)
+=============================================  ======  =====  ==================================
+``in_valid``, ``in_ready``, ``in_data``,       south   M5     x 159.6 to 172.2, west of the
+``in_tag``, ``in_last`` (133)                                 centre at 177.3
+``out_valid``, ``out_ready``, ``out_data``,    south   M5     x 185.6 to 222.3, east of the
+``out_tag``, ``out_last`` (133)                               centre
+``s_axi_*`` (114), ``irq``                     west    M4     y 7.4 to 146.1
+``clk``, ``axi_clk``                           west    M4     y 78.5 and 78.6
+``rst_n``, ``axi_rst_n``                       west    M4     y 75.8 and 75.9
+``scan_in``, ``scan_out``, ``scan_en``,        west    M4     y 7.2 to 145.7
+``test_mode`` (18)
+``VDD``, ``VSS`` (17 straps each)              top     M9     x 4.1 to 352.3
+=============================================  ======  =====  ==================================
 
-The abstract obstructs every layer from M1 to M9 over the whole block, so none
-of your wires can cross it. Route the stream buses into the south edge and the
-register, clock and test signals into the west edge. The engine keeps its own
-rows 2 um inside its edge, and your cells may stand next to it.
+These spans are read from the abstract of e5 in the read-back (session model).
 
 Supplies
 --------
 
-The engine has one supply, ``VDD`` and ``VSS``. Its pins are its M9 straps,
-1.6 um wide, one pair every 21.6 um across the block. M8 and M9 carry power
-only, and every signal of the engine stays on M1 to M7. Connect your grid to
-the M9 straps from above.
+The engine has one supply, ``VDD`` and ``VSS``. Its pins are its M9 straps:
+17 of each net, vertical, 1.6 um wide, one pair every 21.6 um, from y 2.151 to
+235.449 um. Below them run 11 horizontal M8 straps of each net at the same
+width and pitch, joined to the M9 straps at every crossing. The M8 straps are
+not pins, and the abstract obstructs M8 and M9 over the block. Connect your
+grid from above with V9 vias from Pad straps onto the M9 pins. M8 and M9 carry
+power only, and every signal of the engine stays on M1 to M7.
 
-The engine's own static IR drop is held to 2% of the supply on each rail, fed
-at its M9 straps, with 3 mW on each 256x128 macro and 1.5 mW on the 256x32
-macro. The drop of your grid down to those straps adds to it, so it must fit
-within the share of the supply that you keep for the chip level.
+The static IR drop of the engine is held to 2% of the supply on each rail. The
+sign-off run s7 measured it on e5 with ideal supplies at the 17 M9 pins of each
+net, at 0.7 V, from the power of each instance in the sign-off workload (173.0 mW
+at TT, 131.8 mW of it in the macros, for example 5.7 mW in a key ring macro and
+4.3 mW in the score buffer, above the specification's 3 mW and 1.5 mW):
+
+=======  ===============  ==========================  ============================
+rail     drop in s7       worst near                  drop in s3, on build e2
+=======  ===============  ==========================  ============================
+VDD      5.31 mV (0.76%)  ``u_clk_macro_15``          0.76%
+VSS      6.75 mV (0.97%)  ``u_clk_macro_18``          1.10%
+=======  ===============  ==========================  ============================
+
+The drop of your grid down to the M9 pins adds to these, since the engine's
+figure starts at its pins. If the chip holds the same 2% per rail, your grid
+may use at most 1.24% on VDD and 1.03% on VSS at the engine's pins.
 
 Clocks
 ------
@@ -109,36 +137,43 @@ port           period       source
 
 Every rising edge of ``axi_clk`` must coincide with a rising edge of ``clk`` at
 the engine's ports. The engine times the two clocks together, with no clock
-groups, and its paths between them are single-cycle paths of 0.938 ns. Inside
-the engine, the skew between the two clocks at the registers of a crossing is at
-most 80 ps. In mode ``shift`` both ports run at 100 MHz in phase.
+groups, and its paths between them are single-cycle paths of 0.938 ns. In mode
+``shift`` both ports run at 100 MHz in phase.
 
-The port budgets below count from the mean clock arrival, that is the rising
-edge of the clock as it reaches the engine's registers on average. Your
-registers on these interfaces must be clocked at that time, so your clock tree
-must balance them to the engine's insertion delay:
+The table gives the clock arrival at the engine's registers, late and with the
+grade, as the port budgets see it for setup. Balance your tree so that your
+registers on these interfaces are clocked at the engine's mean arrival. The
+early mean is the one that hold sees.
 
-=============  ===================  ==================  ==================
-clock          limit at SS, graded  mean arrival at SS  mean arrival at FF
-=============  ===================  ==================  ==================
-``clk``        350 ps               531 ps              330 ps
-``axi_clk``    420 ps               571 ps              316 ps
-=============  ===================  ==================  ==================
+=======  ==========  ===========  ==========  ===========  ===================  ==============
+corner   clock       registers    late mean   late range   early mean           SRAM clock pins
+=======  ==========  ===========  ==========  ===========  ===================  ==============
+SS       ``clk``     15,374       441.4       421 to 482   352.8                434 to 468
+SS       ``axi_clk`` 223          440.8       437 to 443   347.7
+TT       ``clk``     15,374       348.0       332 to 387   281.3                338 to 369
+TT       ``axi_clk`` 223          319.8       317 to 322   253.8
+FF       ``clk``     15,374       296.7       282 to 336   241.9                286 to 313
+FF       ``axi_clk`` 223          249.1       247 to 251   198.8
+=======  ==========  ===========  ==========  ===========  ===================  ==============
 
-These arrivals come from the clock-tree run c2, with parasitics estimated from
-placement. They are over the limits, and the routed figures replace them.
-
-The timing views carry the same figures as the clock tree path of each clock
-pin.
+The figures are in ps, from the read-back's sessions of mode ``func`` on e5.
+The midpoint of the early and late mean at each corner equals the sign-off's
+mean clock arrival of s7 within 0.1 ps (397.1, 314.7 and 269.3 ps for ``clk``).
+The limit at SS is 350 ps on ``clk`` and 420 ps on ``axi_clk``, so the insertion
+delay of e5 is over it, and the item stays open in the sign-off's pending list.
+The skew within ``clk`` is 50.1 ps at SS on e5 (``make check-clock``), within
+its limit of 80 ps, which also holds between the two clocks at the registers of
+a crossing.
 
 Port budgets
 ------------
 
-The budgets of mode ``func`` split each period between the engine and your
-side. An input budget is the delay outside the engine from the reference edge
-to the port, and an output budget is the time outside the engine from the port
-to your capturing register. Both minima are 0, so no input may change before
-the reference edge and no output changes before it.
+Each budget splits a period between your side and the engine. An input budget
+is the delay outside the engine from the reference edge to the port, an output
+budget the time outside the engine from the port to your capturing register.
+The reference edge is the clock's arrival at the reference register named above.
+Both minima are 0, so no input may change before the reference edge and no
+output changes before it.
 
 =================================================  ===========  ==========  ==========
 ports                                              clock        outside     inside
@@ -147,17 +182,33 @@ ports                                              clock        outside     insi
 ``in_last``, ``out_ready`` (inputs)
 ``in_ready``, ``out_valid``, ``out_data``,         ``clk``      420 ps      518 ps
 ``out_tag``, ``out_last`` (outputs)
-``s_axi_*`` inputs and outputs                     ``axi_clk``  1,030 ps    846 ps
-``irq``                                            ``axi_clk``  1,030 ps    846 ps
-``scan_in``, ``scan_out``                          ``clk``      420 ps      518 ps
+``s_axi_*`` inputs and outputs, ``irq``            ``axi_clk``  1,030 ps    846 ps
+``scan_in``, ``scan_out`` in mode ``func``         ``clk``      420 ps      518 ps
+every port in mode ``shift``                       its clock    2 ns        8 ns
 =================================================  ===========  ==========  ==========
 
-The inside share still includes the clock uncertainty (3% of the period for
-setup). The budgets hold for a ``BUFx2_ASAP7_75t_R`` driving each input and a
-load of 10 fF on each output. Buffer a larger load next to the pin.
+The inside share includes the setup uncertainty (28.1 ps on ``clk``, 56.3 ps on
+``axi_clk``). The hold uncertainty is 8 ps. The budgets hold for a
+``BUFx2_ASAP7_75t_R`` driving each input and a load of 10 fF on each output, as
+the functional constraints and the sign-off configuration give them. Buffer a
+larger load next to the pin.
 
-``rst_n`` and ``axi_rst_n`` are asynchronous and have no budget. In mode
-``shift`` every port has 2 ns outside and 8 ns inside the 10 ns period.
+The read-back of e5 in mode ``func`` leaves these worst slacks at the ports, in ps:
+
+====================================  ======  ======  ======  ======  ======  ======
+interface                             setup   setup   setup   hold    hold    hold
+                                      SS      TT      FF      SS      TT      FF
+====================================  ======  ======  ======  ======  ======  ======
+stream inputs                         32.9    146.9   201.7   34.6    13.6    3.9
+stream outputs                        97.7    192.5   245.9   118.6   81.7    59.3
+AXI4-Lite inputs                      134.7   337.2   449.2   50.6    28.3    13.7
+AXI4-Lite outputs and ``irq``         603.1   661.1   694.7   102.1   69.0    49.3
+====================================  ======  ======  ======  ======  ======  ======
+
+``rst_n`` and ``axi_rst_n`` are asynchronous in mode ``func``. Their wire to the
+first synchronizer stage is bounded by one period of its clock, and they have no
+hold check. In mode ``shift`` they are synchronous test inputs with the 2 ns
+budget of every other port.
 
 Resets
 ------
@@ -167,27 +218,33 @@ two flip-flops in its own clock, so both its assertion and its release take
 effect two cycles later, and the clock must run while the reset is low.
 
 =============  ===========  ===================  ======================================================
-port           clock        minimum length       while asserted
+port           clock        minimum length       what it clears
 =============  ===========  ===================  ======================================================
-``rst_n``      ``clk``      8 ``clk`` cycles     ``in_ready`` and ``out_valid`` are low, an AXI access
-                                                 to a table or ``CORE_STATUS`` returns SLVERR
-``axi_rst_n``  ``axi_clk``  4 ``axi_clk``        the AXI ready outputs and ``irq`` are low, the core
-                            cycles               keeps the configuration of its current chunk-layer
+``rst_n``      ``clk``      8 ``clk`` cycles     every core register, every pass, hold and stream
+                                                 state; the tables, rings and history keep their
+                                                 contents, and a new chunk-layer reloads all but the
+                                                 tables
+``axi_rst_n``  ``axi_clk``  4 ``axi_clk``        every register of the register block, the table
+                            cycles               staging word and the interrupt
 =============  ===========  ===================  ======================================================
 
-Each reset may be applied alone while the other domain runs. After a core reset
-the producer restarts from the header of the first chunk-layer that is not
-complete. *Rotary attention engine interface*, section *Where requests meet*,
-gives the outcome of a reset during a transfer.
+Each reset may be applied alone while the other domain runs. While the core is
+in reset, ``in_ready`` and ``out_valid`` are low and an AXI access to a table
+or ``CORE_STATUS`` returns SLVERR. While the AXI domain is in reset, its ready
+outputs and ``irq`` are low, and the core keeps the configuration of its current
+chunk-layer. After a core reset the producer restarts from the header of the
+first chunk-layer that is not complete. In ``test_mode`` both synchronizers pass
+their port straight through.
 
-Scan
-----
+Test mode and scan
+------------------
 
 The engine has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
-Chains 0 to 6 are on ``clk`` and chain 7 on ``axi_clk``, so no chain crosses a
-clock. To shift, hold ``test_mode`` and ``scan_en`` at 1, hold ``rst_n`` and
-``axi_rst_n`` at 1, and run both clocks at 100 MHz in phase. ``test_mode``
-opens every clock gate and passes the reset ports straight to the logic.
+Chains 0 to 6 are on ``clk`` (2,196 or 2,197 flip-flops each) and chain 7 on
+``axi_clk`` (223), 15,597 in all, so no chain crosses a clock. To shift, hold
+``test_mode`` and ``scan_en`` at 1, hold ``rst_n`` and ``axi_rst_n`` at 1, and
+run both clocks at 100 MHz in phase. ``test_mode`` opens every clock gate and
+passes the reset ports straight to the logic.
 
 ``rotary_attention_scan_chains.txt`` has one line for each scan flop: its chain,
 its position from ``scan_in`` (0 first), its instance and its clock. The scan
@@ -199,26 +256,69 @@ Only the modes ``func`` and ``shift`` are constrained. A capture cycle, with
 those of mode ``func``, but its hold checks, with every clock gate open and the
 reset synchronizers bypassed, have not been run.
 
+The grade
+---------
+
+``grade.tcl`` applies the long-life grade to the kit: cell delay derates of
+1.1025 late and 0.9025 early, net derates of 1.05 and 0.95, 1.155 and 0.855 on
+the SRAM macros, whose views are typical only, a maximum transition of 150 ps on
+the design and 80 ps on clock paths, and the clock trunk layers M6 and M7 for
+the clock tree and routing stages. The SDC of each mode already holds the same
+commands, so do not source the file again for the engine. Source it after your
+own clocks for your own logic, so that the whole chip is timed at one grade.
+
 Timing at the chip level
 ------------------------
 
-The timing views contain no derate. ``write_timing_model`` leaves every
-``set_timing_derate`` out of the arcs that it writes, and a cell derate of 2.0
-in the session of a view changed none of its values. When you source
-``grade.tcl`` at the chip level, the engine's delay arcs (clock to output, clock
-tree paths) are derated like every other cell. Its setup and hold arcs are timing
-checks, which ``-cell_delay`` does not touch, and the extra 10% on the macros
-does not reach inside the view. The views are therefore somewhat optimistic at
-the engine's input ports. Use them to build and balance your tree, and sign the
-interfaces off flat with ``rotary_attention.v``, the SPEF of each corner and the
-SDC of each mode.
+Sign the engine's interfaces off flat, with ``rotary_attention.v``, the SPEF of
+each corner and the SDC of each mode. That is how the read-back on e5 matched
+the sign-off run s7: every worst setup and hold slack of both modes at SS, TT
+and FF within 1 ps, and every timed endpoint the same.
 
-Status
-------
+Read the kit's sequential libraries with the condition ``(ENA) + (!ENA * SE)``
+removed from the clock arc of each ICG cell (the ``combinational_fall`` arc from
+``CLK`` to ``GCLK``). With the condition, OpenSTA times no register behind a
+gate whose test enable is held at 1, and mode ``shift`` then times only 993 of
+the 34,454 endpoints, with a hold slack 5.1 ps better than the sign-off's at SS.
+The sign-off and every view session read such copies
+(``scripts/view_libraries.tcl``). Mode ``func`` is the same either way.
 
-``make views`` has so far been run only on a placed database, with parasitics
-estimated from placement, which tried every step except the extraction. The
-extraction was tried on the flow's small example design (``gcd``), where its
-SPEF equalled the one of the flow's final report. No view of a
-routed engine has been handed over yet, and the arrivals above come from the
-clock-tree run.
+The timing models match the flat netlist at no load: on e5 every compared arc
+agreed to 0.01 ps at all three corners (setup and hold of 12 inputs, clock to
+output of 10 outputs). Use them for floorplanning and for your tree, and note
+what they do not carry:
+
+* At the budgets' 10 fF the flat clock-to-output is later than the model's, by
+  17.0, 17.8 and 18.6 ps at SS, TT and FF on ``in_ready``, 4 to 12 ps on the
+  other ``clk`` outputs and under 1 ps on the AXI4-Lite outputs. The model's
+  delay grows by 0.9 ps per fF of load, the flat one by 2.4 ps per fF on
+  ``in_ready``, whose pin wire alone takes 41.5 ps at SS, so the model appears
+  to leave out the wire's resistance between the last buffer and the pin.
+* A model holds one clock-to-output table, the latest path. The shortest paths to
+  ``in_ready`` and ``out_valid`` are up to 211 ps (SS) shorter than the model
+  says, and those to the other outputs 9 to 36 ps, so check hold at your
+  capturing registers flat.
+* The grade derates the model's clock-to-output arcs but not its setup and hold
+  arcs, and not by the macros' extra 10%. With ``grade.tcl`` sourced, an input
+  reads up to 85 ps better (``s_axi_wvalid`` at SS) in the model than flat.
+
+What rests on the SRAM models
+-----------------------------
+
+The fakeram macros have one typical Liberty view, which every corner reads with
+10% more derate on top of the aging derate. Every figure that depends on a macro
+is therefore an estimate: the timing of every path that starts or ends at a
+macro, and the macro power behind the IR drop. On e5 the read-back gives these
+worst slacks:
+
+=======  ================  ==============  ===============  =============
+corner   setup from SRAM   setup to SRAM   hold from SRAM   hold to SRAM
+=======  ================  ==============  ===============  =============
+SS       146.7             106.7           130.8            70.5
+TT       273.9             273.9           142.4            32.6
+FF       343.7             343.7           145.0            10.0
+=======  ================  ==============  ===============  =============
+
+The figures are in ps, from the read-back's sessions of mode ``func`` on e5. The
+ring read path, from a key ring macro to its capture register, has the least
+setup slack from an SRAM at SS.

@@ -316,6 +316,7 @@ def main():
     for corner in CORNERS:
         figures = sessions.get(("func", corner))
         if figures is None:
+            check(False, f"clock arrivals at {corner}: the session of mode func is missing")
             continue
         for label in ("arrival", "ungraded"):
             for clock in ("clk", "axi_clk"):

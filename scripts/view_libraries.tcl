@@ -2,9 +2,9 @@
 
 # Read the kit's libraries of one corner
 # The macros have one typical view, which every corner reads. Each ICG cell's clock-to-GCLK arc carries the
-# condition (ENA) + (!ENA * SE), and with test_mode held at 1 OpenSTA then passes no clock through the gate, so
-# mode shift times only the 993 endpoints outside the gated branches (34,454 on e5 without the condition). The
-# sequential libraries are therefore read from copies without that condition, as the sign-off reads them.
+# condition (ENA) + (!ENA * SE), and with test_mode held at 1 OpenSTA then times no register behind the gate, so
+# mode shift times only 993 endpoints (34,454 on e5 without the condition). The sequential libraries are therefore
+# read from copies without that condition, as the sign-off reads them.
 proc read_view_libraries {corner folder {scene ""}} {
   set variable [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
   set options [expr {$scene eq "" ? {} : [list -corner $scene]}]
