@@ -34,24 +34,37 @@ The views are built, never committed, so each hand-off names the commit that it
 was built from. Times are in ps and capacitances in fF, the units of the kit's
 Liberty files.
 
-======================================  ================================================  ===========================
-file                                    content                                           corner and mode
-======================================  ================================================  ===========================
-``rotary_attention.gds``                layout, copy of the flow's final GDS              \
-``rotary_attention.lef``                abstract: outline, pins, supply pins,             \
-                                        obstructions
-``rotary_attention.v``                  flat netlist without taps, fill and decaps        \
-                                        (110,847 instances on e5)
-``rotary_attention_ss.spef``,           parasitics that the sign-off run extracted        SS, TT, FF
-``_tt.spef``, ``_ff.spef``              from the final layout
-``rotary_attention_ss.lib``,            timing model, one OpenROAD session per corner     SS, TT, FF; mode ``func``
-``_tt.lib``, ``_ff.lib``                with only that corner loaded
-``rotary_attention_func.sdc``,          constraints of each mode, standing alone          every corner
-``rotary_attention_shift.sdc``
-``grade.tcl``                           the long-life grade, copy of                      every corner and mode
-                                        ``constraints/grade.tcl``
-``rotary_attention_scan_chains.txt``    order of the scan chains                          mode ``shift``
-======================================  ================================================  ===========================
+.. list-table::
+   :header-rows: 1
+   :widths: 35 45 20
+
+   * - file
+     - content
+     - corner and mode
+   * - ``rotary_attention.gds``
+     - layout, copy of the flow's final GDS
+     - 
+   * - ``rotary_attention.lef``
+     - abstract: outline, pins, supply pins, obstructions
+     - 
+   * - ``rotary_attention.v``
+     - flat netlist without taps, fill and decaps (110,847 instances on e5)
+     - 
+   * - ``rotary_attention_ss.spef``, ``_tt.spef``, ``_ff.spef``
+     - parasitics that the sign-off run extracted from the final layout
+     - SS, TT, FF
+   * - ``rotary_attention_ss.lib``, ``_tt.lib``, ``_ff.lib``
+     - timing model, one OpenROAD session per corner with only that corner loaded
+     - SS, TT, FF; mode ``func``
+   * - ``rotary_attention_func.sdc``, ``rotary_attention_shift.sdc``
+     - constraints of each mode, standing alone
+     - every corner
+   * - ``grade.tcl``
+     - the long-life grade, copy of ``constraints/grade.tcl``
+     - every corner and mode
+   * - ``rotary_attention_scan_chains.txt``
+     - order of the scan chains
+     - mode ``shift``
 
 The GDS has the standard cells merged. The 23 macros are placed as the cells
 ``fakeram_256x128`` and ``fakeram7_256x32``, which are empty, because the kit has
@@ -80,20 +93,42 @@ obstructs every layer from M1 to M9 over the whole block, so none of your wires
 can cross it. The engine keeps its own rows 2 um inside its edge, and your cells
 may stand next to it.
 
-=============================================  ======  =====  ==================================
-ports                                          edge    layer  span along the edge (um)
-=============================================  ======  =====  ==================================
-``in_valid``, ``in_ready``, ``in_data``,       south   M5     x 159.6 to 172.2, west of the
-``in_tag``, ``in_last`` (133)                                 centre at 177.3
-``out_valid``, ``out_ready``, ``out_data``,    south   M5     x 185.6 to 222.3, east of the
-``out_tag``, ``out_last`` (133)                               centre
-``s_axi_*`` (114), ``irq``                     west    M4     y 7.4 to 146.1
-``clk``, ``axi_clk``                           west    M4     y 78.5 and 78.6
-``rst_n``, ``axi_rst_n``                       west    M4     y 75.8 and 75.9
-``scan_in``, ``scan_out``, ``scan_en``,        west    M4     y 7.2 to 145.7
-``test_mode`` (18)
-``VDD``, ``VSS`` (17 straps each)              top     M9     x 4.1 to 352.3
-=============================================  ======  =====  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 10 10 35
+
+   * - ports
+     - edge
+     - layer
+     - span along the edge (um)
+   * - ``in_valid``, ``in_ready``, ``in_data``, ``in_tag``, ``in_last`` (133)
+     - south
+     - M5
+     - x 159.6 to 172.2, west of the centre at 177.3
+   * - ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``, ``out_last`` (133)
+     - south
+     - M5
+     - x 185.6 to 222.3, east of the centre
+   * - ``s_axi_*`` (114), ``irq``
+     - west
+     - M4
+     - y 7.4 to 146.1
+   * - ``clk``, ``axi_clk``
+     - west
+     - M4
+     - y 78.5 and 78.6
+   * - ``rst_n``, ``axi_rst_n``
+     - west
+     - M4
+     - y 75.8 and 75.9
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (18)
+     - west
+     - M4
+     - y 7.2 to 145.7
+   * - ``VDD``, ``VSS`` (17 straps each)
+     - top
+     - M9
+     - x 4.1 to 352.3
 
 These spans are read from the abstract of e5 in the read-back (session model).
 
@@ -145,16 +180,16 @@ grade, as the port budgets see it for setup. Balance your tree so that your
 registers on these interfaces are clocked at the engine's mean arrival. The
 early mean is the one that hold sees.
 
-=======  ==========  ===========  ==========  ===========  ===================  ==============
-corner   clock       registers    late mean   late range   early mean           SRAM clock pins
-=======  ==========  ===========  ==========  ===========  ===================  ==============
-SS       ``clk``     15,374       441.4       421 to 482   352.8                434 to 468
-SS       ``axi_clk`` 223          440.8       437 to 443   347.7
-TT       ``clk``     15,374       348.0       332 to 387   281.3                338 to 369
-TT       ``axi_clk`` 223          319.8       317 to 322   253.8
-FF       ``clk``     15,374       296.7       282 to 336   241.9                286 to 313
-FF       ``axi_clk`` 223          249.1       247 to 251   198.8
-=======  ==========  ===========  ==========  ===========  ===================  ==============
+=======  ===========  ===========  ==========  ===========  ===================  ==============
+corner   clock        registers    late mean   late range   early mean           SRAM clock pins
+=======  ===========  ===========  ==========  ===========  ===================  ==============
+SS       ``clk``      15,374       441.4       421 to 482   352.8                434 to 468
+SS       ``axi_clk``  223          440.8       437 to 443   347.7
+TT       ``clk``      15,374       348.0       332 to 387   281.3                338 to 369
+TT       ``axi_clk``  223          319.8       317 to 322   253.8
+FF       ``clk``      15,374       296.7       282 to 336   241.9                286 to 313
+FF       ``axi_clk``  223          249.1       247 to 251   198.8
+=======  ===========  ===========  ==========  ===========  ===================  ==============
 
 The figures are in ps, from the read-back's sessions of mode ``func`` on e5.
 The midpoint of the early and late mean at each corner equals the sign-off's
@@ -175,17 +210,34 @@ The reference edge is the clock's arrival at the reference register named above.
 Both minima are 0, so no input may change before the reference edge and no
 output changes before it.
 
-=================================================  ===========  ==========  ==========
-ports                                              clock        outside     inside
-=================================================  ===========  ==========  ==========
-``in_valid``, ``in_data``, ``in_tag``,             ``clk``      420 ps      518 ps
-``in_last``, ``out_ready`` (inputs)
-``in_ready``, ``out_valid``, ``out_data``,         ``clk``      420 ps      518 ps
-``out_tag``, ``out_last`` (outputs)
-``s_axi_*`` inputs and outputs, ``irq``            ``axi_clk``  1,030 ps    846 ps
-``scan_in``, ``scan_out`` in mode ``func``         ``clk``      420 ps      518 ps
-every port in mode ``shift``                       its clock    2 ns        8 ns
-=================================================  ===========  ==========  ==========
+.. list-table::
+   :header-rows: 1
+   :widths: 55 15 15 15
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``in_valid``, ``in_data``, ``in_tag``, ``in_last``, ``out_ready`` (inputs)
+     - ``clk``
+     - 420 ps
+     - 518 ps
+   * - ``in_ready``, ``out_valid``, ``out_data``, ``out_tag``, ``out_last`` (outputs)
+     - ``clk``
+     - 420 ps
+     - 518 ps
+   * - ``s_axi_*`` inputs and outputs, ``irq``
+     - ``axi_clk``
+     - 1,030 ps
+     - 846 ps
+   * - ``scan_in``, ``scan_out`` in mode ``func``
+     - ``clk``
+     - 420 ps
+     - 518 ps
+   * - every port in mode ``shift``
+     - its clock
+     - 2 ns
+     - 8 ns
 
 The inside share includes the setup uncertainty (28.1 ps on ``clk``, 56.3 ps on
 ``axi_clk``). The hold uncertainty is 8 ps. The budgets hold for a

@@ -11,30 +11,31 @@ resource. The numeric formats and the word order of every stream group are in
 Ports
 -----
 
-==================  =====  =====  ==========  =============================================
-port                dir    width  clock       use
-==================  =====  =====  ==========  =============================================
-``clk``             in     1                  core clock, 1,066 MHz
-``axi_clk``         in     1                  register clock, ``clk`` divided by two
-``rst_n``           in     1      async       core reset, active low
-``axi_rst_n``       in     1      async       register reset, active low
-``in_valid``        in     1      ``clk``     input word offered
-``in_ready``        out    1      ``clk``     input word taken
-``in_data``         in     128    ``clk``     input word
-``in_tag``          in     2      ``clk``     0 activation, 1 swap-in, 2 weights, 3 header
-``in_last``         in     1      ``clk``     last word of a group
-``out_valid``       out    1      ``clk``     output word offered
-``out_ready``       in     1      ``clk``     output word taken
-``out_data``        out    128    ``clk``     output word
-``out_tag``         out    2      ``clk``     0 result, 1 swap-out
-``out_last``        out    1      ``clk``     last word of a group
-``s_axi_*``         both   \      ``axi_clk`` AXI4-Lite slave, 16-bit address, 32-bit data
-``irq``             out    1      ``axi_clk`` interrupt, level, active high
-``scan_en``         in     1      both        scan shift enable, 0 in mode ``func``
-``test_mode``       in     1      both        test mode, 0 in mode ``func``
-``scan_in``         in     8      both        scan chain inputs
-``scan_out``        out    8      both        scan chain outputs
-==================  =====  =====  ==========  =============================================
+==================  =====  =====  ===========  =============================================
+port                dir    width  clock        use
+==================  =====  =====  ===========  =============================================
+``clk``             in     1                   core clock, 1,066 MHz
+``axi_clk``         in     1                   register clock, ``clk`` divided by two
+``rst_n``           in     1      async        core reset, active low
+``axi_rst_n``       in     1      async        register reset, active low
+``in_valid``        in     1      ``clk``      input word offered
+``in_ready``        out    1      ``clk``      input word taken
+``in_data``         in     128    ``clk``      input word
+``in_tag``          in     2      ``clk``      0 activation, 1 swap-in, 2 weights, 3 header
+``in_last``         in     1      ``clk``      last word of a group
+``out_valid``       out    1      ``clk``      output word offered
+``out_ready``       in     1      ``clk``      output word taken
+``out_data``        out    128    ``clk``      output word
+``out_tag``         out    2      ``clk``      0 result, 1 key or value swap-out, 2 history
+                                               swap-out
+``out_last``        out    1      ``clk``      last word of a group
+``s_axi_*``         both   \      ``axi_clk``  AXI4-Lite slave, 16-bit address, 32-bit data
+``irq``             out    1      ``axi_clk``  interrupt, level, active high
+``scan_en``         in     1      both         scan shift enable, 0 in mode ``func``
+``test_mode``       in     1      both         test mode, 0 in mode ``func``
+``scan_in``         in     8      both         scan chain inputs
+``scan_out``        out    8      both         scan chain outputs
+==================  =====  =====  ===========  =============================================
 
 The AXI4-Lite port has ``s_axi_awaddr[15:0]``, ``s_axi_awvalid``,
 ``s_axi_awready``, ``s_axi_wdata[31:0]``, ``s_axi_wstrb[3:0]``,
@@ -52,9 +53,11 @@ at the rising edge of ``clk``. Once ``out_valid`` is high, ``out_data``,
 error. ``in_ready`` may depend on ``in_valid`` and ``in_tag`` only through
 registered state, so it can be low in the cycle in which a word is first
 offered. While a header is expected (between chunk-layers, after a core reset or
-after a stream error) ``in_ready`` rises in the cycle after a word is offered,
-whatever ``ENABLE`` says, and a header is then held until the engine may take
-it; non-header words are dropped at that rate. ``out_valid`` does not depend on ``out_ready``.
+after a stream error) a word that is not a header is taken in the cycle after it
+is offered and dropped, so such words are dropped at one every second cycle. A
+header is held with ``in_ready`` low until ``ENABLE`` is set and the previous
+chunk-layer's last score pass has ended, and is taken in the cycle after that.
+``out_valid`` does not depend on ``out_ready``.
 
 After ``rst_n`` falls, ``in_ready`` and ``out_valid`` are low within two
 ``clk`` cycles and stay low until two cycles after ``rst_n`` rises. A word taken
@@ -89,9 +92,15 @@ address     name             access  reset         fields
 Unlisted bits read 0 and ignore writes. Writes honour ``s_axi_wstrb`` byte by
 byte. A write to an RO register is ignored and answered OKAY.
 
-``CONFIG`` is latched by the core when it accepts a header, so a write during a
-chunk-layer takes effect at the next one. ``ENABLE`` is read by the core only
-when a header is offered: clearing it lets the current chunk-layer finish.
+A read returns the value that the register holds in the cycle of its address
+handshake (``s_axi_arvalid`` and ``s_axi_arready`` high), so a core event or
+status change in that cycle shows in the next read. A write takes effect at the
+rising edge of its handshake (``s_axi_wvalid`` and ``s_axi_wready`` high).
+
+``CONFIG`` is latched by the core one ``clk`` cycle after the handshake of a
+header on the input stream, so a write during a chunk-layer takes effect at the
+next one. ``ENABLE`` is read by the core only while a header is offered, so
+clearing it lets the current chunk-layer finish.
 
 ``IRQ_STATUS`` bits are set by the core's events and cleared by writing 1. An
 event in the same cycle as the write that clears its bit leaves the bit set.
@@ -145,33 +154,50 @@ is done and holds it until the master takes it.
 Where requests meet
 -------------------
 
-=====================================  ========================================================
-requests                               outcome
-=====================================  ========================================================
-AXI read and write pending in the      the read is taken first and returns the value before the
-same cycle, any addresses              write
-AXI table access while the rotator     the rotator has priority on the macro; the access waits
-reads that table                       for a free cycle (at most 3 cycles while frames are being
-                                       rotated, longer while a rotated key waits for the ring)
-                                       and the response is delayed
-AXI table write during a chunk-layer   pairs rotated after the macro write use the new entry;
-                                       which pairs those are depends on timing, so load tables
-                                       only between utterances or with unchanged values
-ring write and pass read of one macro  the read is served; the write waits a cycle
-in one cycle
-swap-in against swap-out               never meet: each swap-in part is held until the swap-out
-                                       or pass that needs the old contents is done (holds in the
-                                       specification's *Schedule*)
-core event and ``IRQ_STATUS`` write    the bit stays set
-of 1 in one cycle
-``rst_n`` during an input or output    the transfer in progress is lost; the producer restarts
-transfer                               from the first chunk-layer that is not complete
-``axi_rst_n`` during an AXI access     the access is lost; the master starts again after the
-                                       reset
-``rst_n`` during a table handshake     SLVERR, see above
-stream error during an output group    the offered word is completed, the rest of the group is
-                                       not sent
-=====================================  ========================================================
+The table gives the outcome wherever two requests can meet on one address or
+resource. Where it says that an order is free, the order is left to timing, and
+neither software nor the producer may depend on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - AXI read and write offered in the same cycle while the slave is idle, any addresses
+     - the read is taken first and returns the value before the write; an access that has already been taken completes before the other is taken
+   * - AXI read in the cycle of a core event (``IRQ_STATUS``, ``CHUNK_COUNT``, ``STATUS``, ``CORE_STATUS``)
+     - the read returns the value before the event
+   * - core event and ``IRQ_STATUS`` write of 1 in one cycle
+     - the bit stays set
+   * - ``CONFIG`` write and a header
+     - the header uses the new value if the write's handshake is at or before the header's handshake, and the old one if it is later
+   * - ``ENABLE`` cleared while a header is offered
+     - a header whose handshake comes up to one ``clk`` cycle after the write's handshake is still taken
+   * - AXI table access while the rotator reads that table
+     - the rotator has priority on the macro; the access waits for a cycle in which the pipeline does not read it, and while a rotated key waits for the ring, until the stall ends; the response is delayed accordingly
+   * - AXI table write during a chunk-layer
+     - pairs rotated after the macro write use the new entry; which pairs those are is free, so load tables only between utterances or with unchanged values
+   * - ring write and pass read of one macro in one cycle
+     - the read is served and the write waits; a pass reads a macro at most every second cycle at 8 lanes, so the write goes in the next cycle (a rotated key against a score pass, a value against a value pass); the convolution reads its parked inputs while every value ring write is held
+   * - score pass write and value pass read of the score buffer in one cycle
+     - the write is served and the read waits a cycle; the two passes never use the same word, because a region is written again only after its value pass has read it
+   * - convolution and history or weight swap-in
+     - never meet: history swap-in words are held until the previous history swap-out has read the macro, and weight words until the previous convolution has ended; inside the convolution a tap read wins over a GLU write, which takes the free cycle of the bias step
+   * - swap-in against a pass of the previous chunk-layer
+     - never meet: the key ring swap-in follows the header, which is held until the previous chunk-layer's last score pass has ended, and the value ring swap-in is held until the previous convolution has read its parked inputs; the passes of the new chunk-layer start only after its queries, which follow the whole swap-in
+   * - groups of different tags ready on the output stream together
+     - each group is sent whole; the order between tags is free, and the order within each tag is as the specification's *Output word order* gives
+   * - ``rst_n`` during an input or output transfer
+     - the transfer in progress is lost; the producer restarts from the first chunk-layer that is not complete
+   * - ``rst_n`` during an AXI access
+     - an access to ``CORE_STATUS`` or a table whose address handshake falls in the core reset is answered SLVERR; a pending table access is answered SLVERR, and a write then may or may not have been done; every other access completes as usual
+   * - ``axi_rst_n`` during an AXI access
+     - the access is lost; the master starts again after the reset
+   * - ``axi_rst_n`` during a chunk-layer
+     - the core finishes the chunk-layer with the configuration latched at its header; events in the reset are lost, and no further header is taken until ``ENABLE`` is set again
+   * - stream error during an output group
+     - the offered word is completed, the rest of the group is not sent
 
 Interrupt
 ---------

@@ -44,16 +44,18 @@ picks the register nearest the mean at each corner. On e5 the two lie within
 0.1 ps of each other, and the largest slack difference is 0.8 ps (setup at TT,
 an ``out_ready`` path).
 
-=======  =====  ==========  ==========  ==========  ==========
-mode     corner setup here  setup s7    hold here   hold s7
-=======  =====  ==========  ==========  ==========  ==========
-func     SS     24.3        24.3        15.3        15.3
-func     TT     146.9       146.1       11.3        11.3
-func     FF     201.7       202.0       3.9         3.9
-shift    SS     5,060.7     5,060.7     15.3        15.3
-shift    TT     5,255.4     5,255.4     11.3        11.3
-shift    FF     5,360.1     5,360.1     3.9         3.9
-=======  =====  ==========  ==========  ==========  ==========
+=======  ======  ==========  ==========  ==========  ==========
+mode     corner  setup here  setup s7    hold here   hold s7
+=======  ======  ==========  ==========  ==========  ==========
+func     SS      24.3        24.3        15.3        15.3
+func     TT      146.9       146.1       11.3        11.3
+func     FF      201.7       202.0       3.9         3.9
+shift    SS      5,060.7     5,060.7     15.3        15.3
+shift    TT      5,255.4     5,255.4     11.3        11.3
+shift    FF      5,360.1     5,360.1     3.9         3.9
+=======  ======  ==========  ==========  ==========  ==========
+
+The figures are in ps.
 
 Clock gate models in mode shift
 -------------------------------
