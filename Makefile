@@ -28,7 +28,7 @@ SIGNOFF_CONFIG = signoff/rotary_attention.toml
 SIGNOFF_OUT    = build/signoff/full
 SIGNOFF_LOG    = build/signoff/full.log
 
-VIEW_DIR = build/views
+VIEW_DIR ?= build/views
 
 .PHONY: synth floorplan place cts route finish signoff signoff-checks signoff-full views \
         ci-flow ci-checks check-floorplan check-cells scan-shift-sim clean-flow clean-views
@@ -103,8 +103,8 @@ signoff-full:
 # check runs. A failed check whose name stands at the start of a row of signoff/pending is open, and any other
 # failure fails the run. A check that could not run (its tool stopped, or an input or a rule was missing) fails
 # even when it is listed.
-SIGNOFF_CHECKS = signoff-full views check-floorplan check-cells check-hold-buffers scan-shift-sim reset-sim \
-                 check-clock check-idle-power
+SIGNOFF_CHECKS = signoff-full views views-readback check-floorplan check-cells check-hold-buffers scan-shift-sim \
+                 reset-sim check-clock check-idle-power
 
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 SIGNOFF_VIEW_DIR   ?= $(VIEW_DIR)
@@ -119,7 +119,8 @@ FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_O
                         CLOCK_LOG_DIR=$(WORK_HOME)/logs/clock \
                         POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(SIGNOFF_PARASITICS)/TT.spef POWER_WORK=$(WORK_HOME)/power \
                         RESET_NETLIST=$(FINAL_NETLIST) RESET_WORK=$(WORK_HOME)/reset_sim \
-                        VIEW_DIR=$(SIGNOFF_VIEW_DIR) VIEW_SPEF_DIR=$(SIGNOFF_PARASITICS)
+                        VIEW_DIR=$(SIGNOFF_VIEW_DIR) VIEW_SPEF_DIR=$(SIGNOFF_PARASITICS) VIEW_SIGNOFF=$(SIGNOFF_OUT) \
+                        VIEW_WORK=$(WORK_HOME)/views_work
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECK_LOGS); \
