@@ -85,10 +85,11 @@ scan-shift-sim:
 include $(wildcard mk/*.mk)
 
 # Sign-off
-# make signoff builds the flow to the GDS and then runs every check on it. signoff-checks runs the same checks on
-# an existing build.
+# make signoff builds the flow to the GDS, runs the final ECO on it and then runs every check on the ECO's build.
+# signoff-checks runs the same checks on an existing build.
 signoff: finish
-	$(MAKE) --no-print-directory signoff-checks
+	$(MAKE) --no-print-directory eco-final
+	$(MAKE) --no-print-directory signoff-checks WORK_HOME=$(ECO_WORK)
 
 # Run the sign-off command
 # Its verdict is the last line of its output. SIGNOFF OPEN means that every miss is listed in signoff/pending.

@@ -71,6 +71,21 @@ export POST_DETAIL_PLACE_TCL  = flow/scripts/supplies.tcl
 # (18,095 endpoints after the tree in run c3 at 20 ps), and the hold buffers went past their share of the cell area.
 export HOLD_SLACK_MARGIN = 10
 
+# The clock and global route hooks repair setup to 15 ps, because detailed routing took 12 ps from the slack of the
+# global route (-0.05 ps in g2, -12.4 ps in r2). The flow's own SETUP_SLACK_MARGIN stays unset, since the floorplan
+# stage's repair would read it too.
+export REPAIR_SETUP_MARGIN = 15
+
+# The hooks repair slew to 15% and capacitance to 10% inside their limits, the margins with which the last ECO
+# round met the 150 ps slew limit at sign-off (worst 147 ps on e5).
+export REPAIR_SLEW_MARGIN = 15
+export REPAIR_CAP_MARGIN  = 10
+
+# After global routing, an input port whose loads have less than 15 ps of hold slack gets a buffer by the port. Up
+# to the final ECO the ports are timed against the budget reference register that the clock stage chose, and on e5
+# that register was clocked 4 ps later at FF than the one that sign-off chose from the routed parasitics.
+export PORT_HOLD_MARGIN = 15
+
 # Clock tree
 # The project's hook ahead of the tree builds the trunk from the west port to the seven root gates and detaches the
 # SRAM clock pins. The hook after it joins the SRAMs and the register-level gates, balances the branches, reads the
@@ -87,3 +102,7 @@ export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_layers.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_report.tcl
+
+# The final ECO repairs setup to 20 ps, because rerouting took 9 ps (ECO round 3) and 33 ps (round 1) from the
+# slack that the repair had reached.
+export ECO_SETUP_MARGIN = 20

@@ -1,40 +1,47 @@
-# ECO on a routed build
+# Final ECO stage
 #
-# make eco ECO_FROM=FOLDER mends the routed build in FOLDER (its base variant) with flow/scripts/eco.tcl, reading
-# the parasitics and the slew report of the full sign-off run on it (ECO_SIGNOFF), and writes a new build in
-# ECO_WORK: 6_1_fill.odb from the ECO, then the flow's final report and GDS. The synthesized netlist and the scan
-# chains are copied over, so that the sign-off configuration can judge ECO_WORK with -D work=ECO_WORK.
+# make eco-final repairs the routed build in ECO_FROM by flow/scripts/eco_final.tcl, which times the final database
+# on the flow's own extraction (6_final.spef). The new build goes to ECO_WORK: its 6_1_fill.odb, then the flow's
+# final report and GDS. A build with nothing to repair is copied over unchanged. The synthesized netlist and the scan
+# chains go along, so that the sign-off configuration can judge ECO_WORK with -D work=ECO_WORK. ECO_TRIAL=1 stops
+# after the repair, before legalization, and writes nothing.
 
-ECO_FROM    ?= build/flow
-ECO_WORK    ?= build/flow_eco
-ECO_SIGNOFF ?= $(SIGNOFF_OUT)
-ECO_EDITS   ?= flow/scripts/eco_round1.tcl
-ECO_TRIAL   ?= 0
+ECO_FROM  ?= $(WORK_HOME)
+ECO_WORK  ?= $(WORK_HOME)/eco
+ECO_TRIAL ?= 0
 
 ECO_FROM_RESULTS = $(ECO_FROM)/results/asap7/rotary_attention/base
-ECO_RESULTS      = $(ECO_WORK)/results/asap7/rotary_attention/base
 ECO_FROM_REPORTS = $(ECO_FROM)/reports/asap7/rotary_attention/base
+ECO_RESULTS      = $(ECO_WORK)/results/asap7/rotary_attention/base
 ECO_REPORTS      = $(ECO_WORK)/reports/asap7/rotary_attention/base
-ECO_LOGS         = $(ECO_WORK)/logs/asap7/rotary_attention/base
+ECO_LOG          = $(ECO_WORK)/logs/asap7/rotary_attention/base/6_eco_final.log
 ECO_ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
                    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
-.PHONY: eco
+ECO_INPUTS  = 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def 6_final.gds 6_1_fill.odb 6_1_fill.sdc \
+              5_route.sdc 1_2_yosys.v scan_chains.txt
+ECO_CARRIED = 5_route.sdc 1_2_yosys.v scan_chains.txt
+ECO_BUILT   = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def 6_final.gds
 
-eco:
-	@for f in $(ECO_FROM_RESULTS)/6_final.odb $(ECO_FROM_RESULTS)/6_final.sdc $(ECO_FROM_RESULTS)/5_route.sdc \
-	  $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/scan_chains.txt $(ECO_FROM_REPORTS)/synth_stat.txt $(ECO_SIGNOFF)/parasitics/SS.spef \
-	  $(ECO_SIGNOFF)/parasitics/FF.spef $(ECO_SIGNOFF)/timing/func/SS/max_slew.rpt; do \
-	  test -f $$f || { echo "eco: $$f is missing"; exit 1; }; done
-	mkdir -p $(ECO_RESULTS) $(ECO_LOGS) $(ECO_REPORTS)
+.PHONY: eco-final
+
+eco-final:
+	@for file in $(addprefix $(ECO_FROM_RESULTS)/,$(ECO_INPUTS)) $(ECO_FROM_REPORTS)/synth_stat.txt; do \
+	  test -f $$file || { echo "eco-final: $$file is missing"; exit 1; }; done
+	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(dir $(ECO_LOG))
+	rm -f $(addprefix $(ECO_RESULTS)/,$(ECO_BUILT)) $(ECO_LOG)
 	cp $(ECO_FROM_REPORTS)/synth_stat.txt $(ECO_REPORTS)/
-	cp $(ECO_FROM_RESULTS)/1_2_yosys.v $(ECO_FROM_RESULTS)/scan_chains.txt $(ECO_FROM_RESULTS)/5_route.sdc \
-	  $(ECO_RESULTS)/
-	ECO_ODB=$(abspath $(ECO_FROM_RESULTS)/6_final.odb) ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) \
-	  ECO_SPEF_SLOW=$(abspath $(ECO_SIGNOFF)/parasitics/SS.spef) ECO_SPEF_FAST=$(abspath $(ECO_SIGNOFF)/parasitics/FF.spef) \
-	  ECO_SLEW_REPORT=$(abspath $(ECO_SIGNOFF)/timing/func/SS/max_slew.rpt) \
-	  ECO_HOLD_REPORTS="$(abspath $(ECO_SIGNOFF)/timing/func/FF/hold.rpt $(ECO_SIGNOFF)/timing/shift/FF/hold.rpt)" \
-	  ECO_EDITS=$(abspath $(ECO_EDITS)) ECO_TRIAL=$(ECO_TRIAL) \
-	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco.tcl RUN_LOG_NAME_STEM=6_eco
-	grep -q "^eco: PASS" $(ECO_LOGS)/6_eco.log
-	test "$(ECO_TRIAL)" = 1 || $(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	cp $(addprefix $(ECO_FROM_RESULTS)/,$(ECO_CARRIED)) $(ECO_RESULTS)/
+	ECO_ODB=$(abspath $(ECO_FROM_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(ECO_FROM_RESULTS)/6_final.spef) \
+	  ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) ECO_TRIAL=$(ECO_TRIAL) \
+	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final
+	@grep -q "^eco_final: PASS" $(ECO_LOG) || { echo "eco-final: FAIL, see $(ECO_LOG)"; exit 1; }
+	@if grep -q "^eco_final: PASS, database unchanged" $(ECO_LOG); then \
+	  if [ "$(ECO_TRIAL)" != 1 ]; then \
+	    echo "eco-final: copying the final files of $(ECO_FROM)"; \
+	    cp $(addprefix $(ECO_FROM_RESULTS)/,$(ECO_BUILT)) $(ECO_RESULTS)/; \
+	  fi; \
+	elif [ "$(ECO_TRIAL)" != 1 ]; then \
+	  $(ECO_ORFS) do-6_final.sdc do-6_report do-gds; \
+	fi
+	@echo "eco-final: $$(grep '^eco_final: PASS' $(ECO_LOG))"

@@ -1,0 +1,181 @@
+# Final ECO on the routed database
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+source flow/scripts/eco.tcl
+
+foreach name {ECO_ODB ECO_SPEF ECO_SDC} {
+  if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "eco_final: $name is unset or missing" }
+}
+set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
+
+# Load the routed database and the flow's extraction of it
+# The cell restrictions are set here because only the flow's own load step applies them. Without them the first ECO
+# attempt (e1) took HB1xp67 delay cells as repeaters and broke setup by 132 ps.
+read_db $::env(ECO_ODB)
+set block [ord::get_db_block]
+set_dont_use $::env(DONT_USE_CELLS)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_thread_count $::env(NUM_CORES)
+read_spef -corner slow $::env(ECO_SPEF)
+read_spef -corner fast $::env(ECO_SPEF)
+
+# Read the constraints once the parasitics are in
+# The port budgets count from the register nearest the mean clock arrival, which is picked as the constraints are
+# read. Read ahead of the parasitics, they picked another register on e5 and gave in_data[8] 15.5 ps of hold slack,
+# against 3.9 ps in sign-off run s7; read after them, 3.3 ps.
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_SDC)
+set_propagated_clock [all_clocks]
+time_resets_as_shift
+
+# Find the misses
+report_repair eco_final "routed database"
+set misses {}
+set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+lassign [electrical_violations] slew capacitance
+if {$setup < 0} { lappend misses [format "setup %.1f ps" $setup] }
+if {$hold < 0} { lappend misses [format "hold %.1f ps" $hold] }
+if {$slew > 0} { lappend misses "$slew slew violations" }
+if {$capacitance > 0} { lappend misses "$capacitance capacitance violations" }
+if {![llength $misses]} {
+  puts "eco_final: nothing to repair"
+  puts "eco_final: PASS, database unchanged"
+  exit
+}
+puts "eco_final: to repair: [join $misses {, }]"
+
+# Open the routing for changes
+source $::env(PLATFORM_DIR)/fastroute.tcl
+source flow/scripts/clock_layers.tcl
+remove_fillers
+global_route -start_incremental
+
+# Remember every cell's place, master and nets
+proc signature {inst} {
+  set box [$inst getBBox]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+  }
+  return [list [$box xMin] [$box yMin] [[$inst getMaster] getName] $nets]
+}
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [signature $inst]
+}
+
+# Buffer the slow ports and the late input ports
+buffer_ports eco_final $::env(HOLD_SLACK_MARGIN)
+
+# Repair slew, setup with margin, hold, and slew again for the hold buffers' nets
+# Changed nets are timed on placement estimates and the others on the extraction until they are routed.
+repair_slew
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+repair_slew
+report_repair eco_final "after repair, before rerouting"
+
+# Stop here in a trial, which writes nothing
+if {$trial} {
+  puts "eco_final: PASS, trial ends before legalization"
+  exit
+}
+
+# Legalize
+detailed_placement
+check_placement -verbose
+
+# Find the nets of every added, moved, resized or removed cell
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set new [signature $inst]
+  if {![dict exists $before $name]} {
+    foreach net [lindex $new 3] { dict set touched $net 1 }
+    continue
+  }
+  set old [dict get $before $name]
+  if {$old ne $new} {
+    foreach net [concat [lindex $old 3] [lindex $new 3]] { dict set touched $net 1 }
+  }
+  dict unset before $name
+}
+dict for {name old} $before {
+  foreach net [lindex $old 3] { dict set touched $net 1 }
+}
+if {![dict size $touched]} {
+  global_route -end_incremental
+  puts "eco_final: the repair changed no cell"
+  puts "eco_final: PASS, database unchanged"
+  exit
+}
+
+# Remove the wires of the touched nets and route them again globally
+proc remove_wires {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
+set removed [remove_wires [dict keys $touched]]
+puts "eco_final: [dict size $touched] nets touched, wires removed from $removed"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
+
+# Route in detail
+# The router can stop with DRT-1231 on a pin that no edit touched, where new neighbours took its access points
+# (round 4 of the ECO, twice on one flop's scan enable). Every net of that pin's cell then loses its wires and is
+# routed again, once.
+proc route_detail {} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_final_maze.log -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} { return {} }
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    if {$pin ni $pins} { lappend pins $pin }
+  }
+  if {![llength $pins]} { error "eco_final: detailed route failed: $message" }
+  return $pins
+}
+set lost [route_detail]
+if {[llength $lost]} {
+  puts "eco_final: [llength $lost] pins without access point: $lost"
+  set nets {}
+  foreach pin $lost {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} { error "eco_final: no cell for pin $pin" }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
+    }
+  }
+  global_route -start_incremental
+  puts "eco_final: wires removed from [remove_wires $nets] more nets, routing again"
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final_retry.rpt
+  set lost [route_detail]
+  if {[llength $lost]} { error "eco_final: pins still without access point: $lost" }
+}
+if {![design_is_routed]} { error "eco_final: the design has unrouted nets" }
+
+# Fill and connect the supplies
+filler_placement $::env(FILL_CELLS)
+global_connect
+
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+puts "eco_final: PASS, wrote 6_1_fill.odb"
