@@ -1,8 +1,18 @@
 # Rotary attention engine
 
 FLOW_HOME ?= /opt/orfs/flow
-NUM_CORES ?= 8
 WORK_HOME ?= build/flow
+
+# Threads
+# Every stage of the flow runs on 14 of the machine's 15 cores, and so does the sign-off run. The count is part of
+# the recipe, since the parallel steps need not give the same result on another count, so it is set here and not
+# taken from the environment. Detailed routing on 14 threads peaked at 36.9 to 40.3 GB of the 48 GB (run r2 and
+# the attempts of the last ECO round), which leaves room for one build at a time. The own checks run on the counts
+# that they were measured with.
+NUM_CORES       = 14
+SIGNOFF_THREADS = 14
+CLOCK_THREADS   = 1
+POWER_THREADS   = 4
 
 # The platform overwrites DONT_USE_CELLS from the design's config, so it is given here on make's command line.
 # DFFHQx4 has no scan twin, so every flop that synthesis may pick has one.
@@ -70,7 +80,7 @@ check-floorplan:
 CHECK_ODB ?= $(CI_RESULTS_DIR)/3_3_place_gp.odb
 
 check-cells:
-	CHECK_ODB=$(CHECK_ODB) openroad -no_init -exit scripts/check_cells.tcl | tee $(WORK_HOME)/check_cells.log
+	CHECK_ODB=$(CHECK_ODB) openroad -no_init -threads 1 -exit scripts/check_cells.tcl | tee $(WORK_HOME)/check_cells.log
 	grep -q "^check_cells: PASS" $(WORK_HOME)/check_cells.log
 
 # Shift a pattern through every scan chain of the final netlist
@@ -95,7 +105,7 @@ signoff: finish
 # Its verdict is the last line of its output. SIGNOFF OPEN means that every miss is listed in signoff/pending.
 signoff-full:
 	mkdir -p $(dir $(SIGNOFF_LOG))
-	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) --out $(SIGNOFF_OUT) -j $(NUM_CORES) $(SIGNOFF_ARGS) 2>&1 \
+	signoff run $(SIGNOFF_CONFIG) -D work=$(WORK_HOME) --out $(SIGNOFF_OUT) -j $(SIGNOFF_THREADS) $(SIGNOFF_ARGS) 2>&1 \
 	  | tee $(SIGNOFF_LOG)
 	grep "^SIGNOFF " $(SIGNOFF_LOG) | tail -n 1 | grep -Eq "^SIGNOFF (PASS|OPEN)"
 
