@@ -15,11 +15,12 @@ proc time_resets_as_shift {} {
 
 # Repair slew and capacitance with the test inputs free
 # Both modes hold scan_en and test_mode by case analysis, so design repair would skip their nets (test_mode reached
-# the root clock gates' SE pins at 206 ps in s1). The stages time mode func, which holds both at 0.
-proc repair_slew {} {
+# the root clock gates' SE pins at 206 ps in s1). The stages time mode func, which holds both at 0. The margin is a
+# percentage of each limit.
+proc repair_slew {margin} {
   set test_inputs [get_ports {scan_en test_mode}]
   unset_case_analysis $test_inputs
-  repair_design -slew_margin $::env(REPAIR_SLEW_MARGIN) -cap_margin $::env(REPAIR_CAP_MARGIN) -verbose
+  repair_design -slew_margin $margin -cap_margin [expr {min($margin, $::env(REPAIR_CAP_MARGIN))}] -verbose
   set_case_analysis 0 $test_inputs
 }
 

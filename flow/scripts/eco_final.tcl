@@ -71,12 +71,18 @@ foreach inst [$block getInsts] {
 # Buffer the slow ports and the late input ports
 buffer_ports eco_final $::env(HOLD_SLACK_MARGIN)
 
-# Repair slew, setup with margin, hold, and slew again for the hold buffers' nets
+# Repair slew with margin, setup with margin, then hold
 # Changed nets are timed on placement estimates and the others on the extraction until they are routed.
-repair_slew
+repair_slew $::env(REPAIR_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-repair_slew
+
+# Repair slew to the limit last, for the nets of the hold buffers, and hold once more if that undid some
+repair_slew 0
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_slew 0
+}
 report_repair eco_final "after repair, before rerouting"
 
 # Stop here in a trial, which writes nothing
