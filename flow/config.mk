@@ -97,8 +97,10 @@ export POST_CTS_TCL           = flow/scripts/post_cts.tcl
 export PROJECT_SDC            = constraints/func.sdc
 
 # Routing
-# The clock tree above the leaves is routed on M6 and M7, the leaf nets and signals on M2 to M7.
-export PRE_GLOBAL_ROUTE_TCL = flow/scripts/clock_layers.tcl
+# The clock tree above the leaves is routed on M6 and M7, the leaf nets and signals on M2 to M7. The hook after the
+# global route buffers the ports and repairs setup, hold and, last, slew with the margins above.
+export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/clock_layers.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/scripts/repair_grt.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_report.tcl

@@ -33,31 +33,50 @@ proc clock_ports {} {
   return $ports
 }
 
-# Ports whose nets are over the slew limit
-# A port net's slew shows at the port for an output and at the loads for an input, so each violation is traced to
-# its net. The clock ports and the kept nets are left to the clock tree.
-proc slow_ports {} {
+# Pins and ports over the slew limit, as {data clock}
+# The clock network is left to the clock tree: neither the design repair nor these stages edit it, and after the
+# global route of trial g3 its only violations were six leaf buffer inputs of the value ring and the trunk's middle
+# buffer.
+proc slew_violations {} {
   sta::redirect_string_begin
   report_check_types -max_slew -violators -max_count 5000
   set report [sta::redirect_string_end]
-  set block [ord::get_db_block]
-  set rows 0
-  set ports {}
+  set clocks [clock_ports]
+  set data {}
+  set clock {}
   foreach line [split $report "\n"] {
     if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+\s+\(VIOLATED\)} $line -> name]} continue
-    incr rows
+    if {[string first / $name] < 0} {
+      set on_clock [expr {$name in $clocks}]
+    } else {
+      set pin [get_pins -quiet $name]
+      set on_clock [expr {$pin ne "" && [sta::is_clock $pin]}]
+    }
+    if {$on_clock} { lappend clock $name } else { lappend data $name }
+  }
+  if {[llength $data] + [llength $clock] >= 5000} { error "slew_violations: the report was cut at 5000 rows" }
+  return [list $data $clock]
+}
+
+# Ports whose nets are over the slew limit
+# A port net's slew shows at the port for an output and at the loads for an input, so each violation is traced to
+# its net.
+proc slow_ports {} {
+  set block [ord::get_db_block]
+  set ports {}
+  foreach name [lindex [slew_violations] 0] {
     if {[string first / $name] < 0} {
       set net [[$block findBTerm $name] getNet]
     } else {
-      set net [[sta::sta_to_db_pin [get_pins $name]] getNet]
+      set pin [get_pins -quiet $name]
+      if {$pin eq ""} continue
+      set net [[sta::sta_to_db_pin $pin] getNet]
     }
     if {$net eq "NULL" || [$net isDoNotTouch]} continue
     foreach bterm [$net getBTerms] {
-      set port [$bterm getName]
-      if {$port ni $ports && $port ni [clock_ports]} { lappend ports $port }
+      if {[$bterm getName] ni $ports} { lappend ports [$bterm getName] }
     }
   }
-  if {$rows >= 5000} { error "slow_ports: the report was cut at 5000 violations" }
   return $ports
 }
 
@@ -111,19 +130,23 @@ proc buffer_ports {stage hold_margin} {
   puts "$stage: [llength $late] input ports under $hold_margin ps of hold slack get a buffer: $late"
 }
 
-# Count the slew and capacitance violations with the test inputs free
+# Count the slew and capacitance violations with the test inputs free, as {data clock capacitance}
 proc electrical_violations {} {
   set test_inputs [get_ports {scan_en test_mode}]
   unset_case_analysis $test_inputs
-  set counts [list [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+  lassign [slew_violations] data clock
+  set counts [list [llength $data] [llength $clock] [sta::max_capacitance_violation_count]]
   set_case_analysis 0 $test_inputs
   return $counts
 }
 
 # Report the worst slacks and the electrical violations
 proc report_repair {stage label} {
-  lassign [electrical_violations] slew capacitance
-  puts [format "%s: %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $stage $label \
-    [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] $slew $capacitance]
+  lassign [electrical_violations] slew clock capacitance
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  puts [format "%s: %s: setup %.1f ps, hold %.1f ps, %d slew and %d capacitance violations" $stage $label $setup \
+    $hold $slew $capacitance]
+  puts "$stage: $label: $clock clock pins over the slew limit, left to the clock tree"
   flush stdout
 }

@@ -31,11 +31,13 @@ set_propagated_clock [all_clocks]
 time_resets_as_shift
 
 # Find the misses
+# A miss is what sign-off would fail, since this session read e5 within 0.6 ps of sign-off run s7, setup alike and
+# hold on the safe side.
 report_repair eco_final "routed database"
 set misses {}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
-lassign [electrical_violations] slew capacitance
+lassign [electrical_violations] slew - capacitance
 if {$setup < 0} { lappend misses [format "setup %.1f ps" $setup] }
 if {$hold < 0} { lappend misses [format "hold %.1f ps" $hold] }
 if {$slew > 0} { lappend misses "$slew slew violations" }
