@@ -1,10 +1,4 @@
 # Final ECO stage
-#
-# make eco-final repairs the routed build in ECO_FROM by flow/scripts/eco_final.tcl, which times the final database
-# on the flow's own extraction (6_final.spef). The new build goes to ECO_WORK: its 6_1_fill.odb, then the flow's
-# final report and GDS. A build with nothing to repair is copied over unchanged. The synthesized netlist and the scan
-# chains go along, so that the sign-off configuration can judge ECO_WORK with -D work=ECO_WORK. ECO_TRIAL=1 stops
-# after the repair, before legalization, and writes nothing.
 
 ECO_FROM  ?= $(WORK_HOME)
 ECO_WORK  ?= $(WORK_HOME)/eco
@@ -25,6 +19,10 @@ ECO_BUILT   = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.sdc 6_f
 
 .PHONY: eco-final
 
+# Repair the routed build into a folder of its own
+# The synthesized netlist and the scan chains go along, so that the sign-off configuration can judge ECO_WORK with
+# -D work=ECO_WORK. A build with nothing to repair is copied over unchanged, and a trial (ECO_TRIAL=1) stops after
+# the repair, before legalization, and writes no database.
 eco-final:
 	@for file in $(addprefix $(ECO_FROM_RESULTS)/,$(ECO_INPUTS)) $(ECO_FROM_REPORTS)/synth_stat.txt; do \
 	  test -f $$file || { echo "eco-final: $$file is missing"; exit 1; }; done
