@@ -267,9 +267,4 @@ if {[info exists ::env(CLOCK_TRIAL)] && $::env(CLOCK_TRIAL)} {
   detailed_placement
   return
 }
-# Estimate again ahead of the repair, which otherwise stops with EST-0104 (inconsistent parasitics state) after the
-# balance buffers and the dont_touch marks.
-estimate_parasitics -placement
-repair_timing_helper
-detailed_placement
-check_placement -verbose
+source flow/scripts/repair_cts.tcl
