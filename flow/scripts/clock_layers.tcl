@@ -37,7 +37,9 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # Give the trunk double width and spacing
 # The trunk from each port to the tap points carries the whole clock, so its nets are widened to halve their
 # resistance and spaced to keep coupling off the edge.
-create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
+  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+}
 set trunk_nets 0
 foreach net [$block getNets] {
   if {![regexp {^(clk|axi_clk|clk_trunk_.*|clk_htree_.*|clk_spine_.*|clk_tap_[0-9]+)$} [$net getName]]} continue
