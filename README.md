@@ -10,64 +10,67 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of the round-4 ECO build e5 (M2 blue, M3 green, M4
-orange, M5 purple, M6 red, M7 cyan, M8 and M9 outlined): the key and value
-rings along the north edge, the angle tables on the west side, the convolution
-history and weights on the east side and the score buffer in the middle.
+The picture is the GDS of build n2e (M2 blue, M3 green, M4 orange, M5 purple,
+M6 red, M7 cyan, M8 and M9 outlined): the key and value rings along the north
+edge, the angle tables on the west side, the convolution history and weights on
+the east side and the score buffer in the middle.
 
 ## Status
 
-The `signoff` command signs the design off: the full `signoff run` s7 on the
-round-4 ECO build e5 ends in **SIGNOFF PASS** with 28 checks passed, among them
-drc, lvs, routing, equiv, rtl, gatesim, mutants, slack, electrical, clocks,
-structure, crossings, grid, ir and power (not applicable: frozen, antenna,
-rebuilt, levels, faults and record, which `--record` rewrote). The RTL is
-frozen (see the specification, RTL freeze). The flow takes it to a routed GDS
-(run r2), and four scripted ECO rounds on the routed database (`make eco`, one
-edit file a round) mended what each sign-off run found.
+The design is **not signed off**. The last build with the sign-off command's
+verdict SIGNOFF PASS is e5 (run s7), but e5 came from four hand-written ECO
+rounds that the flow cannot rebuild, and its clock tree misses the project's
+own clock check. The flow has since been reworked, and its first build, n2e,
+has not passed sign-off. Open are:
 
-Two items of the project's own checks stay open, each listed in
-`signoff/pending`: the clock tree's insertion delay, transition and two short
-trunk runs off M6 and M7 (`make check-clock`), and the placed instance count,
-about twice the plan.
+- The clock tree (`make check-clock`, listed in `signoff/pending`). The new
+  structure (matched trunk, H-tree to eight tap points, root gates cloned at
+  the taps) brought the mean insertion within the limit, but not the worst
+  sink, the transition at 80 tree pins or the trunk layers.
+- Sign-off of n2e (run s8): slack, electrical and clocks fail (see the table).
+  Their causes are known and fixed in the flow since n2 was built, or are for
+  the final ECO stage's second pass: a clone that drove the four angle-table
+  clock pins directly, and the core reset synchronizer on a far free branch.
+- `make signoff` has not run from a clean checkout in one go. n2 ran the same
+  stages one by one (`make finish`, then `make eco-final`).
+- Release 1.0 waits for that build.
+
+Build n2 is the flow at commit 6bfdc36 (clock tree) on the RTL of commit
+b6a478a, routed to 0 violations; n2e is the final ECO stage's output of n2
+(`make eco-final`, commit a7b9aa4). Run s8 is the full `signoff run` on n2e
+and the own checks of `make signoff-checks` on the same build.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s5 (bench) |
+| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s8 (bench) |
 | MAC lanes | 8 to 16 | 8 | RTL |
-| placed instances | about 50,000 | 110,824 cells in the final netlist, 217,316 instances with taps and fill (open) | e5 |
-| synthesized cells | 150,000 (1.5 x 100,000) | 93,213 | s7 (size) |
-| setup WNS, both modes, SS/TT/FF, with the grade | 0 | +24.3 ps (func SS) | s7t on e5 |
-| hold WNS, both modes, SS/TT/FF | 0 | +3.9 ps (func FF) | s7t on e5 |
-| slew | 0.15 ns | no pin over, worst 0.147 ns at SS | s7t on e5 |
-| clock-pin slew at TT, port-register skew | 60 ps, 46.9 ps | both pass | s7 (clocks) |
-| routing | no violation | 0; drc, lvs and routing pass | e5, s7 |
-| RTL against the final netlist | equal | passes | s7 (rtl) |
-| IR drop, static | see the specification | passes (0.76% VDD, 1.10% VSS in s3) | s7 (ir) |
-| core shape | 3:2 | 350.5 x 233.3 um | e3 |
-| SLVT share | 28% of instances | 7.7% of 217,316 with fill | e5, `make check-cells` |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s5, s7 |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | coverage in CI and s5 |
-| clk insertion delay, SS | 350 ps | 441 ps mean, 482 ps worst (open); 387/420 ps at CTS in trial k4f | e5 with s7's parasitics, `make check-clock` |
-| axi_clk insertion delay, SS | 420 ps | 441 ps (open) | e5 |
-| skew within clk, SS | 80 ps | 50.1 ps | e5 |
-| clock transition, SS | 80 ps | 15 tree pins over, worst 134.5 ps (open) | e5 |
-| trunk on M6 and M7 | only | all but 35 um of `clk_trunk_west` on M5 and 2.7 um of `clk_free` on M3 (open) | e5 |
-| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | e5, `make check-cells` |
-| hold buffer area | under 10% of cell area | 6.33% | e5, `make check-hold-buffers` |
-| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | e5, `make scan-shift-sim` |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 3.29% (1.428 of 43.442 mW) | e3 with the TT parasitics of s5, `make check-idle-power` |
-| power at the sign-off workload, TT | | 173.0 mW | s7 (power) |
-| control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | synthesized netlist, `make reset-sim` |
+| size, logic cells (taps, fill and decaps apart) | about 50,000 planned, corrected to about 111,000 (specification, Size) | 108,656 placed logic cells; 284,577 instances with 5,146 taps, 63,569 fill and 107,183 decaps | s8 (`make check-cells`) |
+| synthesized cells | 150,000 (1.5 x 100,000) | 93,656 | n2 (synthesis), s8 (size) |
+| die area | at most 84,300 um2 | 84,277 um2 (354.54 x 237.70 um), fixed in the flow settings | s8 (goals) |
+| core shape | 3:2 | 350.46 x 233.28 um | s8 (`make check-floorplan`) |
+| setup WNS, both modes, SS/TT/FF, with the grade | 0 | -22.8 ps (func SS, 4 endpoints; open) | s8 (slack) |
+| hold WNS, both modes, SS/TT/FF | 0 | -0.6 ps (FF, 1 endpoint; open) | s8 (slack) |
+| slew | 0.15 ns | 49 pins over at SS, worst 0.300 ns at a clone's output (open) | s8 (electrical) |
+| port-register skew | 46.9 ps | 53.7 ps at SS, 3 of 601 port registers over (open) | s8 (clocks) |
+| routing, DRC, LVS | no violation | 0 DRT violations; lvs passes | n2e, s8 |
+| RTL against the final netlist | equal | passes on the placed netlist without the retimed entry | n2_rtl |
+| SLVT share | 28% of logic cells | 10.0% of 108,656 | s8 (`make check-cells`) |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | s8 (`make check-cells`) |
+| hold buffer area | under 10% of cell area | 4.94% | s8 (`make check-hold-buffers`) |
+| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | s8 (`make scan-shift-sim`) |
+| control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | s8 (`make reset-sim`, final netlist) |
+| clk insertion delay, with the grade | 350 ps | SS 349.8 ps mean, 405.4 ps worst (open); TT 273.3 / 329.1 ps; FF 231.9 / 287.3 ps | s8 (`make check-clock`, both modes) |
+| axi_clk insertion delay, SS | 420 ps | 401.4 ps | s8 (`make check-clock`) |
+| skew within clk and between the clocks, SS | 80 ps | 75.6 ps, 57.3 ps | s8 (`make check-clock`) |
+| clock transition at tree pins | 80 ps | 80 / 76 / 37 pins over at SS / TT / FF, worst 300.5 ps (open) | s8 (`make check-clock`) |
+| clock tree on M6 and M7 | only | 149 runs on 44 subtree nets on M4 and M5 (open) | s8 (`make check-clock`) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | lead_ci on the RTL of b6a478a |
+| RTL lines and branches covered | 90% | 99.6%, 98.8% | s8 (coverage) |
 
-Figures come from the runs listed in `runs/README.rst`: c3, g2 and r2 at
-commit b72faba on the RTL of 2192712 (unchanged since), the ECO rounds e2
-(scripts of 06e51d4), e3 (round 2, commit 332cf5d) and e5 (round 4, commit
-1e6b9d6), s5, the full sign-off run on e3 with the configuration of commit
-332cf5d, s7t, the timing and electrical run on e5 at commit 1e6b9d6, and s7, the full
-run on e5 with that configuration and the pending list of commit 90439da. The clock-tree
-figures are `make check-clock` in mode func at SS on e5 with the parasitics of
-s7; the other three sessions of the check were not run on e5.
+The previous build of record, e5, measured setup +24.3 ps, hold +3.9 ps,
+clk insertion 441 ps mean and 482 ps worst, 7.7% SLVT counted against all
+217,316 instances or 8.8% of its 110,824 logic cells, and idle power 3.30% of
+full load (runs s7 and checks_e5, `runs/checks_e5.rst`).
 
 ## Use
 
@@ -79,13 +82,14 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | --- | --- |
 | `signoff run signoff/rotary_attention.toml --only lock,design,bench,mutants,coverage` | lock, design, testbench, mutant and coverage checks (the test command) |
 | `make ci-flow check-floorplan check-cells` | flow through global placement, placed-design checks, the floorplan check and the SLVT and clock-gating shares |
-| `make place`, `make cts`, `make route`, `make finish` | the flow's stages into `build/flow` |
-| `make signoff` | the flow to the GDS, then `make signoff-checks` (not run from a clean checkout in one go; its stages were run one by one) |
-| `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` and every own check on an existing build, each judged against `signoff/pending` |
-| `make eco ECO_FROM=FOLDER ECO_WORK=FOLDER ECO_SIGNOFF=FOLDER ECO_EDITS=FILE` | one scripted ECO round (`flow/scripts/eco_round*.tcl`) on a routed build from the sign-off run's parasitics and reports, then the final report and GDS; `ECO_TRIAL=1` stops before legalization |
-| `make check-clock`, `make check-hold-buffers` | insertion delay by segment, skew, clock transition and trunk layers at each corner and mode, and the hold-buffer area |
-| `make views` | hand-off views into `build/views` (see `doc/integration.rst`) |
+| `make place`, `make cts`, `make route`, `make finish` | the flow's stages into `build/flow`, each at a fixed thread count |
+| `make eco-final` | the final ECO stage on the routed build: finds setup, hold and slew misses by query, repairs them and reroutes the touched nets into `build/flow/eco`, or copies the build when nothing misses |
+| `make signoff` | the flow to the GDS, `make eco-final`, then `make signoff-checks` on its output |
+| `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` and every own check on a routed build, each judged against `signoff/pending` |
+| `make check-clock`, `make check-hold-buffers` | insertion delay by segment, skew, clock transition and trunk layers in both modes at SS, TT and FF, and the hold-buffer area |
+| `make views`, `make views-readback` | hand-off views into `build/views`, and their read-back against the sign-off run (see `doc/integration.rst`) |
 | `make check-idle-power`, `make reset-sim` | idle against full-load power from a gate-level simulation of the workload run, and the four-state reset simulation |
+| `make size-by-unit` | cell count and area of each unit from a synthesis that keeps the unit boundaries |
 | `python3 model/generate.py` | regenerates the test cases from the reference model |
 | `python3 scripts/scan_shift_sim.py NETLIST CHAINS` | scan shift simulation through all eight chains |
 
