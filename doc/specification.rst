@@ -657,9 +657,8 @@ early clones then raise every branch to the latest one, and ``axi_clk`` to
 ===========================  =========  ======================================
 segment                      budget     basis at SS with the grade
 ===========================  =========  ======================================
-port to centre buffer out    110 ps     two BUFx24 stages and 175 um of M6 at
-                                        double width, with the port's driving
-                                        cell
+port to centre buffer out    110 ps     two BUFx24 stages and 175 um of wide
+                                        M6, with the port's driving cell
 centre to tap points         80 ps      two BUFx24 stages and 169 um of
                                         H-tree wire
 tap to registers             130 ps     ICGx4, one to three buffer levels,
@@ -668,7 +667,9 @@ tap to registers             130 ps     ICGx4, one to three buffer levels,
 ===========================  =========  ======================================
 
 The nets from each port through the trunk to the tap points are routed on M6
-and M7 on a rule of double width and spacing. From the root through the clones
+and M7 on a rule of 1.5 times the minimum width and twice the spacing. The
+kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the
+minimum, so double width is not used. From the root through the clones
 to the last buffer above the leaves, every clock net is routed on M6 and M7
 only, with at most 80 ps of transition at every tree pin at every corner.
 ``axi_clk`` may take up to 420 ps. Skew is at most 80 ps within each clock and

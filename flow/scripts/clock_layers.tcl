@@ -34,11 +34,13 @@ puts "clock_layers: $trunk clock nets on M6-M7, $leaves leaf nets with the signa
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Give the trunk double width and spacing
-# The trunk from each port to the tap points carries the whole clock, so its nets are widened to halve their
-# resistance and spaced to keep coupling off the edge.
+# Widen and space the trunk
+# The trunk from each port to the tap points carries the whole clock, so its nets are widened to cut their
+# resistance and spaced to keep coupling off the edge. The width is 1.5 times the minimum, not twice: the kit's
+# rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the minimum, and double width gave 40 such
+# errors at sign-off on n2e (run s8).
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+  create_ndr -name clock_trunk -width {M6:M7 0.048} -spacing {M6:M7 *2}
 }
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -46,4 +48,4 @@ foreach net [$block getNets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunk_nets
 }
-puts "clock_layers: $trunk_nets trunk nets on the double width and spacing rule"
+puts "clock_layers: $trunk_nets trunk nets on the wide trunk rule"

@@ -215,7 +215,7 @@ proc group_sinks {sinks taps minimum} {
 
 # Build the H-tree
 # One buffer stands by the port and drives the centre buffer. Every level below is a buffer at the centre of each
-# region, and the last level's nets reach the tap points. The trunk nets get the double width and spacing rule and
+# region, and the last level's nets reach the tap points. The trunk nets get the wide trunk rule and
 # the trunk layers before global routing.
 set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
 set port_box [$port_pin getBBox]
