@@ -27,10 +27,13 @@ has not passed sign-off. Open are:
   structure (matched trunk, H-tree to eight tap points, root gates cloned at
   the taps) brought the mean insertion within the limit, but not the worst
   sink, the transition at 80 tree pins or the trunk layers.
-- Sign-off of n2e (run s8): slack, electrical and clocks fail (see the table).
-  Their causes are known and fixed in the flow since n2 was built, or are for
-  the final ECO stage's second pass: a clone that drove the four angle-table
-  clock pins directly, and the core reset synchronizer on a far free branch.
+- Sign-off of n2e (run s8): slack, electrical, clocks, drc and routing fail
+  (see the table).
+  Their causes are known, and most are fixed in the flow since n2 was built:
+  a clone that drove the four angle-table clock pins directly, the trunk rule
+  of double width, which the kit's width rules forbid, and the setup that the
+  final ECO stage's reroute lost. The core reset synchronizer on a far free
+  branch is not fixed yet.
 - `make signoff` has not run from a clean checkout in one go. n2 ran the same
   stages one by one (`make finish`, then `make eco-final`).
 - Release 1.0 waits for that build.
@@ -52,7 +55,7 @@ and the own checks of `make signoff-checks` on the same build.
 | hold WNS, both modes, SS/TT/FF | 0 | -0.6 ps (FF, 1 endpoint; open) | s8 (slack) |
 | slew | 0.15 ns | 49 pins over at SS, worst 0.300 ns at a clone's output (open) | s8 (electrical) |
 | port-register skew | 46.9 ps | 53.7 ps at SS, 3 of 601 port registers over (open) | s8 (clocks) |
-| routing, DRC, LVS | no violation | 0 DRT violations; lvs passes | n2e, s8 |
+| routing, DRC, LVS | no violation | lvs passes; drc finds 24 M6.W.3 and 16 M7.W.3 errors on the double-width trunk, and routing one M7 spacing error on `clk_tap_3` (open; the rule is 1.5 times the width since commit 4e67dd2) | s8 (lvs, drc, routing) |
 | RTL against the final netlist | equal | passes on the placed netlist without the retimed entry | n2_rtl |
 | SLVT share | 28% of logic cells | 10.0% of 108,656 | s8 (`make check-cells`) |
 | flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | s8 (`make check-cells`) |
@@ -64,7 +67,10 @@ and the own checks of `make signoff-checks` on the same build.
 | skew within clk and between the clocks, SS | 80 ps | 75.6 ps, 57.3 ps | s8 (`make check-clock`) |
 | clock transition at tree pins | 80 ps | 80 / 76 / 37 pins over at SS / TT / FF, worst 300.5 ps (open) | s8 (`make check-clock`) |
 | clock tree on M6 and M7 | only | 149 runs on 44 subtree nets on M4 and M5 (open) | s8 (`make check-clock`) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | lead_ci on the RTL of b6a478a |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s8 (mutants) |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 4.19% (1.871 of 44.698 mW) | s8 (`make check-idle-power`, TT parasitics of s8) |
+| power at the sign-off workload, TT | | 174.3 mW (131.8 mW in the macros, by their Liberty) | s8 (power) |
+| IR drop, static | 2% per rail | 0.70% | s8 (ir) |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | s8 (coverage) |
 
 The previous build of record, e5, measured setup +24.3 ps, hold +3.9 ps,
