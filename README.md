@@ -28,12 +28,12 @@ has not passed sign-off. Open are:
   the taps) brought the mean insertion within the limit, but not the worst
   sink, the transition at 80 tree pins or the trunk layers.
 - Sign-off of n2e (run s8): slack, electrical, clocks, drc and routing fail
-  (see the table).
-  Their causes are known, and most are fixed in the flow since n2 was built:
-  a clone that drove the four angle-table clock pins directly, the trunk rule
-  of double width, which the kit's width rules forbid, and the setup that the
-  final ECO stage's reroute lost. The core reset synchronizer on a far free
-  branch is not fixed yet.
+  (see the table). Two causes are fixed in the flow since n2 was built, but
+  not yet routed: a clone that drove the four angle-table clock pins directly,
+  and the trunk rule of double width, which the kit's width rules forbid. Two
+  are not: the setup that the final ECO stage's reroute lost (-22.8 ps), and
+  the core reset synchronizer on the free branch of a far tap, which breaks
+  the port-register skew.
 - `make signoff` has not run from a clean checkout in one go. n2 ran the same
   stages one by one (`make finish`, then `make eco-final`).
 - Release 1.0 waits for that build.
