@@ -130,8 +130,8 @@ FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_O
                         CLOCK_LOG_DIR=$(WORK_HOME)/logs/clock \
                         POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(SIGNOFF_PARASITICS)/TT.spef POWER_WORK=$(WORK_HOME)/power \
                         RESET_NETLIST=$(FINAL_NETLIST) RESET_WORK=$(WORK_HOME)/reset_sim \
-                        VIEW_DIR=$(SIGNOFF_VIEW_DIR) VIEW_SPEF_DIR=$(SIGNOFF_PARASITICS) VIEW_SIGNOFF=$(SIGNOFF_OUT) \
-                        VIEW_WORK=$(WORK_HOME)/views_work
+                        VIEW_DIR=$(abspath $(SIGNOFF_VIEW_DIR)) VIEW_SPEF_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
+                        VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) VIEW_WORK=$(abspath $(WORK_HOME)/views_work)
 
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECK_LOGS); \

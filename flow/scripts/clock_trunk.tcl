@@ -402,7 +402,9 @@ foreach gate $gates {
 puts "clock_trunk: $clone_count gate clones, [llength $::rotary_sram_clocks] SRAM clock pins detached"
 
 # Put the ungated registers behind a buffer at each tap
-lassign [group_sinks $free_sinks $tap_points $min_clone_sinks] groups joins
+# Every tap with ungated registers gets its own buffer, however few they are. Sent to a full group further away,
+# the core reset synchronizer beside the port was clocked 54 ps after the mean of the port registers (run s8).
+lassign [group_sinks $free_sinks $tap_points 1] groups joins
 if {[llength $joins]} { error "clock_trunk: SRAM clock pins on the ungated clock" }
 dict for {tap members} $groups {
   lassign [lindex $tap_points $tap] x y
