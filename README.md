@@ -71,6 +71,7 @@ and the own checks of `make signoff-checks` on the same build.
 | idle standard-cell power over the gap, TT | at most 15% of full load | 4.19% (1.871 of 44.698 mW) | s8 (`make check-idle-power`, TT parasitics of s8) |
 | power at the sign-off workload, TT | | 174.3 mW (131.8 mW in the macros, by their Liberty) | s8 (power) |
 | IR drop, static | 2% per rail | 0.70% | s8 (ir) |
+| hand-off views read back as the SoC would | agree with sign-off | 101 of 101 checks pass (slack of each mode and corner, endpoints, model arcs, clock arrivals) | s8 (`make views views-readback` on n2e) |
 | RTL lines and branches covered | 90% | 99.6%, 98.8% | s8 (coverage) |
 
 The previous build of record, e5, measured setup +24.3 ps, hold +3.9 ps,
