@@ -93,8 +93,24 @@ if {$trial} {
   exit
 }
 
-# Legalize
+# Legalize, moving only new and resized cells
+# Every cell whose place and master the repair left alone is locked while the new and resized cells are legalized,
+# and placed again after. Without the lock, the legalizer on n2 shifted neighbours of the edits, the reroute took
+# 15,871 nets and setup fell from +9.4 ps to -22.8 ps (sign-off run s8).
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name] || [$inst getPlacementStatus] ne "PLACED"} continue
+  set old [dict get $before $name]
+  set new [signature $inst]
+  if {[lrange $old 0 2] eq [lrange $new 0 2]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco_final: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement -verbose
 
 # Find the nets of every added, moved, resized or removed cell

@@ -67,8 +67,11 @@ proc find_inst {name} {
 
 # Remove the tree builder's buffer below each clone
 # The tree builder starts every tree with a root buffer of fanout 1, about 25 ps at SS. The clone, sized for its
-# group, drives the tree's first level itself.
+# group, drives the tree's first level itself where that level has at most four buffers. Where the builder hung
+# the whole tree on its root buffer, the buffer stays: without it the rotator clone u_icg_t2 drove sixteen BUFx12f
+# over 40 um, and their inputs saw 150 to 172 ps of transition in sign-off run s8 (209 ps at placement, trial A6).
 set removed 0
+set kept 0
 foreach name $::rotary_tree_nets {
   set net [find_net $name]
   set loads [net_loads $net]
@@ -76,6 +79,10 @@ foreach name $::rotary_tree_nets {
   set buffer [[lindex $loads 0] getInst]
   if {![string match clkbuf_0_* [$buffer getName]]} continue
   set out [[$buffer findITerm Y] getNet]
+  if {[llength [net_loads $out]] > 4} {
+    incr kept
+    continue
+  }
   foreach iterm [net_loads $out] {
     $iterm disconnect
     $iterm connect $net
@@ -84,7 +91,7 @@ foreach name $::rotary_tree_nets {
   odb::dbNet_destroy $out
   incr removed
 }
-puts "post_cts: removed $removed root buffers of fanout 1"
+puts "post_cts: removed $removed root buffers of fanout 1, kept $kept that drive more than four loads"
 
 # Join the SRAM clock pins to the register tree
 # Each pin gets a buffer of its own beside the macro's edge, driven from the net that feeds the nearest leaf buffer of
