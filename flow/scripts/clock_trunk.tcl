@@ -314,7 +314,7 @@ if {$style eq "spine"} {
 # its tap point, so that the tap net stays short: clones placed halfway to their parts spread one tap net over
 # 120 um and cost 71 ps in trial A3. SRAM clock pins are detached here and joined to their clone's tree after it is built. The SRAMs of a tap
 # where their gate has no registers stay on a clone of their own.
-set max_group 500
+set max_group [expr {[info exists ::env(CLOCK_MAX_GROUP)] ? $::env(CLOCK_MAX_GROUP) : 500}]
 set tree_nets {}
 set ::rotary_sram_clocks {}
 set clone_count 0
