@@ -150,3 +150,35 @@ proc report_repair {stage label} {
   puts "$stage: $label: $clock clock pins over the slew limit, left to the clock tree"
   flush stdout
 }
+
+# Fix every cell of the clock network in place
+# The legalizer otherwise moves clock buffers and clones aside for repair buffers, and the incremental global route
+# must then route the moved trunk nets again on their wide rule. In the first clean build (c1) that route stopped
+# with GRT-0232 at the tap buffer u_clk_tap_1, where clk_htree_1_0 and clk_tap_1 had needed the full route's 29
+# extra iterations and a dropped rule. Returns the number of cells fixed.
+proc fix_clock_cells {} {
+  set block [ord::get_db_block]
+  set queue {}
+  foreach port {clk axi_clk} { lappend queue [$block findNet $port] }
+  set fixed 0
+  set seen [dict create]
+  while {[llength $queue]} {
+    set queue [lassign $queue net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] ne "INPUT"} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![string match BUF* $master] && ![string match ICG* $master]} continue
+      if {[[$iterm getMTerm] getName] ni {A CLK}} continue
+      if {[dict exists $seen [$inst getName]]} continue
+      dict set seen [$inst getName] 1
+      if {[$inst getPlacementStatus] in {PLACED LOCKED}} {
+        $inst setPlacementStatus FIRM
+        incr fixed
+      }
+      set out [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
+      if {$out ne "NULL"} { lappend queue $out }
+    }
+  }
+  return $fixed
+}

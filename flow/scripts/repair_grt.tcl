@@ -3,6 +3,9 @@
 source flow/scripts/eco.tcl
 report_repair repair_grt "after the flow's repair"
 
+# Keep the clock network where the tree stage put it
+puts "repair_grt: [fix_clock_cells] clock cells fixed in place"
+
 # Legalize and route the changed nets
 proc reroute_changes {} {
   global_route -start_incremental
