@@ -625,8 +625,10 @@ centre to taps                each centre buffer drives a BUFx24 at the
                               points 44 um to its east and west
 tap to registers              ICGx4 clones of at most 500 registers each, then
                               a tree of BUFx8 and BUFx12f with clusters of up
-                              to 20 registers within 40 um, driven by the
-                              clone without a root buffer
+                              to 20 registers within 40 um; the clone drives
+                              the tree's first level itself where that level
+                              has at most four buffers, and through the tree
+                              builder's root buffer where it has more
 ============================  ================================================
 
 The tap points are the centres of the eighths of the logic area (four columns
@@ -653,6 +655,10 @@ and a tree of its own.
 The tree builder balances each clone's tree. Chains of BUFx2 ahead of the
 early clones then raise every branch to the latest one, and ``axi_clk`` to
 ``clk`` at the crossing registers.
+From the repair after global routing on, every cell of the clock network is
+fixed in place, so that no later legalization moves it and no later
+incremental route has to route a trunk net again. The final ECO legalizes only
+the cells that it adds or resizes.
 
 ===========================  =========  ======================================
 segment                      budget     basis at SS with the grade
