@@ -236,3 +236,17 @@ The ECO times SS and FF only, so sign-off's TT items (clock-pin slew among
 them) are not queried. Without the clock edits of rounds 2 and 3, a rebuild can
 miss port skew and clock slew at sign-off again until the clock structure
 covers them.
+
+Later runs of the ECO stage
+---------------------------
+
+The "Not run" list above was written before n2. Since then the ECO stage has
+routed twice in detail. On n2 (build n2e) it legalized every cell and rerouted
+15,871 nets, and setup fell from +9.4 ps in the flow's report to -22.8 ps at
+sign-off (run s8). Since commit f14010c every cell whose place and master the
+repair left alone is locked while the legalizer runs. On build c1 that locked
+107,537 cells, and the repair touched 4,561 nets. Its first detailed route
+stopped with DRT-1231 on ``u_score_array.key_code[21]$_DFF_P_/SE``. The retry
+removed the wires of that cell's five nets and routed clean. That was the
+retry's first real use. Setup was +21.3 ps before rerouting and -8.48 ps in the
+flow's report after it (``in_valid`` to ``u_stream_in.header_data[76]``).
