@@ -43,3 +43,17 @@ eco-final:
 	  $(ECO_ORFS) do-6_final.sdc do-6_report do-gds; \
 	fi
 	@echo "eco-final: $$(grep '^eco_final: PASS' $(ECO_LOG))"
+
+# Narrow the clock pins of a routed build to a width that the kit allows
+# Builds whose floorplan placed the clock pins 64 nm wide (up to commit 2e5f980) break M6.W.3 at the pins. This
+# stage edits the pin shapes of ECO_WORK's 6_1_fill.odb in place and writes its final files again.
+ECO_PIN_LOG = $(ECO_WORK)/logs/asap7/rotary_attention/base/6_eco_pins.log
+
+.PHONY: eco-pins
+eco-pins:
+	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco-pins: $(ECO_RESULTS)/6_1_fill.odb is missing"; exit 1; }
+	ECO_PIN_ODB=$(abspath $(ECO_RESULTS)/6_1_fill.odb) openroad -no_init -threads 1 -exit flow/scripts/eco_pin_width.tcl \
+	  2>&1 | tee $(ECO_PIN_LOG)
+	@grep -q "^eco_pin_width: PASS" $(ECO_PIN_LOG) || { echo "eco-pins: FAIL, see $(ECO_PIN_LOG)"; exit 1; }
+	rm -f $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.spef 6_final.v 6_final.def 6_final.gds)
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds

@@ -170,14 +170,15 @@ set_io_pin_constraint -pin_names $south_east -region bottom:[expr {$die_cx + $pi
 set_io_pin_constraint -pin_names $west -region left:[expr {$core_ly + $pin_margin}]-[expr {$ring_y - $pin_margin}]
 
 # Place the clock pins on the trunk layer
-# Each clock pin sits on an M6 track at mid-height of the logic rows, twice the wire width to match the trunk's
-# rule, so that the trunk leaves the port without a run on the layers below.
+# Each clock pin sits on an M6 track at mid-height of the logic rows, as wide as the trunk's wire (48 nm), so that
+# the trunk leaves the port without a run on the layers below. The kit's rule M6.W.3 forbids an even multiple of
+# the minimum width: pins of 64 nm gave four M6.W.3 errors at sign-off (run s9).
 set track_offset 0.016
 set track_pitch 0.064
 set clock_track [expr {round(($clock_y - $track_offset) / $track_pitch)}]
 foreach name $west_clocks {
   set y [expr {$track_offset + $clock_track * $track_pitch}]
-  place_pin -pin_name $name -layer M6 -location [list 0.0 $y] -pin_size {0.384 0.064} -force_to_die_boundary
+  place_pin -pin_name $name -layer M6 -location [list 0.0 $y] -pin_size {0.384 0.048} -force_to_die_boundary
   puts [format "floorplan: %s on M6 at y %.3f" $name $y]
   incr clock_track -16
 }
