@@ -20,64 +20,69 @@ the east side and the score buffer in the middle.
 The design is **not signed off**. The last build with the sign-off command's
 verdict SIGNOFF PASS is e5 (run s7), but e5 came from four hand-written ECO
 rounds that the flow cannot rebuild, and its clock tree misses the project's
-own clock check. The flow has since been reworked, and its first build, n2e,
-has not passed sign-off. Open are:
+own clock check. The build of record is now c1e. It is `make signoff` on a
+clean clone, continued once after a fix (see below). Its sign-off run s9 fails
+three checks, and the run record (its figures are not yet written to
+`runs/signoff.csv`):
 
-- The clock tree (`make check-clock`, listed in `signoff/pending`). The new
-  structure (matched trunk, H-tree to eight tap points, root gates cloned at
-  the taps) brought the mean insertion within the limit, but not the worst
-  sink, the transition at 80 tree pins or the trunk layers.
-- Sign-off of n2e (run s8): slack, electrical, clocks, drc and routing fail
-  (see the table). Two causes are fixed in the flow since n2 was built, but
-  not yet routed: a clone that drove the four angle-table clock pins directly,
-  and the trunk rule of double width, which the kit's width rules forbid. Two
-  are not: the setup that the final ECO stage's reroute lost (-22.8 ps), and
-  the core reset synchronizer on the free branch of a far tap, which breaks
-  the port-register skew.
-- `make signoff` has not run from a clean checkout in one go. n2 ran the same
-  stages one by one (`make finish`, then `make eco-final`).
-- Release 1.0 waits for that build.
+- slack: setup -1.3 ps at one endpoint (`u_rotator.s2_fine[5]`, func SS);
+- electrical: the slew of the same net (0.213 ns at SS against 0.15), driven
+  by a repeater that the final ECO stage timed on a placement estimate;
+- drc: four M6.W.3 errors at the two clock pins, which the floorplan placed
+  64 nm wide. The floorplan now places them 48 nm wide (commit 6c843eb), and
+  `make eco-pins` narrows them on a routed build.
 
-Build n2 is the flow at commit 6bfdc36 (clock tree) on the RTL of commit
-b6a478a, routed to 0 violations; n2e is the final ECO stage's output of n2
-(`make eco-final`, commit a7b9aa4). Run s8 is the full `signoff run` on n2e
-and the own checks of `make signoff-checks` on the same build.
+Every other check of s9 passed, the port-register skew among them (it failed
+on n2e in s8). Also open:
+
+- The clock tree (`make check-clock`, listed in `signoff/pending`): worst
+  insertion 383.0 ps at SS against 350 ps (mean 350.4 ps), skew 84.9 ps and
+  119.2 ps to the angle-table macros, 13 tree pins over 80 ps, and 224 trunk
+  runs off M6 and M7.
+- `make signoff` in one go: on c1 it stopped in the repair after global
+  routing (GRT-0232). The clock cells are now fixed in place before that
+  repair legalizes (commit 2e5f980), and c1 was continued from its clock-tree
+  database with that fix.
+- Release 1.0 waits for a signed-off build.
+
+Build c1 is `make signoff` on a clean clone of commit f14010c, continued from
+the clock-tree stage on commit 2e5f980. c1e is its final ECO stage's output.
+Run s9 is the full `signoff run` on c1e. The own checks ran on c1e with the
+parasitics of s9.
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s8 (bench) |
+| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s9 (bench) |
 | MAC lanes | 8 to 16 | 8 | RTL |
-| size, logic cells (taps, fill and decaps apart) | about 50,000 planned, corrected to about 111,000 (specification, Size) | 108,656 placed logic cells; 284,577 instances with 5,146 taps, 63,569 fill and 107,183 decaps | s8 (`make check-cells`) |
-| synthesized cells | 150,000 (1.5 x 100,000) | 93,656 | n2 (synthesis), s8 (size) |
-| die area | at most 84,300 um2 | 84,277 um2 (354.54 x 237.70 um), fixed in the flow settings | s8 (goals) |
-| core shape | 3:2 | 350.46 x 233.28 um | s8 (`make check-floorplan`) |
-| setup WNS, both modes, SS/TT/FF, with the grade | 0 | -22.8 ps (func SS, 4 endpoints; open) | s8 (slack) |
-| hold WNS, both modes, SS/TT/FF | 0 | -0.6 ps (FF, 1 endpoint; open) | s8 (slack) |
-| slew | 0.15 ns | 49 pins over at SS, worst 0.300 ns at a clone's output (open) | s8 (electrical) |
-| port-register skew | 46.9 ps | 53.7 ps at SS, 3 of 601 port registers over (open) | s8 (clocks) |
-| routing, DRC, LVS | no violation | lvs passes; drc finds 24 M6.W.3 and 16 M7.W.3 errors on the double-width trunk, and routing one M7 spacing error on `clk_tap_3` (open; the rule is 1.5 times the width since commit 4e67dd2) | s8 (lvs, drc, routing) |
-| RTL against the final netlist | equal | passes on the placed netlist without the retimed entry | n2_rtl |
-| SLVT share | 28% of logic cells | 10.0% of 108,656 | s8 (`make check-cells`) |
-| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | s8 (`make check-cells`) |
-| hold buffer area | under 10% of cell area | 4.94% | s8 (`make check-hold-buffers`) |
-| scan chains | 8, shift through every flop | all 8 pass, 15,597 flops | s8 (`make scan-shift-sim`) |
-| control outputs known after reset (four-state, Icarus) | no X or Z | all 9 known | s8 (`make reset-sim`, final netlist) |
-| clk insertion delay, with the grade | 350 ps | SS 349.8 ps mean, 405.4 ps worst (open); TT 273.3 / 329.1 ps; FF 231.9 / 287.3 ps | s8 (`make check-clock`, both modes) |
-| axi_clk insertion delay, SS | 420 ps | 401.4 ps | s8 (`make check-clock`) |
-| skew within clk and between the clocks, SS | 80 ps | 75.6 ps, 57.3 ps | s8 (`make check-clock`) |
-| clock transition at tree pins | 80 ps | 80 / 76 / 37 pins over at SS / TT / FF, worst 300.5 ps (open) | s8 (`make check-clock`) |
-| clock tree on M6 and M7 | only | 149 runs on 44 subtree nets on M4 and M5 (open) | s8 (`make check-clock`) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s8 (mutants) |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 4.19% (1.871 of 44.698 mW) | s8 (`make check-idle-power`, TT parasitics of s8) |
-| power at the sign-off workload, TT | | 174.3 mW (131.8 mW in the macros, by their Liberty) | s8 (power) |
-| IR drop, static | 2% per rail | 0.70% | s8 (ir) |
-| hand-off views read back as the SoC would | agree with sign-off | 101 of 101 checks pass (slack of each mode and corner, endpoints, model arcs, clock arrivals) | s8 (`make views views-readback` on n2e) |
-| RTL lines and branches covered | 90% | 99.6%, 98.8% | s8 (coverage) |
+| size, logic cells (taps, fill and decaps apart) | about 50,000 planned, corrected to about 111,000 (specification, Size) | 109,116 placed logic cells; 284,366 instances with 5,146 taps, 63,726 fill and 106,355 decaps | c1e (`make check-cells`) |
+| synthesized cells | 150,000 (1.5 x 100,000) | 93,633 (86,347 without buffers and ties) | s9 (size) |
+| die area | at most 84,300 um2 | 84,277 um2 (354.54 x 237.70 um), fixed in the flow settings | s9 (goals) |
+| core shape | 3:2 | 350.46 x 233.28 um | c1e (`make check-floorplan`) |
+| setup WNS, both modes, SS/TT/FF, with the grade | 0 | -1.3 ps (func SS, 1 of 34,320 endpoints; open) | s9 (slack) |
+| hold WNS, both modes, SS/TT/FF | 0 | met at every corner | s9 (slack) |
+| slew | 0.15 ns | 2 pins over at SS on one net, worst 0.213 ns (open) | s9 (electrical) |
+| port-register skew | 46.9 ps | met | s9 (clocks) |
+| routing, DRC, LVS | no violation | routing and lvs pass; drc finds 4 M6.W.3 errors at the two clock pins (open) | s9 (routing, lvs, drc) |
+| RTL against the final netlist | equal | 7 of 7 items | s9 (rtl) |
+| SLVT share | 28% of logic cells | 10.1% of 109,116 | c1e (`make check-cells`) |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | c1e (`make check-cells`) |
+| hold buffer area | under 10% of cell area | 4.69% | c1e (`make check-hold-buffers`) |
+| scan chains | 8, shift through every flop | all 8 pass | c1e (`make scan-shift-sim`) |
+| control outputs known after reset (four-state, Icarus) | no X or Z | all known | c1e (`make reset-sim`, final netlist) |
+| clk insertion delay, with the grade | 350 ps | SS 350.4 ps mean, 383.0 ps worst (open); TT 274.8 / 299.6 ps; FF 233.8 / 255.7 ps | c1e (`make check-clock`, both modes, s9 parasitics) |
+| axi_clk insertion delay, SS | 420 ps | 399.5 ps | c1e (`make check-clock`) |
+| skew within clk and between the clocks, SS | 80 ps | 84.9 ps within clk, 119.2 ps from axi_clk to clk, both at the angle-table macros (open) | c1e (`make check-clock`) |
+| clock transition at tree pins | 80 ps | 13 / 6 / 6 pins over at SS / TT / FF, worst 96.2 ps (open) | c1e (`make check-clock`) |
+| clock tree on M6 and M7 | only | 224 runs on 46 trunk and subtree nets elsewhere (open) | c1e (`make check-clock`) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s9 (mutants) |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 4.63% (2.075 of 44.783 mW) | c1e (`make check-idle-power`, TT parasitics of s9) |
+| power at the sign-off workload, TT | | 174.4 mW (131.8 mW in the macros, by their Liberty) | s9 (power) |
+| IR drop, static | 2% per rail | 0.69% (VDD), 0.64% (VSS) | s9 (ir) |
+| hand-off views read back as the SoC would | agree with sign-off | not run on c1e; 101 of 101 checks passed on n2e against s8 | s8 (`make views views-readback`) |
 
-The previous build of record, e5, measured setup +24.3 ps, hold +3.9 ps,
-clk insertion 441 ps mean and 482 ps worst, 7.7% SLVT counted against all
-217,316 instances or 8.8% of its 110,824 logic cells, and idle power 3.30% of
-full load (runs s7 and checks_e5, `runs/checks_e5.rst`).
+The previous builds of record: n2e (run s8) measured setup -22.8 ps, 49 slew
+pins, clk insertion 405.4 ps worst and 80 clock pins over 80 ps; e5 (run s7)
+passed sign-off with clk insertion 482 ps worst (`runs/README.rst`).
 
 ## Use
 
