@@ -10,7 +10,7 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of build n2e (M2 blue, M3 green, M4 orange, M5 purple,
+The picture is the GDS of build c1e (drawn by `scripts/gds_picture.py`) (M2 blue, M3 green, M4 orange, M5 purple,
 M6 red, M7 cyan, M8 and M9 outlined): the key and value rings along the north
 edge, the angle tables on the west side, the convolution history and weights on
 the east side and the score buffer in the middle.
