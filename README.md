@@ -33,7 +33,12 @@ three checks, and the run record (its figures are not yet written to
   `make eco-pins` narrows them on a routed build.
 
 Every other check of s9 passed, the port-register skew among them (it failed
-on n2e in s8). Also open:
+on n2e in s8). A second pass of the final ECO stage on c1e, with the clock pins
+narrowed (build c1e2), cleared the slew miss and the setup miss at
+`u_rotator.s2_fine[5]`. In a sign-off run of slack and electrical only (s10t),
+electrical passed and setup missed by 3.0 ps at one endpoint (`in_valid` to
+`u_stream_in.header_data[76]`). The other checks were not run on c1e2. Also
+open:
 
 - The clock tree (`make check-clock`, listed in `signoff/pending`): worst
   insertion 383.0 ps at SS against 350 ps (mean 350.4 ps), skew 84.9 ps and
