@@ -95,11 +95,20 @@ scan-shift-sim:
 include $(wildcard mk/*.mk)
 
 # Sign-off
-# make signoff builds the flow to the GDS, runs the final ECO on it and then runs every check on the ECO's build.
-# signoff-checks runs the same checks on an existing build.
+# make signoff builds the flow to the GDS, runs the final ECO stage on it and then runs every check on the ECO's
+# build. signoff-checks runs the same checks on an existing build.
+# The ECO stage runs up to three passes, each into a folder of its own and each from the routed build of the pass
+# before. A pass repairs what it reads short of ECO_MISS_MARGIN on the flow's extraction of that build, and a pass
+# that reads nothing copies the build unchanged. One pass left misses on build c1 (sign-off run s9) that new nets
+# of its own caused: a repeater whose routed net broke the slew limit, and setup -1.3 ps behind it. A second pass
+# repaired those (run s10t) and left setup -3.0 ps at one input.
+ECO_PASSES = $(WORK_HOME)/eco $(WORK_HOME)/eco2 $(WORK_HOME)/eco3
+
 signoff: finish
-	$(MAKE) --no-print-directory eco-final
-	$(MAKE) --no-print-directory signoff-checks WORK_HOME=$(ECO_WORK)
+	$(MAKE) --no-print-directory eco-final ECO_FROM=$(WORK_HOME) ECO_WORK=$(word 1,$(ECO_PASSES))
+	$(MAKE) --no-print-directory eco-final ECO_FROM=$(word 1,$(ECO_PASSES)) ECO_WORK=$(word 2,$(ECO_PASSES))
+	$(MAKE) --no-print-directory eco-final ECO_FROM=$(word 2,$(ECO_PASSES)) ECO_WORK=$(word 3,$(ECO_PASSES))
+	$(MAKE) --no-print-directory signoff-checks WORK_HOME=$(lastword $(ECO_PASSES))
 
 # Run the sign-off command
 # Its verdict is the last line of its output. SIGNOFF OPEN means that every miss is listed in signoff/pending.

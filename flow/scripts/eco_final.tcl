@@ -8,6 +8,9 @@ source flow/scripts/eco.tcl
 foreach name {ECO_ODB ECO_SPEF ECO_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "eco_final: $name is unset or missing" }
 }
+if {![info exists ::env(ECO_MISS_MARGIN)] || ![string is double -strict $::env(ECO_MISS_MARGIN)]} {
+  error "eco_final: ECO_MISS_MARGIN is unset or not a number"
+}
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 
 # Load the routed database and the flow's extraction of it
@@ -31,15 +34,16 @@ set_propagated_clock [all_clocks]
 time_resets_as_shift
 
 # Find the misses
-# A miss is what sign-off would fail, since this session read e5 within 0.6 ps of sign-off run s7, setup alike and
-# hold on the safe side.
+# A miss is what sign-off would fail, with a margin of ECO_MISS_MARGIN on setup and hold. This session read e5
+# within 0.6 ps of sign-off run s7, setup alike and hold on the safe side, and c1e within 0.1 ps of run s9.
 report_repair eco_final "routed database"
 set misses {}
 set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set margin $::env(ECO_MISS_MARGIN)
 lassign [electrical_violations] slew - capacitance
-if {$setup < 0} { lappend misses [format "setup %.1f ps" $setup] }
-if {$hold < 0} { lappend misses [format "hold %.1f ps" $hold] }
+if {$setup < $margin} { lappend misses [format "setup %.1f ps" $setup] }
+if {$hold < $margin} { lappend misses [format "hold %.1f ps" $hold] }
 if {$slew > 0} { lappend misses "$slew slew violations" }
 if {$capacitance > 0} { lappend misses "$capacitance capacitance violations" }
 if {![llength $misses]} {
