@@ -100,11 +100,3 @@ export POST_GLOBAL_ROUTE_TCL = flow/scripts/repair_grt.tcl
 
 # Final report
 export PRE_FINAL_REPORT_TCL = flow/scripts/final_report.tcl
-
-# The final ECO repairs setup to 20 ps, because rerouting took 9 ps (ECO round 3) and 33 ps (round 1) from the
-# slack that the repair had reached.
-export ECO_SETUP_MARGIN = 20
-
-# A pass of the final ECO repairs setup or hold slack under 1 ps, since sign-off reads within 0.1 ps of it (c1e, run
-# s9) and fails below zero.
-export ECO_MISS_MARGIN = 1

@@ -4,6 +4,16 @@ ECO_FROM  ?= $(WORK_HOME)
 ECO_WORK  ?= $(WORK_HOME)/eco
 ECO_TRIAL ?= 0
 
+# Margins
+# The repair takes setup to 35 ps, because rerouting its changes took 22 to 24 ps from the slack that it had reached
+# in three passes on build c1 (21.3 to -1.3 ps in sign-off run s9, 20.8 to -3.0 ps in s10t, 20.9 to -1.4 ps in
+# s11t), all on the path from in_valid to the stream input's header registers, and 33 ps in ECO round 1 of e5.
+# The repair times a net whose cells it changed on a placement estimate, and a net of 54 loads on that path read
+# about 20 ps faster so than routed. A pass repairs when setup or hold slack is under 1 ps, since sign-off read
+# within 0.1 ps of this stage (c1e in s9, c1e2 in s10t) and fails below zero.
+export ECO_SETUP_MARGIN = 35
+export ECO_MISS_MARGIN  = 1
+
 ECO_FROM_RESULTS = $(ECO_FROM)/results/asap7/rotary_attention/base
 ECO_FROM_REPORTS = $(ECO_FROM)/reports/asap7/rotary_attention/base
 ECO_RESULTS      = $(ECO_WORK)/results/asap7/rotary_attention/base

@@ -66,7 +66,7 @@ Where each round's edit went
    * - 1 to 4
      - setup repaired to 5, 20, 5 and 15 ps, hold to 10 ps
      - ``REPAIR_SETUP_MARGIN`` (15 ps) in the clock and routing hooks,
-       ``ECO_SETUP_MARGIN`` (20 ps) in the ECO, ``HOLD_SLACK_MARGIN`` (10 ps)
+       ``ECO_SETUP_MARGIN`` (35 ps since build c2, 20 before) in the ECO, ``HOLD_SLACK_MARGIN`` (10 ps)
      - one margin for each stage, from the slack that routing took
    * - 4
      - every net of the flop whose scan enable lost its access point

@@ -8,8 +8,10 @@ source flow/scripts/eco.tcl
 foreach name {ECO_ODB ECO_SPEF ECO_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "eco_final: $name is unset or missing" }
 }
-if {![info exists ::env(ECO_MISS_MARGIN)] || ![string is double -strict $::env(ECO_MISS_MARGIN)]} {
-  error "eco_final: ECO_MISS_MARGIN is unset or not a number"
+foreach name {ECO_MISS_MARGIN ECO_SETUP_MARGIN} {
+  if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
+    error "eco_final: $name is unset or not a number"
+  }
 }
 set trial [expr {[info exists ::env(ECO_TRIAL)] && $::env(ECO_TRIAL)}]
 
