@@ -1,5 +1,13 @@
 # Clock routing layers
 
+# Keep the clock network where the tree stage put it
+# The flow's own repair after global routing legalizes before the hook after global routing runs. On build m2 its
+# slew repair put 209 buffers on 123 nets, the legalizer moved cells up to 41.4 um, and the incremental route
+# stopped with GRT-0232, as the hook's own repair had on the first attempt of build c1. Every cell of the clock
+# network is therefore fixed in place before global routing.
+source flow/scripts/eco.tcl
+puts "clock_layers: [fix_clock_cells] clock cells fixed in place"
+
 # Mark the clock tree above the leaves
 # The global router keeps nets of type CLOCK on the clock layers. Every clock net from the ports down to the last
 # buffer above the registers is of that type, and the leaf nets, which reach the register pins, route as signals.
