@@ -182,3 +182,14 @@ proc fix_clock_cells {} {
   }
   return $fixed
 }
+
+# Count the violations in a report of the detailed router
+# Each violation starts a line "violation type:". A missing report is an error, since the router writes one, empty
+# or not, whenever it ends.
+proc drc_violations {path} {
+  if {![file exists $path]} { error "no router report $path" }
+  set file [open $path]
+  set count [regexp -all -line {^violation type:} [read $file]]
+  close $file
+  return $count
+}

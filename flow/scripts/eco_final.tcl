@@ -202,6 +202,13 @@ if {[llength $lost]} {
 }
 if {![design_is_routed]} { error "eco_final: the design has unrouted nets" }
 
+# Hold the route to no violation
+# On build m2 the router's second run, after a DRT-1231 stop in the first, ended after 64 iterations with 404
+# violations, and the stage wrote its database as if routed clean.
+set violations [drc_violations $::env(REPORTS_DIR)/eco_final_drc.rpt]
+if {$violations} { error "eco_final: the detailed route left $violations violations (eco_final_drc.rpt)" }
+puts "eco_final: detailed route clean"
+
 # Fill and connect the supplies
 filler_placement $::env(FILL_CELLS)
 global_connect
