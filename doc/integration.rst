@@ -14,10 +14,12 @@ interface*. The clocks, resets, modes and floorplan are derived in *Rotary
 attention engine specification*, sections *Clocks and resets* and *Floorplan
 and clocking*.
 
-Every figure in this guide comes from the routed build e5, its full sign-off
-run s7, and the read-back of the hand-off views of e5 that the run record *Hand-off
-views of e5* describes. They will be replaced by the figures of the final build
-of ``make signoff``.
+The pins, the clock arrivals, the port and SRAM slacks and the IR drop in
+this guide come from build c1e4, its full sign-off run s12 and the read-back
+of its views (99 comparisons with s12, all agreeing). The comparisons of the
+timing models with the flat netlist, in *Timing at the chip level*, are still
+those of build e5 and its run s7 (run record *Hand-off views of e5*): they
+were run on c1e4 too, but not yet written up here.
 
 Hand-off views
 --------------
@@ -48,7 +50,7 @@ Liberty files.
      - abstract: outline, pins, supply pins, obstructions
      - 
    * - ``rotary_attention.v``
-     - flat netlist without taps, fill and decaps (110,847 instances on e5)
+     - flat netlist without taps, fill and decaps (109,238 instances on c1e4)
      - 
    * - ``rotary_attention_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics that the sign-off run extracted from the final layout
@@ -81,8 +83,8 @@ the clock port into every arc. They hold no derate.
 The SDC files read no other file. The grade and the port budgets are written
 out as plain commands, and every port budget counts from one register of its
 clock, whose arrival is near the mean at all three corners (``-reference_pin``).
-On e5 these are ``u_rotator.k_data[76]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_regs.access_wdata[10]$_SDFFE_PP0P_/CLK`` for ``axi_clk``, in both modes.
+On c1e4 these are ``u_stream_out.pair_words[7][31]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_regs.access_wdata[31]$_SDFFE_PP0P_/CLK`` for ``axi_clk``, in both modes.
 
 Placement and pins
 ------------------
@@ -108,29 +110,30 @@ may stand next to it.
    * - ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``, ``out_last`` (133)
      - south
      - M5
-     - x 185.6 to 222.3, east of the centre
+     - x 199.1 to 260.4, east of the centre
    * - ``s_axi_*`` (114), ``irq``
      - west
      - M4
-     - y 7.4 to 146.1
+     - y 30.5 to 146.1
    * - ``clk``, ``axi_clk``
      - west
-     - M4
-     - y 78.5 and 78.6
+     - M6, 48 nm wide
+     - y 75.600 and 76.624
    * - ``rst_n``, ``axi_rst_n``
      - west
      - M4
-     - y 75.8 and 75.9
+     - y 76.7 and 69.3
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (18)
      - west
      - M4
-     - y 7.2 to 145.7
+     - y 23.8 to 145.7
    * - ``VDD``, ``VSS`` (17 straps each)
      - top
      - M9
      - x 4.1 to 352.3
 
-These spans are read from the abstract of e5 in the read-back (session model).
+These spans are read from the abstract of build c1e4 in the read-back
+(session model). The clock pins sit on M6, the layer of the clock trunk.
 
 Supplies
 --------
@@ -144,21 +147,22 @@ grid from above with V9 vias from Pad straps onto the M9 pins. M8 and M9 carry
 power only, and every signal of the engine stays on M1 to M7.
 
 The static IR drop of the engine is held to 2% of the supply on each rail. The
-sign-off run s7 measured it on e5 with ideal supplies at the 17 M9 pins of each
-net, at 0.7 V, from the power of each instance in the sign-off workload (173.0 mW
-at TT, 131.8 mW of it in the macros, for example 5.7 mW in a key ring macro and
-4.3 mW in the score buffer, above the specification's 3 mW and 1.5 mW):
+sign-off run s12 measured it on c1e4 with ideal supplies at the 17 M9 pins of
+each net, at 0.7 V, from the power of each instance in the sign-off workload
+(174.4 mW at TT). On e5 (run s7, 173.0 mW) 131.8 mW of it was in the macros,
+for example 5.7 mW in a key ring macro and 4.3 mW in the score buffer, above
+the specification's 3 mW and 1.5 mW.
 
 =======  ===============  ==========================  ============================
-rail     drop in s7       worst near                  drop in s3, on build e2
+rail     drop in s12      worst near                  drop in s7, on build e5
 =======  ===============  ==========================  ============================
-VDD      5.31 mV (0.76%)  ``u_clk_macro_15``          0.76%
-VSS      6.75 mV (0.97%)  ``u_clk_macro_18``          1.10%
+VDD      4.81 mV (0.69%)  ``u_clk_tap_3``             0.76%
+VSS      4.51 mV (0.64%)  ``u_clk_tap_3``             0.97%
 =======  ===============  ==========================  ============================
 
 The drop of your grid down to the M9 pins adds to these, since the engine's
 figure starts at its pins. If the chip holds the same 2% per rail, your grid
-may use at most 1.24% on VDD and 1.03% on VSS at the engine's pins.
+may use at most 1.31% on VDD and 1.36% on VSS at the engine's pins.
 
 Clocks
 ------
@@ -183,22 +187,21 @@ early mean is the one that hold sees.
 =======  ===========  ===========  ==========  ===========  ===================  ==============
 corner   clock        registers    late mean   late range   early mean           SRAM clock pins
 =======  ===========  ===========  ==========  ===========  ===================  ==============
-SS       ``clk``      15,374       441.4       421 to 482   352.8                434 to 468
-SS       ``axi_clk``  223          440.8       437 to 443   347.7
-TT       ``clk``      15,374       348.0       332 to 387   281.3                338 to 369
-TT       ``axi_clk``  223          319.8       317 to 322   253.8
-FF       ``clk``      15,374       296.7       282 to 336   241.9                286 to 313
-FF       ``axi_clk``  223          249.1       247 to 251   198.8
+SS       ``clk``      15,374       350.5       319 to 372   278.1                283 to 384
+SS       ``axi_clk``  223          399.7       396 to 403   314.9
+TT       ``clk``      15,374       274.9       252 to 296   220.2                223 to 301
+TT       ``axi_clk``  223          291.2       288 to 294   230.7
+FF       ``clk``      15,374       233.9       215 to 256   188.9                191 to 257
+FF       ``axi_clk``  223          228.0       225 to 231   181.7
 =======  ===========  ===========  ==========  ===========  ===================  ==============
 
-The figures are in ps, from the read-back's sessions of mode ``func`` on e5.
-The midpoint of the early and late mean at each corner equals the sign-off's
-mean clock arrival of s7 within 0.1 ps (397.1, 314.7 and 269.3 ps for ``clk``).
-The limit at SS is 350 ps on ``clk`` and 420 ps on ``axi_clk``, so the insertion
-delay of e5 is over it, and the item stays open in the sign-off's pending list.
-The skew within ``clk`` is 50.1 ps at SS on e5 (``make check-clock``), within
-its limit of 80 ps, which also holds between the two clocks at the registers of
-a crossing.
+The figures are in ps, from the read-back's sessions of mode ``func`` on c1e4,
+and equal the sign-off's mean clock arrivals of s12 (the read-back compares
+them). The limit at SS is 350 ps on ``clk`` and 420 ps on ``axi_clk``. The
+worst ``clk`` arrival, 384.4 ps at an SRAM, is over it, and so are the skew
+within ``clk`` (85.3 ps at SS, ``make check-clock``) and from ``axi_clk`` to
+``clk`` (119.4 ps), both at the angle-table macros, against 80 ps. These
+items stay open in the project's pending list.
 
 Port budgets
 ------------
@@ -245,16 +248,16 @@ The inside share includes the setup uncertainty (28.1 ps on ``clk``, 56.3 ps on
 the functional constraints and the sign-off configuration give them. Buffer a
 larger load next to the pin.
 
-The read-back of e5 in mode ``func`` leaves these worst slacks at the ports, in ps:
+The read-back of c1e4 in mode ``func`` leaves these worst slacks at the ports, in ps:
 
 ====================================  ======  ======  ======  ======  ======  ======
 interface                             setup   setup   setup   hold    hold    hold
                                       SS      TT      FF      SS      TT      FF
 ====================================  ======  ======  ======  ======  ======  ======
-stream inputs                         32.9    146.9   201.7   34.6    13.6    3.9
-stream outputs                        97.7    192.5   245.9   118.6   81.7    59.3
-AXI4-Lite inputs                      134.7   337.2   449.2   50.6    28.3    13.7
-AXI4-Lite outputs and ``irq``         603.1   661.1   694.7   102.1   69.0    49.3
+stream inputs                         5.0     123.0   183.4   40.9    24.4    11.3
+stream outputs                        41.4    152.3   215.6   98.0    68.7    50.9
+AXI4-Lite inputs                      218.1   394.4   490.2   43.3    22.2    12.5
+AXI4-Lite outputs and ``irq``         600.9   661.4   695.9   100.7   68.2    48.7
 ====================================  ======  ======  ======  ======  ======  ======
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous in mode ``func``. Their wire to the
@@ -360,17 +363,17 @@ What rests on the SRAM models
 The fakeram macros have one typical Liberty view, which every corner reads with
 10% more derate on top of the aging derate. Every figure that depends on a macro
 is therefore an estimate: the timing of every path that starts or ends at a
-macro, and the macro power behind the IR drop. On e5 the read-back gives these
+macro, and the macro power behind the IR drop. On c1e4 the read-back gives these
 worst slacks:
 
 =======  ================  ==============  ===============  =============
 corner   setup from SRAM   setup to SRAM   hold from SRAM   hold to SRAM
 =======  ================  ==============  ===============  =============
-SS       146.7             106.7           130.8            70.5
-TT       273.9             273.9           142.4            32.6
-FF       343.7             343.7           145.0            10.0
+SS       87.0              87.0            154.7            68.2
+TT       195.6             195.6           156.2            32.0
+FF       232.2             232.2           132.0            9.9
 =======  ================  ==============  ===============  =============
 
-The figures are in ps, from the read-back's sessions of mode ``func`` on e5. The
+The figures are in ps, from the read-back's sessions of mode ``func`` on c1e4. The
 ring read path, from a key ring macro to its capture register, has the least
 setup slack from an SRAM at SS.

@@ -75,7 +75,7 @@ parasitics of s12.
 | idle standard-cell power over the gap, TT | at most 15% of full load | 4.63% (2.075 of 44.783 mW) | c1e (`make check-idle-power`, TT parasitics of s9) |
 | power at the sign-off workload, TT | | 174.4 mW | s12 (power) |
 | IR drop, static | 2% per rail | 0.69% (VDD), 0.64% (VSS) | s12 (ir) |
-| hand-off views read back as the SoC would | agree with sign-off | not run on c1e; 101 of 101 checks passed on n2e against s8 | s8 (`make views views-readback`) |
+| hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s12 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | c1e4 (`make views views-readback`, s12 parasitics) |
 
 The builds before: c1e (run s9) missed setup by 1.3 ps with two slew pins
 and four M6.W.3 errors at the clock pins; c1e2 (s10t) and c1e3 (s11t) missed
