@@ -72,7 +72,7 @@ parasitics of s12.
 | clock transition at tree pins | 80 ps | 13 / 6 / 6 pins over at SS / TT / FF, worst 96.0 ps (open) | c1e4 (`make check-clock`) |
 | clock tree on M6 and M7 | only | 240 runs on 59 trunk and subtree nets elsewhere (open) | c1e4 (`make check-clock`) |
 | mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s12 (mutants) |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 4.63% (2.075 of 44.783 mW) | c1e (`make check-idle-power`, TT parasitics of s9) |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 4.63% (2.076 of 44.800 mW) | c1e4 (`make check-idle-power`, TT parasitics of s12) |
 | power at the sign-off workload, TT | | 174.4 mW | s12 (power) |
 | IR drop, static | 2% per rail | 0.69% (VDD), 0.64% (VSS) | s12 (ir) |
 | hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s12 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | c1e4 (`make views views-readback`, s12 parasitics) |
