@@ -39,7 +39,13 @@ whole is **not closed**, for two reasons:
   M6 and M7. Three structures were tried (`runs/README.rst`, Clock structure
   at closure).
 
-Every other own check passes on c1e4. Release 1.0 is recorded below.
+Every other own check passes on c1e4.
+
+**Release 1.0** is build c1e4. `signoff run signoff/rotary_attention.toml
+--release` on it (run r1, from the clone of c1 at commit eaaa23d, 10 threads)
+gives SIGNOFF PASS with the release bars applied: 29 checks passed, 5 not
+applicable (frozen, antenna, rebuilt, levels, faults). The release's open
+items are those above: the own clock check, and `make signoff` in one go.
 
 Build c1e4: `make eco-final ECO_FROM=build/flow/eco3 ECO_WORK=build/flow/eco4`
 on c1e3, in the clone of c1, at commit 151c2e6. Run s12 is the full `signoff
