@@ -19,12 +19,14 @@ ECO_FROM_REPORTS = $(ECO_FROM)/reports/asap7/rotary_attention/base
 ECO_RESULTS      = $(ECO_WORK)/results/asap7/rotary_attention/base
 ECO_REPORTS      = $(ECO_WORK)/reports/asap7/rotary_attention/base
 ECO_LOG          = $(ECO_WORK)/logs/asap7/rotary_attention/base/6_eco_final.log
+ECO_ROUTE_LOG    = $(ECO_WORK)/logs/asap7/rotary_attention/base/6_eco_route.log
 ECO_ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
                    FLOW_HOME=$(FLOW_HOME) WORK_HOME=$(ECO_WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 ECO_INPUTS  = 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def 6_final.gds 6_1_fill.odb 6_1_fill.sdc \
               5_route.sdc 1_2_yosys.v scan_chains.txt
 ECO_CARRIED = 5_route.sdc 1_2_yosys.v scan_chains.txt
+ECO_STATE   = 6_eco_grt.odb 6_eco_lost_pins.txt
 ECO_BUILT   = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def 6_final.gds
 
 .PHONY: eco-final
@@ -37,13 +39,21 @@ eco-final:
 	@for file in $(addprefix $(ECO_FROM_RESULTS)/,$(ECO_INPUTS)) $(ECO_FROM_REPORTS)/synth_stat.txt; do \
 	  test -f $$file || { echo "eco-final: $$file is missing"; exit 1; }; done
 	mkdir -p $(ECO_RESULTS) $(ECO_REPORTS) $(dir $(ECO_LOG))
-	rm -f $(addprefix $(ECO_RESULTS)/,$(ECO_BUILT)) $(ECO_LOG)
+	rm -f $(addprefix $(ECO_RESULTS)/,$(ECO_BUILT) $(ECO_STATE)) $(ECO_LOG) $(ECO_ROUTE_LOG)
 	cp $(ECO_FROM_REPORTS)/synth_stat.txt $(ECO_REPORTS)/
 	cp $(addprefix $(ECO_FROM_RESULTS)/,$(ECO_CARRIED)) $(ECO_RESULTS)/
 	ECO_ODB=$(abspath $(ECO_FROM_RESULTS)/6_final.odb) ECO_SPEF=$(abspath $(ECO_FROM_RESULTS)/6_final.spef) \
 	  ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) ECO_TRIAL=$(ECO_TRIAL) \
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final
-	@grep -q "^eco_final: PASS" $(ECO_LOG) || { echo "eco-final: FAIL, see $(ECO_LOG)"; exit 1; }
+	@if grep -q "^eco_final: RETRY" $(ECO_LOG); then \
+	  echo "eco-final: routing again in a new process"; \
+	  ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) ECO_GRT_ODB=$(abspath $(ECO_RESULTS)/6_eco_grt.odb) \
+	    ECO_LOST_PINS=$(abspath $(ECO_RESULTS)/6_eco_lost_pins.txt) \
+	    $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route || exit 1; \
+	  grep -q "^eco_route: PASS" $(ECO_ROUTE_LOG) || { echo "eco-final: FAIL, see $(ECO_ROUTE_LOG)"; exit 1; }; \
+	else \
+	  grep -q "^eco_final: PASS" $(ECO_LOG) || { echo "eco-final: FAIL, see $(ECO_LOG)"; exit 1; }; \
+	fi
 	@if grep -q "^eco_final: PASS, database unchanged" $(ECO_LOG); then \
 	  if [ "$(ECO_TRIAL)" != 1 ]; then \
 	    echo "eco-final: copying the final files of $(ECO_FROM)"; \
@@ -52,7 +62,7 @@ eco-final:
 	elif [ "$(ECO_TRIAL)" != 1 ]; then \
 	  $(ECO_ORFS) do-6_final.sdc do-6_report do-gds; \
 	fi
-	@echo "eco-final: $$(grep '^eco_final: PASS' $(ECO_LOG))"
+	@echo "eco-final: $$(cat $(ECO_LOG) $$(ls $(ECO_ROUTE_LOG) 2>/dev/null) | grep -E '^eco_(final|route): PASS')"
 
 # Narrow the clock pins of a routed build to a width that the kit allows
 # Builds whose floorplan placed the clock pins 64 nm wide (up to commit 2e5f980) break M6.W.3 at the pins. This

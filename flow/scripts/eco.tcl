@@ -193,3 +193,53 @@ proc drc_violations {path} {
   close $file
   return $count
 }
+
+# Remove the wires of the named nets, which then route again from their global guides
+# Special nets keep theirs. Returns the number of nets that had wires.
+proc remove_wires {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach name $names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [$net isSpecial]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr removed
+    }
+  }
+  return $removed
+}
+
+# Route in detail and return the pins that the router found without access point (DRT-1231)
+# Any other failure of the router is an error.
+proc route_detail {stage} {
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
+      -output_maze $::env(RESULTS_DIR)/eco_final_maze.log -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  if {!$failed} { return {} }
+  set pins {}
+  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
+    if {$pin ni $pins} { lappend pins $pin }
+  }
+  if {![llength $pins]} { error "$stage: detailed route failed: $message" }
+  return $pins
+}
+
+# Hold the route to no violation, fill, connect the supplies and write the stage's database
+# On build m2 the router's second run, after a DRT-1231 stop in the first, ended after 64 iterations with 404
+# violations, and the stage wrote its database as if routed clean.
+proc finish_route {stage} {
+  if {![design_is_routed]} { error "$stage: the design has unrouted nets" }
+  set violations [drc_violations $::env(REPORTS_DIR)/eco_final_drc.rpt]
+  if {$violations} { error "$stage: the detailed route left $violations violations (eco_final_drc.rpt)" }
+  puts "$stage: detailed route clean"
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
+  puts "$stage: PASS, wrote 6_1_fill.odb"
+}

@@ -145,74 +145,25 @@ if {![dict size $touched]} {
 }
 
 # Remove the wires of the touched nets and route them again globally
-proc remove_wires {names} {
-  set block [ord::get_db_block]
-  set removed 0
-  foreach name $names {
-    set net [$block findNet $name]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr removed
-    }
-  }
-  return $removed
-}
 set removed [remove_wires [dict keys $touched]]
 puts "eco_final: [dict size $touched] nets touched, wires removed from $removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
 
-# Route in detail
-# The router can stop with DRT-1231 on a pin that no edit touched, where new neighbours took its access points
-# (round 4 of the ECO, twice on one flop's scan enable). Every net of that pin's cell then loses its wires and is
-# routed again, once.
-proc route_detail {} {
-  utl::teeStringBegin
-  set failed [catch {
-    detailed_route -output_drc $::env(REPORTS_DIR)/eco_final_drc.rpt \
-      -output_maze $::env(RESULTS_DIR)/eco_final_maze.log -verbose 1
-  } message]
-  set log [utl::teeStringEnd]
-  if {!$failed} { return {} }
-  set pins {}
-  foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    if {$pin ni $pins} { lappend pins $pin }
-  }
-  if {![llength $pins]} { error "eco_final: detailed route failed: $message" }
-  return $pins
-}
-set lost [route_detail]
+# Keep the globally routed state for a second routing process
+# The router can stop with DRT-1231 on a pin that no edit touched (round 4 of the ECO, twice on one flop's scan
+# enable; the first pass of build m2 at u_score_array.g_group[0].group_rows[4]$_DFF_P_/D, in the second
+# iteration). Routing again in the same process does not recover: on m2 the second run started from the first
+# one's state and ended after 64 iterations at the same 404 violations. The stage therefore writes the state before
+# the router, and on DRT-1231 it ends with RETRY and names the pins; eco_route.tcl then routes from that state in
+# a new process.
+write_db $::env(RESULTS_DIR)/6_eco_grt.odb
+set lost [route_detail eco_final]
 if {[llength $lost]} {
+  set file [open $::env(RESULTS_DIR)/6_eco_lost_pins.txt w]
+  puts $file [join $lost \n]
+  close $file
   puts "eco_final: [llength $lost] pins without access point: $lost"
-  set nets {}
-  foreach pin $lost {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} { error "eco_final: no cell for pin $pin" }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend nets [$net getName] }
-    }
-  }
-  global_route -start_incremental
-  puts "eco_final: wires removed from [remove_wires $nets] more nets, routing again"
-  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final_retry.rpt
-  set lost [route_detail]
-  if {[llength $lost]} { error "eco_final: pins still without access point: $lost" }
+  puts "eco_final: RETRY, routing again from 6_eco_grt.odb in a new process"
+  exit
 }
-if {![design_is_routed]} { error "eco_final: the design has unrouted nets" }
-
-# Hold the route to no violation
-# On build m2 the router's second run, after a DRT-1231 stop in the first, ended after 64 iterations with 404
-# violations, and the stage wrote its database as if routed clean.
-set violations [drc_violations $::env(REPORTS_DIR)/eco_final_drc.rpt]
-if {$violations} { error "eco_final: the detailed route left $violations violations (eco_final_drc.rpt)" }
-puts "eco_final: detailed route clean"
-
-# Fill and connect the supplies
-filler_placement $::env(FILL_CELLS)
-global_connect
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
-puts "eco_final: PASS, wrote 6_1_fill.odb"
+finish_route eco_final
