@@ -14,12 +14,9 @@ interface*. The clocks, resets, modes and floorplan are derived in *Rotary
 attention engine specification*, sections *Clocks and resets* and *Floorplan
 and clocking*.
 
-The pins, the clock arrivals, the port and SRAM slacks and the IR drop in
-this guide come from build c1e4, its full sign-off run s12 and the read-back
-of its views (99 comparisons with s12, all agreeing). The comparisons of the
-timing models with the flat netlist, in *Timing at the chip level*, are still
-those of build e5 and its run s7 (run record *Hand-off views of e5*): they
-were run on c1e4 too, but not yet written up here.
+The figures of this guide come from build c1e4, its full sign-off run s12 and
+the read-back of its views (99 comparisons with s12, all agreeing), unless a
+paragraph names another build.
 
 Hand-off views
 --------------
@@ -326,36 +323,41 @@ Timing at the chip level
 ------------------------
 
 Sign the engine's interfaces off flat, with ``rotary_attention.v``, the SPEF of
-each corner and the SDC of each mode. That is how the read-back on e5 matched
-the sign-off run s7: every worst setup and hold slack of both modes at SS, TT
-and FF within 1 ps, and every timed endpoint the same.
+each corner and the SDC of each mode. That is how the read-back on c1e4 matched
+the sign-off run s12: every worst setup and hold slack of both modes at SS, TT
+and FF within 0.3 ps (setup at SS read 5.0 ps against 4.7 ps), and every timed
+endpoint the same (34,501 setup and 34,497 hold endpoints in mode ``func``).
 
 Read the kit's sequential libraries with the condition ``(ENA) + (!ENA * SE)``
 removed from the clock arc of each ICG cell (the ``combinational_fall`` arc from
 ``CLK`` to ``GCLK``). With the condition, OpenSTA times no register behind a
-gate whose test enable is held at 1, and mode ``shift`` then times only 993 of
-the 34,454 endpoints, with a hold slack 5.1 ps better than the sign-off's at SS.
-The sign-off and every view session read such copies
+gate whose test enable is held at 1. On build e5, mode ``shift`` then timed only
+993 of the 34,454 endpoints, with a hold slack 5.1 ps better than the
+sign-off's at SS. The sign-off and every view session read such copies
 (``scripts/view_libraries.tcl``). Mode ``func`` is the same either way.
 
-The timing models match the flat netlist at no load: on e5 every compared arc
-agreed to 0.01 ps at all three corners (setup and hold of 12 inputs, clock to
-output of 10 outputs). Use them for floorplanning and for your tree, and note
-what they do not carry:
+The timing models match the flat netlist at no load: on c1e4 every compared arc
+agreed to 0.01 ps at all three corners (setup and hold of 12 inputs, latest
+clock to output of 10 outputs). Use them for floorplanning and for your tree,
+and note what they do not carry. The figures below are the read-back's port
+slacks on c1e4, each output and input timed against a zero budget, flat and in
+the model:
 
 * At the budgets' 10 fF the flat clock-to-output is later than the model's, by
-  17.0, 17.8 and 18.6 ps at SS, TT and FF on ``in_ready``, 4 to 12 ps on the
-  other ``clk`` outputs and under 1 ps on the AXI4-Lite outputs. The model's
-  delay grows by 0.9 ps per fF of load, the flat one by 2.4 ps per fF on
-  ``in_ready``, whose pin wire alone takes 41.5 ps at SS, so the model appears
-  to leave out the wire's resistance between the last buffer and the pin.
-* A model holds one clock-to-output table, the latest path. The shortest paths to
-  ``in_ready`` and ``out_valid`` are up to 211 ps (SS) shorter than the model
-  says, and those to the other outputs 9 to 36 ps, so check hold at your
-  capturing registers flat.
+  10.9, 11.6 and 12.5 ps at SS, TT and FF on ``in_ready``, up to 6.5 ps on the
+  other ``clk`` outputs (``out_data[127]`` at SS) and under 1 ps on the
+  AXI4-Lite outputs. From no load to 10 fF the model's delay to ``in_ready``
+  grows by 7.1 ps at SS and the flat one by 18.0 ps, so the model appears to
+  leave out the wire's resistance between the last buffer and the pin.
+* A model holds one clock-to-output table, the latest path. At no load the
+  shortest paths to ``in_ready`` and ``out_valid`` are 217 and 203 ps (SS)
+  shorter than the model says, and those to the other outputs 19 to 36 ps, so
+  check hold at your capturing registers flat.
 * The grade derates the model's clock-to-output arcs but not its setup and hold
   arcs, and not by the macros' extra 10%. With ``grade.tcl`` sourced, an input
-  reads up to 85 ps better (``s_axi_wvalid`` at SS) in the model than flat.
+  reads up to 70.3 ps better in setup (``s_axi_awvalid`` and ``s_axi_wvalid``
+  at SS) and up to 50.6 ps better in hold (``s_axi_bready`` at SS) in the model
+  than flat.
 
 What rests on the SRAM models
 -----------------------------
