@@ -54,15 +54,18 @@ error. ``in_ready`` may depend on ``in_valid`` and ``in_tag`` only through
 registered state, so it can be low in the cycle in which a word is first
 offered. While a header is expected (between chunk-layers, after a core reset or
 after a stream error) a word that is not a header is taken in the cycle after it
-is offered and dropped, so such words are dropped at one every second cycle. A
+is offered and dropped, so such words are dropped at one every second cycle.
+The first such word after a chunk-layer or a core reset is a stream error and
+raises ``STREAM_ERROR`` (see the specification, section *Stream errors*). A
 header is held with ``in_ready`` low until ``ENABLE`` is set and the previous
 chunk-layer's last score pass has ended, and is taken in the cycle after that.
 ``out_valid`` does not depend on ``out_ready``.
 
-After ``rst_n`` falls, ``in_ready`` and ``out_valid`` are low within two
-``clk`` cycles and stay low until two cycles after ``rst_n`` rises. A word taken
-in those two cycles, or one offered in the cycle in which ``rst_n`` rises, is
-treated as follows: a taken word is lost with the reset, an offered word waits.
+The core reset takes effect at the second rising edge of ``clk`` after
+``rst_n`` falls, and ``in_ready`` and ``out_valid`` are low after that edge.
+An input word taken at the first or the second edge is lost with the reset.
+After ``rst_n`` rises, ``in_ready`` is low up to the third rising edge of
+``clk``, so the first input word can be taken at the fourth.
 
 Registers
 ---------
@@ -92,24 +95,24 @@ address     name             access  reset         fields
 Unlisted bits read 0 and ignore writes. Writes honour ``s_axi_wstrb`` byte by
 byte. A write to an RO register is ignored and answered OKAY.
 
-A read returns the value that the register holds in the cycle of its address
-handshake (``s_axi_arvalid`` and ``s_axi_arready`` high), so a core event or
-status change in that cycle shows in the next read. A write takes effect at the
-rising edge of its handshake (``s_axi_wvalid`` and ``s_axi_wready`` high).
+A read returns the value that the register holds just before the rising edge
+of its address handshake (``s_axi_arvalid`` and ``s_axi_arready`` high), so a
+core event or status change at that edge shows in the next read. A write takes
+effect at the rising edge of its handshake (``s_axi_wvalid`` and
+``s_axi_wready`` high).
 
 ``CONFIG`` is latched by the core one ``clk`` cycle after the handshake of a
 header on the input stream, so a write during a chunk-layer takes effect at the
 next one. ``ENABLE`` is read by the core only while a header is offered, so
 clearing it lets the current chunk-layer finish.
 
-``IRQ_STATUS`` bits are set by the core's events and cleared by writing 1. An
-event in the same cycle as the write that clears its bit leaves the bit set.
-``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not zero.
+``IRQ_STATUS`` bits are set by the core's events and cleared by writing 1.
 
 ``STREAM_ERROR`` is set once for each stream error. ``CHUNK_DONE`` is set and
 ``CHUNK_COUNT`` is incremented when the last word of a chunk-layer's history
 swap-out has been taken on the output stream. Events during an AXI reset are
-lost.
+lost, and so can be an event that falls in the first cycle of a core reset (see
+`Resets`_).
 
 Angle table window
 ~~~~~~~~~~~~~~~~~~
@@ -124,9 +127,10 @@ block and is answered at once. A write to lane 3 writes the macro word at its
 address with lane 3 from the write and lanes 0 to 2 from the staging word, and is
 answered after the macro write. The staging word is not tied to an address, so
 write the four lanes of a word in order 0 to 3. A read returns the addressed
-lane of the macro word; the staging word is not visible. A table write with
-``s_axi_wstrb`` other than 0xF is answered SLVERR and changes nothing, the
-staging word included.
+lane of the macro word. The staging word is not visible. A table write that is
+answered SLVERR (``s_axi_wstrb`` other than 0xF, or the core in reset) changes
+nothing, the staging word included. A core reset keeps the staging word, and an
+AXI reset clears it.
 
 Responses
 ---------
@@ -141,10 +145,6 @@ a table write with partial ``s_axi_wstrb``          SLVERR  \
 any other address                                   SLVERR  0
 ==================================================  ======  ===================
 
-A table access that is pending when the core enters reset is answered SLVERR,
-and a write then may or may not have been done. A table access during an AXI
-reset is lost with the reset.
-
 The slave takes one access at a time. It asserts ``s_axi_awready`` and
 ``s_axi_wready`` together, in the cycle after both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and ``s_axi_arready`` in the cycle after
@@ -154,9 +154,12 @@ is done and holds it until the master takes it.
 Where requests meet
 -------------------
 
-The table gives the outcome wherever two requests can meet on one address or
-resource. Where it says that an order is free, the order is left to timing, and
-neither software nor the producer may depend on it.
+The tables below give the outcome wherever two requests can meet on one address
+or resource. Where a table says that an order is free, the order is left to
+timing, and neither software nor the producer may depend on it.
+
+Register accesses
+~~~~~~~~~~~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -164,43 +167,166 @@ neither software nor the producer may depend on it.
 
    * - requests
      - outcome
-   * - AXI read and write offered in the same cycle while the slave is idle, any addresses
-     - the read is taken first and returns the value before the write; an access that has already been taken completes before the other is taken
-   * - AXI read in the cycle of a core event (``IRQ_STATUS``, ``CHUNK_COUNT``, ``STATUS``, ``CORE_STATUS``)
-     - the read returns the value before the event
-   * - core event and ``IRQ_STATUS`` write of 1 in one cycle
-     - the bit stays set
+   * - AXI read and write pending together, any addresses
+     - In each idle cycle the slave takes a read if ``s_axi_arvalid`` is high,
+       and otherwise a write if ``s_axi_awvalid`` and ``s_axi_wvalid`` are both
+       high. A read offered in the same cycle as a write, or before the later of
+       its address and data, is served first and returns the value before the
+       write. Note that a master that offers a read in every idle cycle holds
+       writes off.
+   * - AXI access after another to the same address
+     - An access completes, response handshake included, before the next one is
+       taken, so a read that follows a write returns the written value.
+   * - AXI read at the edge of a core event (``IRQ_STATUS``, ``CHUNK_COUNT``,
+       ``STATUS``, ``CORE_STATUS``)
+     - The read returns the value before the event.
+   * - core event and an ``IRQ_STATUS`` write of 1 to its bit at one edge
+     - The bit stays set.
+   * - ``STREAM_ERROR`` and ``CHUNK_DONE`` at one edge
+     - Both bits are set.
    * - ``CONFIG`` write and a header
-     - the header uses the new value if the write's handshake is at or before the header's handshake, and the old one if it is later
+     - The header uses the new value if the write's handshake edge is at or
+       before the header's handshake edge, and the old one if it is later.
    * - ``ENABLE`` cleared while a header is offered
-     - a header whose handshake comes up to one ``clk`` cycle after the write's handshake is still taken
+     - A header whose handshake comes up to one ``clk`` cycle after the write's
+       handshake is still taken.
+   * - ``ENABLE`` written at the edge of a core event
+     - The two are independent. ``ENABLE`` only gates the taking of headers and
+       never stops a chunk-layer, and events are recorded whatever its value.
+   * - header taken in the cycle in which the previous chunk-layer completes
+     - ``BUSY`` stays 1, and ``CHUNK_COUNT`` counts the completed chunk-layer.
+
+Angle tables
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
    * - AXI table access while the rotator reads that table
-     - the rotator has priority on the macro; the access waits for a cycle in which the pipeline does not read it, and while a rotated key waits for the ring, until the stall ends; the response is delayed accordingly
-   * - AXI table write during a chunk-layer
-     - pairs rotated after the macro write use the new entry; which pairs those are is free, so load tables only between utterances or with unchanged values
-   * - ring write and pass read of one macro in one cycle
-     - the read is served and the write waits; a pass reads a macro at most every second cycle at 8 lanes, so the write goes in the next cycle (a rotated key against a score pass, a value against a value pass); the convolution reads its parked inputs while every value ring write is held
-   * - score pass write and value pass read of the score buffer in one cycle
-     - the write is served and the read waits a cycle; the two passes never use the same word, because a region is written again only after its value pass has read it
-   * - convolution and history or weight swap-in
-     - never meet: history swap-in words are held until the previous history swap-out has read the macro, and weight words until the previous convolution has ended; inside the convolution a tap read wins over a GLU write, which takes the free cycle of the bias step
-   * - swap-in against a pass of the previous chunk-layer
-     - never meet: the key ring swap-in follows the header, which is held until the previous chunk-layer's last score pass has ended, and the value ring swap-in is held until the previous convolution has read its parked inputs; the passes of the new chunk-layer start only after its queries, which follow the whole swap-in
+     - The rotator has priority on the macro. The access is done in a cycle in
+       which the pipeline does not read that macro and is not stalled, and the
+       response is delayed accordingly. The pipeline stalls while a rotated key
+       waits for its ring write and swap-out copy, so ``out_ready`` held low can
+       delay a table access for as long as it is low.
+   * - AXI table read while a chunk-layer is in progress
+     - The read can return wrong data, such as another word of the same
+       table. This happens when the rotator stalls in the cycle after the macro read, because the read
+       word is captured only when the stall ends and the stalled pipeline reads
+       the macro in the meantime. Read tables back only while ``BUSY`` is 0.
+   * - AXI table write while a chunk-layer is in progress
+     - Pairs rotated after the macro write use the new entry. Which pairs those
+       are is free, so load tables only between utterances or with unchanged
+       values.
+   * - staging lanes and the lane 3 write
+     - The slave takes one access at a time, so a lane 3 write always uses the
+       staging word as the preceding lane 0 to 2 writes left it, whatever their
+       addresses.
+
+Stream transfers
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
    * - groups of different tags ready on the output stream together
-     - each group is sent whole; the order between tags is free, and the order within each tag is as the specification's *Output word order* gives
-   * - ``rst_n`` during an input or output transfer
-     - the transfer in progress is lost; the producer restarts from the first chunk-layer that is not complete
-   * - ``rst_n`` during an AXI access
-     - an access to ``CORE_STATUS`` or a table whose address handshake falls in the core reset is answered SLVERR; a pending table access is answered SLVERR, and a write then may or may not have been done; every other access completes as usual
-   * - ``axi_rst_n`` during an AXI access
-     - the access is lost; the master starts again after the reset
-   * - ``axi_rst_n`` during a chunk-layer
-     - the core finishes the chunk-layer with the configuration latched at its header; events in the reset are lost, and no further header is taken until ``ENABLE`` is set again
+     - Each group is sent whole. The order between tags is free, and the order
+       within each tag is as the specification's *Output word order* gives.
+   * - ``out_ready`` low while other requests wait
+     - The offered word holds. Each key and value word is written to its ring
+       together with its swap-out copy, so back-pressure on the output also
+       holds the rotator, the input stream (``in_ready`` low) and AXI table
+       accesses. ``CHUNK_DONE`` waits for the last history word to be taken.
    * - stream error during an output group
-     - the offered word is completed, the rest of the group is not sent
+     - The offered word is completed, and the rest of the group is not sent. The
+       cancel also ends the output of an earlier chunk-layer that is not
+       complete. If the offered word is the last word of a history swap-out,
+       that chunk-layer is complete and ``CHUNK_DONE`` is set as well as
+       ``STREAM_ERROR``.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - ring write and pass read of one macro in one cycle
+     - The read is served and the write waits. At 8 lanes a pass reads a macro
+       at most every second cycle, so the write goes in the next cycle (a
+       rotated key against a score pass, a value against a value pass). The
+       convolution reads its parked inputs while every value ring write is held.
+   * - ring write and pass read of one slot
+     - Never meet. A frame's key or value overwrites a slot only after the last
+       pass that needs the old word has read it, and a pass reads the newest
+       slot only after the frame's words are written there (specification,
+       section *Holds*).
+   * - score pass write and value pass read of the score buffer in one cycle
+     - The write is served and the read waits a cycle. The two passes never use
+       the same word, because a region is written again only after its value
+       pass has read it.
+   * - query buffer write and score pass read
+     - Never meet on one half. The query words of a head pair are held until the
+       previous frame's score pass of that pair has ended.
+   * - convolution and history or weight swap-in
+     - Never meet. History swap-in words are held until the previous history
+       swap-out has read the macro, and weight words until the previous
+       convolution has ended. Inside the convolution a tap read wins over a GLU
+       write, which takes the free cycle of the bias step.
+   * - swap-in against a pass of the previous chunk-layer
+     - Never meet. The key ring swap-in follows the header, which is held until
+       the previous chunk-layer's last score pass has ended. The value ring
+       swap-in is held until the previous convolution has read its parked
+       inputs. The passes of the new chunk-layer start only after its queries,
+       which follow the whole swap-in.
+
+Resets
+~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - requests
+     - outcome
+   * - ``rst_n`` during an input or output transfer
+     - The transfer in progress is lost, and the producer restarts from the
+       first chunk-layer that is not complete. Every register keeps its value,
+       ``ENABLE`` included, so the restarted header is taken without a new
+       write to ``ENABLE``.
+   * - ``rst_n`` during an AXI access
+     - An access to ``CORE_STATUS`` or a table whose handshake falls in the core
+       reset is answered SLVERR. A pending table access is answered SLVERR, and
+       a write then may or may not have been done. Every other access completes
+       as usual.
+   * - core event in the first cycle of a core reset
+     - The event can be lost, depending on the phase of ``axi_clk``. If the last
+       history word is taken at the second ``clk`` edge after ``rst_n`` falls,
+       the last one with ``out_valid`` high, the chunk-layer is complete but
+       ``CHUNK_DONE`` and its count may be missing. The same holds for a stream
+       error raised by an input word taken at that edge.
+   * - ``axi_rst_n`` during an AXI access
+     - The access is lost, and the master starts again after the reset. A table
+       write is either done whole or not at all.
+   * - ``axi_rst_n`` during a chunk-layer
+     - The core finishes the chunk-layer with the configuration latched at its
+       header. Events in the reset are lost, and no further header is taken
+       until ``ENABLE`` is set again.
+   * - ``rst_n`` and ``axi_rst_n`` released together
+     - The core leaves reset one or two ``clk`` cycles before the register
+       block, so the first AXI access finds ``CORE_RESET`` at 0. ``ENABLE``
+       reads 0, so headers are held until it is set, and a stream error raised
+       by a word offered at the release is recorded in ``IRQ_STATUS``.
 
 Interrupt
 ---------
 
 ``irq`` is a level on ``axi_clk``, high while an enabled bit of ``IRQ_STATUS``
-is set. It is low during an AXI reset.
+is set. It is low during an AXI reset, and a core reset leaves it as it is.
