@@ -792,7 +792,11 @@ at all.
 
 Events that the core reports to the register block (``STREAM_ERROR``,
 ``CHUNK_DONE``) are pulses two ``clk`` cycles long, which ``axi_clk`` samples
-exactly once.
+exactly once. A core reset clears the registers that stretch them, so an event
+raised in the cycle before the reset takes effect is one cycle long and can be
+missed, depending on the phase of ``axi_clk``. The chunk-layer is then complete
+without ``CHUNK_DONE`` and its count (*Rotary attention engine interface*,
+section *Where requests meet*).
 
 RTL freeze
 ----------
