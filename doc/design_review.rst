@@ -320,3 +320,48 @@ about 4% of full load.
        the clones, so that a chain leaves a clone's group only where it must.
        The hold-buffer limit judges the rest.
      - ``make check-hold-buffers``, ``make scan-shift-sim``
+
+Probes of the frozen RTL
+------------------------
+
+A check of the interface guide against the frozen RTL, with short simulations
+of the rotator, of the sequencer with the register block and of the whole
+engine, found two cases in which the RTL departs from the specification. The
+RTL of the sign-off build is unchanged, so both stand as open defects.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - RT-1
+     - An AXI read of an angle table is issued to the macro, and the rotator
+       stalls in the next cycle because ``out_ready`` is low. The registers
+       that answer table accesses run on the rotator's pipeline clock, which
+       stops in the stall, while the macro keeps running. The read word is
+       captured only when the stall ends, after the stalled pipeline has read
+       the macro again, so the read returns X with the project's SRAM model.
+     - major
+     - Clock ``tbl_issued``, ``tbl_ack``, ``tbl_issued_table`` and
+       ``tbl_rdata`` on the rotator's unit clock, as the macros are. Not
+       applied, because the RTL is frozen for the sign-off build. Until then
+       software reads tables back only while ``BUSY`` is 0 (interface guide,
+       *Where requests meet*).
+     - ``make sim-table-read`` fails (12 of 2,979 reads wrong with seed 1),
+       and passes on a copy of the rotator with the fix
+   * - RT-2
+     - ``CHUNK_DONE`` or ``STREAM_ERROR`` is raised in the cycle before a core
+       reset takes effect. The reset clears the registers that stretch the
+       event to two ``clk`` cycles, so the pulse is one cycle long, and on one
+       phase of ``axi_clk`` the register block misses it.
+     - minor
+     - None in the RTL. The specification (*Clocks and resets*) and the
+       interface guide now state that such an event can be lost, because the
+       producer restarts from the first chunk-layer that is not complete after
+       a core reset.
+     - a short simulation of the sequencer and the register block only, not
+       part of the project's tests
