@@ -360,8 +360,8 @@ RTL of the sign-off build is unchanged, so both stand as open defects.
        phase of ``axi_clk`` the register block misses it.
      - minor
      - None in the RTL. The specification (*Clocks and resets*) and the
-       interface guide now state that such an event can be lost, because the
-       producer restarts from the first chunk-layer that is not complete after
-       a core reset.
+       interface guide now state that such an event can be lost. Software
+       that resets the core must not take a missing ``CHUNK_DONE`` as proof that
+       the chunk-layer did not complete.
      - a short simulation of the sequencer and the register block only, not
        part of the project's tests
