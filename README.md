@@ -19,19 +19,20 @@ the east side and the score buffer in the middle.
 
 The sign-off command gives **SIGNOFF PASS** on build c1e4 (run s12, 28 checks
 passed, 6 not applicable). That verdict signs the layout off. The design as a
-whole is **not closed**, for two reasons:
+whole is **not closed**, for the reasons below:
 
 - `make signoff` has not yet run through in one go. c1e4 is build c1 (`make
   signoff` on a clean clone of commit f14010c, stopped once in the repair
   after global routing and continued from its clock-tree database on commit
-  2e5f980) and four passes of the final ECO stage. The passes are scripted
-  make targets that find their targets by query and name no instance, but
-  they were run by hand, one after the other, and the last ran at a setup
-  margin of 35 ps that the first three did not have. `make signoff` now runs
-  up to three passes at that margin. Its one attempt on the current flow
-  (build m2) stopped in its first ECO pass: after a DRT-1231 stop and the
-  retry, the detailed route was left with 404 violations. The stage now fails
-  on that (commit 3756932); the cause in the router retry is open.
+  2e5f980) and four passes of the final ECO stage, run by hand one after the
+  other, the last at a setup margin of 35 ps that the first three did not
+  have. The latest attempt, build m3 (`make signoff` on a clean clone, every
+  stage on the files of commit f1043d9), routed clean through two ECO passes:
+  the router stopped twice with DRT-1231 at one flop that no edit touched,
+  and the retry routed the whole design again in a new process. Each such
+  route took 18 to 24 ps of setup slack, the second pass left setup at
+  +3.5 ps with one slew pin, and m3 was stopped in its third pass with no
+  sign-off run (`runs/README.rst`, Build m3).
 - The project's own clock check fails (listed in `signoff/pending`): worst
   `clk` insertion 384.4 ps at SS against 350 ps (mean 350.6 ps), skew 85.3 ps
   within `clk` and 119.4 ps from `axi_clk`, both at the angle-table macros,
@@ -39,13 +40,22 @@ whole is **not closed**, for two reasons:
   M6 and M7. Three structures were tried (`runs/README.rst`, Clock structure
   at closure).
 
-Every other own check passes on c1e4.
+Every other own check passes on c1e4. The RTL has one open defect, found by a
+probe after the freeze: an AXI read of an angle table while the rotator stalls
+can return a wrong word (X with the project's SRAM model). `make
+sim-table-read` shows it (12 of 2,979 reads wrong, listed in
+`signoff/pending`) and passes on a copy of the rotator with the fix, which
+clocks the table-answer registers on the unit clock. Until the fix is in, read
+the tables back only while `BUSY` is 0 (`doc/interface.rst`, Where requests
+meet; `doc/design_review.rst`, RT-1). The fix changes the RTL, so it waits for
+the next full build.
 
 **Release 1.0** is build c1e4. `signoff run signoff/rotary_attention.toml
 --release` on it (run r1, from the clone of c1 at commit eaaa23d, 10 threads)
 gives SIGNOFF PASS with the release bars applied: 29 checks passed, 5 not
 applicable (frozen, antenna, rebuilt, levels, faults). The release's open
-items are those above: the own clock check, and `make signoff` in one go.
+items are those above: the own clock check, `make signoff` in one go and the
+table-read defect.
 
 Build c1e4: `make eco-final ECO_FROM=build/flow/eco3 ECO_WORK=build/flow/eco4`
 on c1e3, in the clone of c1, at commit 151c2e6. Run s12 is the full `signoff
@@ -72,6 +82,7 @@ parasitics of s12.
 | hold buffer area | under 10% of cell area | 4.72% | c1e4 (`make check-hold-buffers`) |
 | scan chains | 8, shift through every flop | all 8 pass | c1e4 (`make scan-shift-sim`) |
 | control outputs known after reset (four-state, Icarus) | no X or Z | all known | c1e4 (`make reset-sim`, final netlist) |
+| AXI angle-table reads during a chunk-layer, with output back-pressure | the written word | 12 of 2,979 reads wrong, all X (open defect RT-1) | RTL of c1e4 (`make sim-table-read`, seed 1, commit 8795ae9) |
 | clk insertion delay, with the grade | 350 ps | SS 350.6 ps mean, 384.4 ps worst (open); TT 274.9 / 301.2 ps; FF 233.9 / 256.7 ps | c1e4 (`make check-clock`, both modes, s12 parasitics) |
 | axi_clk insertion delay, SS | 420 ps | 399.7 ps | c1e4 (`make check-clock`) |
 | skew within clk and between the clocks, SS | 80 ps | 85.3 ps within clk, 119.4 ps from axi_clk to clk, both at the angle-table macros (open) | c1e4 (`make check-clock`) |
@@ -100,7 +111,8 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `signoff run signoff/rotary_attention.toml --only lock,design,bench,mutants,coverage` | lock, design, testbench, mutant and coverage checks (the test command) |
 | `make ci-flow check-floorplan check-cells` | flow through global placement, placed-design checks, the floorplan check and the SLVT and clock-gating shares |
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages into `build/flow`, each at a fixed thread count |
-| `make eco-final` | the final ECO stage on the routed build: finds setup, hold and slew misses by query, repairs them and reroutes the touched nets into `build/flow/eco`, or copies the build when nothing misses |
+| `make eco-final` | the final ECO stage on the routed build: finds setup, hold and slew misses by query, repairs them and reroutes the touched nets into `build/flow/eco` (after a DRT-1231 stop, the whole design in a new process), or copies the build when nothing misses |
+| `make sim-table-read` | directed testbench of AXI angle-table reads during a chunk-layer with output back-pressure (fails on the current RTL, see Status) |
 | `make eco-pins ECO_WORK=FOLDER` | narrows clock pins of an even multiple of the minimum width (builds placed before commit 6c843eb) on a routed build and writes its final files again |
 | `make signoff` | the flow to the GDS, up to three passes of `make eco-final` (into `build/flow/eco`, `eco2` and `eco3`, each from the one before, a pass that finds nothing copying the build), then `make signoff-checks` on `build/flow/eco3` |
 | `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` and every own check on a routed build, each judged against `signoff/pending` |
@@ -123,7 +135,7 @@ SIGNOFF PASS is a sign-off.
 | `doc/` | specification, interface, design review, integration guide |
 | `rtl/` | SystemVerilog of every unit, one module per file |
 | `sim/` | the project's own SRAM simulation models |
-| `tb/` | top-level testbench |
+| `tb/` | top-level testbench and the table-read testbench |
 | `model/` | bit-exact reference model and case generator |
 | `tests/cases/` | generated test cases |
 | `constraints/` | the grade and the func and shift constraints |
