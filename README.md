@@ -28,11 +28,11 @@ whole is **not closed**, for the reasons below:
   other, the last at a setup margin of 35 ps that the first three did not
   have. The latest attempt, build m3 (`make signoff` on a clean clone, every
   stage on the files of commit f1043d9), routed clean through two ECO passes:
-  the router stopped twice with DRT-1231 at one flop that no edit touched,
-  and the retry routed the whole design again in a new process. Each such
+  each incremental route stopped with DRT-1231 at a flop that no edit
+  touched, and the retry routed the whole design again in a new process. Each such
   route took 18 to 24 ps of setup slack, the second pass left setup at
-  +3.5 ps with one slew pin, and m3 was stopped in its third pass with no
-  sign-off run (`runs/README.rst`, Build m3).
+  +3.5 ps with one slew pin, and m3 was stopped at the retry of its third
+  pass with no sign-off run (`runs/README.rst`, Build m3).
 - The project's own clock check fails (listed in `signoff/pending`): worst
   `clk` insertion 384.4 ps at SS against 350 ps (mean 350.6 ps), skew 85.3 ps
   within `clk` and 119.4 ps from `axi_clk`, both at the angle-table macros,
