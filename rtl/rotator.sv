@@ -225,7 +225,9 @@ module rotator (
   end
 
   // Answer table accesses
-  always_ff @(posedge pipe_clk) begin
+  // These registers run on the unit clock, as the macros do: the pipeline clock stops in a stall, and a read
+  // issued just before one would otherwise lose the word that its macro returned in the next cycle.
+  always_ff @(posedge clk) begin
     if (rst) begin
       tbl_issued <= 1'b0;
       tbl_ack    <= 1'b0;
@@ -241,7 +243,7 @@ module rotator (
     end
   end
 
-  always_ff @(posedge pipe_clk) begin
+  always_ff @(posedge clk) begin
     if (tbl_go) begin
       tbl_issued_table <= tbl_table;
     end
