@@ -44,8 +44,11 @@ set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
 set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
 set margin $::env(ECO_MISS_MARGIN)
 lassign [electrical_violations] slew - capacitance
-if {$setup < $margin} { lappend misses [format "setup %.1f ps" $setup] }
-if {$hold < $margin} { lappend misses [format "hold %.1f ps" $hold] }
+set repair_setup [expr {$setup < $margin}]
+set repair_hold [expr {$hold < $margin}]
+set repair_electrical [expr {$slew > 0 || $capacitance > 0}]
+if {$repair_setup} { lappend misses [format "setup %.1f ps" $setup] }
+if {$repair_hold} { lappend misses [format "hold %.1f ps" $hold] }
 if {$slew > 0} { lappend misses "$slew slew violations" }
 if {$capacitance > 0} { lappend misses "$capacitance capacitance violations" }
 if {![llength $misses]} {
@@ -76,20 +79,39 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
-# Buffer the slow ports and the late input ports
-buffer_ports eco_final $::env(HOLD_SLACK_MARGIN)
-
-# Repair slew with margin, setup with margin, then hold
-# Changed nets are timed on placement estimates and the others on the extraction until they are routed.
-repair_slew $::env(REPAIR_SLEW_MARGIN)
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-
-# Repair slew to the limit last, for the nets of the hold buffers, and hold once more if that undid some
-repair_slew 0
-if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+# Repair only the classes that miss
+# A class that meets is left alone, except that hold is repaired to its margin whenever setup is, since the setup
+# repair speeds paths up and its nets are rerouted. Build m3 repaired every class in every pass: its second pass,
+# called for two slew pins, buffered in_valid, in_last and in_data[0] for hold (4.7 ps read against the margin of
+# 10) and took setup from +16.7 ps toward the repair target of 35 ps over 2,283 nets, and the reroute of those nets
+# left setup at +3.5 ps; its third pass, called for one slew pin, did the same and reached only +6.4 ps before
+# rerouting. Changed nets are timed on placement estimates and the others on the extraction until they are routed.
+set repair_hold [expr {$repair_hold || $repair_setup}]
+if {$repair_electrical} {
+  buffer_ports eco_final ""
+}
+if {$repair_hold} {
+  set late [late_ports $::env(HOLD_SLACK_MARGIN)]
+  foreach name $late { buffer_port $name BUFx2_ASAP7_75t_L hold_port }
+  puts "eco_final: [llength $late] input ports under $::env(HOLD_SLACK_MARGIN) ps of hold slack get a buffer: $late"
+}
+if {$repair_electrical || $repair_setup} {
+  repair_slew $::env(REPAIR_SLEW_MARGIN)
+}
+if {$repair_setup} {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
+if {$repair_hold} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
-  repair_slew 0
+}
+
+# Repair slew last, with its margin, for the nets that the repairs made, and hold once more if that undid some
+# With no margin here (build m3), nets of the repairs that met the limit on their placement estimate broke it once
+# routed: 2 slew pins after the first pass, 1 after the second.
+repair_slew $::env(REPAIR_SLEW_MARGIN)
+if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $margin} {
+  repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+  repair_slew $::env(REPAIR_SLEW_MARGIN)
 }
 report_repair eco_final "after repair, before rerouting"
 
