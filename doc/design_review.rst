@@ -326,8 +326,10 @@ Probes of the frozen RTL
 
 A check of the interface guide against the frozen RTL, with short simulations
 of the rotator, of the sequencer with the register block and of the whole
-engine, found two cases in which the RTL departs from the specification. The
-RTL of the sign-off build is unchanged, so both stand as open defects.
+engine, found two cases in which the RTL departs from the specification. RT-1 is
+fixed in the RTL since commit efbd0a4, and build m4 is the first build with the
+fix; builds up to m3, among them c1e4, have the defect. RT-2 stands as an open
+defect.
 
 .. list-table::
    :header-rows: 1
@@ -347,12 +349,11 @@ RTL of the sign-off build is unchanged, so both stand as open defects.
        the macro again, so the read returns X with the project's SRAM model.
      - major
      - Clock ``tbl_issued``, ``tbl_ack``, ``tbl_issued_table`` and
-       ``tbl_rdata`` on the rotator's unit clock, as the macros are. Not
-       applied, because the RTL is frozen for the sign-off build. Until then
-       software reads tables back only while ``BUSY`` is 0 (interface guide,
-       *Where requests meet*).
-     - ``make sim-table-read`` fails (12 of 2,979 reads wrong with seed 1),
-       and passes on a copy of the rotator with the fix
+       ``tbl_rdata`` on the rotator's unit clock, as the macros are. Applied
+       in commit efbd0a4. With earlier builds software reads tables back only
+       while ``BUSY`` is 0 (interface guide, *Where requests meet*).
+     - ``make sim-table-read`` failed on the old RTL (12 of 2,979 reads wrong
+       with seed 1) and passes on the fixed RTL with seeds 1 to 10; CI runs it
    * - RT-2
      - ``CHUNK_DONE`` or ``STREAM_ERROR`` is raised in the cycle before a core
        reset takes effect. The reset clears the registers that stretch the

@@ -212,10 +212,13 @@ Angle tables
        waits for its ring write and swap-out copy, so ``out_ready`` held low can
        delay a table access for as long as it is low.
    * - AXI table read while a chunk-layer is in progress
-     - The read can return wrong data, such as another word of the same
-       table. This happens when the rotator stalls in the cycle after the macro read, because the read
-       word is captured only when the stall ends and the stalled pipeline reads
-       the macro in the meantime. Read tables back only while ``BUSY`` is 0.
+     - The read returns the addressed word, delayed as in the row above. The
+       registers that answer table accesses run on the unit clock, as the
+       macros do, so a stall does not lose the read word. The RTL of builds up
+       to m3 (commit f950f26), among them build c1e4, clocked them with the
+       rotator's pipeline clock: a read whose macro access was followed by a
+       stall returned a wrong word, and with those builds tables are read back
+       only while ``BUSY`` is 0 (*Rotary attention engine design review*, RT-1).
    * - AXI table write while a chunk-layer is in progress
      - Pairs rotated after the macro write use the new entry. Which pairs those
        are is free, so load tables only between utterances or with unchanged
