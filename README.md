@@ -40,22 +40,21 @@ whole is **not closed**, for the reasons below:
   M6 and M7. Three structures were tried (`runs/README.rst`, Clock structure
   at closure).
 
-Every other own check passes on c1e4. The RTL has one open defect, found by a
-probe after the freeze: an AXI read of an angle table while the rotator stalls
-can return a wrong word (X with the project's SRAM model). `make
-sim-table-read` shows it (12 of 2,979 reads wrong, listed in
-`signoff/pending`) and passes on a copy of the rotator with the fix, which
-clocks the table-answer registers on the unit clock. Until the fix is in, read
-the tables back only while `BUSY` is 0 (`doc/interface.rst`, Where requests
-meet; `doc/design_review.rst`, RT-1). The fix changes the RTL, so it waits for
-the next full build.
+Every other own check passes on c1e4. The RTL of c1e4 has one defect, found
+by a probe after the freeze: an AXI read of an angle table while the rotator
+stalls can return a wrong word (X with the project's SRAM model; 12 of 2,979
+reads wrong in `make sim-table-read`). It is fixed in the RTL since commit
+efbd0a4, which clocks the table-answer registers on the unit clock, and the
+test passes there with seeds 1 to 10 (`doc/design_review.rst`, RT-1). With
+c1e4, read the tables back only while `BUSY` is 0 (`doc/interface.rst`,
+Where requests meet).
 
 **Release 1.0** is build c1e4. `signoff run signoff/rotary_attention.toml
 --release` on it (run r1, from the clone of c1 at commit eaaa23d, 10 threads)
 gives SIGNOFF PASS with the release bars applied: 29 checks passed, 5 not
 applicable (frozen, antenna, rebuilt, levels, faults). The release's open
 items are those above: the own clock check, `make signoff` in one go and the
-table-read defect.
+table-read defect of its RTL.
 
 Build c1e4: `make eco-final ECO_FROM=build/flow/eco3 ECO_WORK=build/flow/eco4`
 on c1e3, in the clone of c1, at commit 151c2e6. Run s12 is the full `signoff
@@ -82,7 +81,7 @@ parasitics of s12.
 | hold buffer area | under 10% of cell area | 4.72% | c1e4 (`make check-hold-buffers`) |
 | scan chains | 8, shift through every flop | all 8 pass | c1e4 (`make scan-shift-sim`) |
 | control outputs known after reset (four-state, Icarus) | no X or Z | all known | c1e4 (`make reset-sim`, final netlist) |
-| AXI angle-table reads during a chunk-layer, with output back-pressure | the written word | 12 of 2,979 reads wrong, all X (open defect RT-1) | RTL of c1e4 (`make sim-table-read`, seed 1, commit 8795ae9) |
+| AXI angle-table reads during a chunk-layer, with output back-pressure | the written word | 0 of 3,078 reads wrong (seed 1; seeds 2 to 10 also pass); on the RTL of c1e4, 12 of 2,979 wrong, all X (defect RT-1) | RTL of commit efbd0a4 (`make sim-table-read`); c1e4's RTL at commit 8795ae9 |
 | clk insertion delay, with the grade | 350 ps | SS 350.6 ps mean, 384.4 ps worst (open); TT 274.9 / 301.2 ps; FF 233.9 / 256.7 ps | c1e4 (`make check-clock`, both modes, s12 parasitics) |
 | axi_clk insertion delay, SS | 420 ps | 399.7 ps | c1e4 (`make check-clock`) |
 | skew within clk and between the clocks, SS | 80 ps | 85.3 ps within clk, 119.4 ps from axi_clk to clk, both at the angle-table macros (open) | c1e4 (`make check-clock`) |
@@ -112,7 +111,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `make ci-flow check-floorplan check-cells` | flow through global placement, placed-design checks, the floorplan check and the SLVT and clock-gating shares |
 | `make place`, `make cts`, `make route`, `make finish` | the flow's stages into `build/flow`, each at a fixed thread count |
 | `make eco-final` | the final ECO stage on the routed build: finds setup, hold and slew misses by query, repairs them and reroutes the touched nets into `build/flow/eco` (after a DRT-1231 stop, the whole design in a new process), or copies the build when nothing misses |
-| `make sim-table-read` | directed testbench of AXI angle-table reads during a chunk-layer with output back-pressure (fails on the current RTL, see Status) |
+| `make sim-table-read` | directed testbench of AXI angle-table reads during a chunk-layer with output back-pressure |
 | `make eco-pins ECO_WORK=FOLDER` | narrows clock pins of an even multiple of the minimum width (builds placed before commit 6c843eb) on a routed build and writes its final files again |
 | `make signoff` | the flow to the GDS, up to three passes of `make eco-final` (into `build/flow/eco`, `eco2` and `eco3`, each from the one before, a pass that finds nothing copying the build), then `make signoff-checks` on `build/flow/eco3` |
 | `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` and every own check on a routed build, each judged against `signoff/pending` |
@@ -123,7 +122,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `python3 model/generate.py` | regenerates the test cases from the reference model |
 | `python3 scripts/scan_shift_sim.py NETLIST CHAINS` | scan shift simulation through all eight chains |
 
-CI runs `.ci/run`, which calls the test command above, the flow through global
+CI runs `.ci/run`, which calls the test command above, `make sim-table-read`, the flow through global
 placement, `signoff run --early` on the placed database, the floorplan check and the cell mix check.
 The `signoff` command is a tool that the project needs; only its verdict
 SIGNOFF PASS is a sign-off.
