@@ -26,10 +26,16 @@ ECO_ORFS         = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_
 ECO_INPUTS  = 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def 6_final.gds 6_1_fill.odb 6_1_fill.sdc \
               5_route.sdc 1_2_yosys.v scan_chains.txt
 ECO_CARRIED = 5_route.sdc 1_2_yosys.v scan_chains.txt
-ECO_STATE   = 6_eco_grt.odb 6_eco_lost_pins.txt
+ECO_STATE   = 6_eco_grt.odb 6_eco_route_reasons.txt
 ECO_BUILT   = 6_1_fill.odb 6_1_fill.sdc 6_final.odb 6_final.spef 6_final.sdc 6_final.v 6_final.def 6_final.gds
 
-.PHONY: eco-final
+# The whole-design route in a new process, from the state that eco_final.tcl wrote before its router
+ECO_ROUTE_RUN = ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) ECO_GRT_ODB=$(abspath $(ECO_RESULTS)/6_eco_grt.odb) \
+                  ECO_ROUTE_REASONS=$(abspath $(ECO_RESULTS)/6_eco_route_reasons.txt) \
+                  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route \
+                && grep -q "^eco_route: PASS" $(ECO_ROUTE_LOG) || { echo "eco-final: FAIL, see $(ECO_ROUTE_LOG)"; false; }
+
+.PHONY: eco-final eco-route
 
 # Repair the routed build into a folder of its own
 # The synthesized netlist and the scan chains go along, so that the sign-off configuration can judge ECO_WORK with
@@ -47,10 +53,7 @@ eco-final:
 	  $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_final.tcl RUN_LOG_NAME_STEM=6_eco_final
 	@if grep -q "^eco_final: RETRY" $(ECO_LOG); then \
 	  echo "eco-final: routing again in a new process"; \
-	  ECO_SDC=$(abspath $(ECO_FROM_RESULTS)/6_final.sdc) ECO_GRT_ODB=$(abspath $(ECO_RESULTS)/6_eco_grt.odb) \
-	    ECO_LOST_PINS=$(abspath $(ECO_RESULTS)/6_eco_lost_pins.txt) \
-	    $(ECO_ORFS) run RUN_SCRIPT=flow/scripts/eco_route.tcl RUN_LOG_NAME_STEM=6_eco_route || exit 1; \
-	  grep -q "^eco_route: PASS" $(ECO_ROUTE_LOG) || { echo "eco-final: FAIL, see $(ECO_ROUTE_LOG)"; exit 1; }; \
+	  $(ECO_ROUTE_RUN) || exit 1; \
 	else \
 	  grep -q "^eco_final: PASS" $(ECO_LOG) || { echo "eco-final: FAIL, see $(ECO_LOG)"; exit 1; }; \
 	fi
@@ -77,3 +80,18 @@ eco-pins:
 	@grep -q "^eco_pin_width: PASS" $(ECO_PIN_LOG) || { echo "eco-pins: FAIL, see $(ECO_PIN_LOG)"; exit 1; }
 	rm -f $(addprefix $(ECO_RESULTS)/,6_final.odb 6_final.spef 6_final.v 6_final.def 6_final.gds)
 	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+
+# Resume a pass whose router failed, from the state that eco_final.tcl wrote before its router
+# The pass's own log must name the stop (DRT-1231 or DRT-0206) that a new routing process clears: builds up to
+# commit 4ba8490 ended with an error on DRT-0206 rather than RETRY, and the second pass of build m4 did.
+eco-route:
+	@test -f $(ECO_RESULTS)/6_eco_grt.odb || { echo "eco-route: $(ECO_RESULTS)/6_eco_grt.odb is missing"; exit 1; }
+	@test -f $(ECO_LOG) || { echo "eco-route: $(ECO_LOG) is missing"; exit 1; }
+	grep -oE "DRT-1231\] Pin \S+|ERROR DRT-0206" $(ECO_LOG) | sed -e 's/\] Pin / /' -e 's/^ERROR //' | sort -u \
+	  > $(ECO_RESULTS)/6_eco_route_reasons.txt
+	@test -s $(ECO_RESULTS)/6_eco_route_reasons.txt \
+	  || { echo "eco-route: $(ECO_LOG) names no stop that a new routing process clears"; exit 1; }
+	rm -f $(addprefix $(ECO_RESULTS)/,$(ECO_BUILT)) $(ECO_ROUTE_LOG)
+	@$(ECO_ROUTE_RUN) || exit 1
+	$(ECO_ORFS) do-6_final.sdc do-6_report do-gds
+	@echo "eco-route: $$(grep -E '^eco_route: PASS' $(ECO_ROUTE_LOG))"

@@ -211,8 +211,9 @@ proc remove_wires {names} {
   return $removed
 }
 
-# Route in detail and return the pins that the router found without access point (DRT-1231)
-# Any other failure of the router is an error.
+# Route in detail and return why the router stopped, if it stopped for a reason that a new routing process clears
+# Each reason is "DRT-1231 PIN" for a pin that the router found without access point, or "DRT-0206" for a net that
+# its final connectivity check found open. Any other failure of the router is an error.
 proc route_detail {stage} {
   utl::teeStringBegin
   set failed [catch {
@@ -221,12 +222,13 @@ proc route_detail {stage} {
   } message]
   set log [utl::teeStringEnd]
   if {!$failed} { return {} }
-  set pins {}
+  set reasons {}
   foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
-    if {$pin ni $pins} { lappend pins $pin }
+    if {"DRT-1231 $pin" ni $reasons} { lappend reasons "DRT-1231 $pin" }
   }
-  if {![llength $pins]} { error "$stage: detailed route failed: $message" }
-  return $pins
+  if {[regexp {DRT-0206} "$message $log"]} { lappend reasons DRT-0206 }
+  if {![llength $reasons]} { error "$stage: detailed route failed: $message" }
+  return $reasons
 }
 
 # Hold the route to no violation, fill, connect the supplies and write the stage's database

@@ -175,16 +175,17 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # The router can stop with DRT-1231 on a pin that no edit touched (round 4 of the ECO, twice on one flop's scan
 # enable; the first pass of build m2 at u_score_array.g_group[0].group_rows[4]$_DFF_P_/D, in the second
 # iteration). Routing again in the same process does not recover: on m2 the second run started from the first
-# one's state and ended after 64 iterations at the same 404 violations. The stage therefore writes the state before
-# the router, and on DRT-1231 it ends with RETRY and names the pins; eco_route.tcl then routes from that state in
-# a new process.
+# one's state and ended after 64 iterations at the same 404 violations. In the second pass of build m4 it ended
+# after 25 iterations at 11 violations on M6 and M7 by the clk port, and its connectivity check then found the clk
+# net open (DRT-0206). The stage therefore writes the state before the router, and on either stop it ends with
+# RETRY and names the reasons; eco_route.tcl then routes from that state in a new process.
 write_db $::env(RESULTS_DIR)/6_eco_grt.odb
-set lost [route_detail eco_final]
-if {[llength $lost]} {
-  set file [open $::env(RESULTS_DIR)/6_eco_lost_pins.txt w]
-  puts $file [join $lost \n]
+set reasons [route_detail eco_final]
+if {[llength $reasons]} {
+  set file [open $::env(RESULTS_DIR)/6_eco_route_reasons.txt w]
+  puts $file [join $reasons \n]
   close $file
-  puts "eco_final: [llength $lost] pins without access point: $lost"
+  puts "eco_final: the detailed route stopped: [join $reasons {, }]"
   puts "eco_final: RETRY, routing again from 6_eco_grt.odb in a new process"
   exit
 }
