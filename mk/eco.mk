@@ -14,6 +14,11 @@ ECO_TRIAL ?= 0
 export ECO_SETUP_MARGIN = 35
 export ECO_MISS_MARGIN  = 1
 
+# A register's clock pin misses over 60 ps, the sign-off's limit at the typical corner, read at SS, which reads a
+# little above TT on a leaf net. Sign-off of build m4 found 12 pins of one net over it at TT (73.2 ps worst) that
+# every stage had passed against the constraints' 80 ps.
+export ECO_CLOCK_PIN_SLEW = 60
+
 ECO_FROM_RESULTS = $(ECO_FROM)/results/asap7/rotary_attention/base
 ECO_FROM_REPORTS = $(ECO_FROM)/reports/asap7/rotary_attention/base
 ECO_RESULTS      = $(ECO_WORK)/results/asap7/rotary_attention/base

@@ -245,3 +245,58 @@ proc finish_route {stage} {
   file copy -force $::env(ECO_SDC) $::env(RESULTS_DIR)/6_1_fill.sdc
   puts "$stage: PASS, wrote 6_1_fill.odb"
 }
+
+# Register and macro clock pins over a slew limit at the loaded corners, as a dict of net name to pin names
+# Sign-off holds every register's clock pin to 60 ps at the typical corner on ASAP7, below the 80 ps that the
+# constraints set on the clock network. Clock gates and buffers are tree pins, which the clock check judges. The
+# stages load SS and FF, and a leaf net's slew is mostly its wire's, so SS reads a little above TT: on build m4
+# the worst pin read 74.9 ps at SS and 73.2 ps at TT (sign-off run of m4).
+proc clock_sink_slew_violations {limit} {
+  set block [ord::get_db_block]
+  set found [dict create]
+  foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
+    set master [get_property [get_property $pin instance] ref_name]
+    if {[string match BUF* $master] || [string match ICG* $master]} continue
+    if {[get_property $pin slew_max] <= $limit} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend found [$net getName] [get_full_name $pin]
+  }
+  return $found
+}
+
+# Drive the clock pins over the limit from a buffer of their own
+# Each net's pins over the limit move behind a BUFx12f at their centroid, the clock buffer of the tree's upper
+# levels. The net above then drives only buffers and routes with the clock tree on M6 and M7; the new net is a
+# leaf net and routes with the signals. Returns the number of buffers.
+proc buffer_clock_sinks {violations} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set count 0
+  dict for {net_name pins} $violations {
+    set sx 0.0
+    set sy 0.0
+    foreach name $pins {
+      set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    }
+    set location [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
+    set name u_clk_sink_[incr count]
+    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] -location $location \
+      -buffer_name $name -net_name ${name}_net
+    set buffer [$block findInst $name]
+    set leaf [[$buffer findITerm Y] getNet]
+    set feed [[$buffer findITerm A] getNet]
+    set leaf_pins 0
+    foreach iterm [$feed getITerms] {
+      if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        incr leaf_pins
+      }
+    }
+    if {!$leaf_pins} { $feed setSigType CLOCK }
+    $leaf setSigType SIGNAL
+    puts [format "buffer_clock_sinks: %d pins of %s behind %s at (%.2f, %.2f)" [llength $pins] $net_name $name \
+      {*}$location]
+  }
+  return $count
+}

@@ -8,7 +8,7 @@ source flow/scripts/eco.tcl
 foreach name {ECO_ODB ECO_SPEF ECO_SDC} {
   if {![info exists ::env($name)] || ![file exists $::env($name)]} { error "eco_final: $name is unset or missing" }
 }
-foreach name {ECO_MISS_MARGIN ECO_SETUP_MARGIN} {
+foreach name {ECO_MISS_MARGIN ECO_SETUP_MARGIN ECO_CLOCK_PIN_SLEW} {
   if {![info exists ::env($name)] || ![string is double -strict $::env($name)]} {
     error "eco_final: $name is unset or not a number"
   }
@@ -47,10 +47,15 @@ lassign [electrical_violations] slew - capacitance
 set repair_setup [expr {$setup < $margin}]
 set repair_hold [expr {$hold < $margin}]
 set repair_electrical [expr {$slew > 0 || $capacitance > 0}]
+set clock_sinks [clock_sink_slew_violations $::env(ECO_CLOCK_PIN_SLEW)]
+set clock_pins [llength [concat {*}[dict values $clock_sinks]]]
 if {$repair_setup} { lappend misses [format "setup %.1f ps" $setup] }
 if {$repair_hold} { lappend misses [format "hold %.1f ps" $hold] }
 if {$slew > 0} { lappend misses "$slew slew violations" }
 if {$capacitance > 0} { lappend misses "$capacitance capacitance violations" }
+if {$clock_pins} {
+  lappend misses "$clock_pins register clock pins over $::env(ECO_CLOCK_PIN_SLEW) ps on [dict size $clock_sinks] nets"
+}
 if {![llength $misses]} {
   puts "eco_final: nothing to repair"
   puts "eco_final: PASS, database unchanged"
@@ -77,6 +82,18 @@ proc signature {inst} {
 set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
+}
+
+# Give the clock pins over the sign-off's limit a buffer of their own, then read setup and hold again
+# The pins move later by the buffer's delay less the sharper edge, which can take slack from the paths that they
+# capture or launch.
+if {$clock_pins} {
+  puts "eco_final: [buffer_clock_sinks $clock_sinks] clock buffers added"
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  set repair_setup [expr {$repair_setup || $setup < $margin}]
+  set repair_hold [expr {$repair_hold || $hold < $margin}]
+  puts [format "eco_final: after the clock buffers: setup %.1f ps, hold %.1f ps" $setup $hold]
 }
 
 # Repair only the classes that miss
@@ -114,6 +131,8 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $margin} {
   repair_slew $::env(REPAIR_SLEW_MARGIN)
 }
 report_repair eco_final "after repair, before rerouting"
+puts "eco_final: after repair, before rerouting: [llength [concat {*}[dict values \
+  [clock_sink_slew_violations $::env(ECO_CLOCK_PIN_SLEW)]]]] register clock pins over $::env(ECO_CLOCK_PIN_SLEW) ps"
 
 # Stop here in a trial, which writes nothing
 if {$trial} {
