@@ -255,10 +255,12 @@ proc clock_sink_slew_violations {limit} {
   set block [ord::get_db_block]
   set found [dict create]
   foreach pin [concat [get_pins -hierarchical */CLK] [get_pins -hierarchical */clk]] {
-    set master [get_property [get_property $pin instance] ref_name]
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} continue
+    set master [[[$iterm getInst] getMaster] getName]
     if {[string match BUF* $master] || [string match ICG* $master]} continue
     if {[get_property $pin slew_max] <= $limit} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set net [$iterm getNet]
     dict lappend found [$net getName] [get_full_name $pin]
   }
   return $found
