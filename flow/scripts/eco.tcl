@@ -284,9 +284,8 @@ proc buffer_clock_sinks {violations} {
     }
     set location [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
     set name u_clk_sink_[incr count]
-    insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] -location $location \
-      -buffer_name $name -net_name ${name}_net
-    set buffer [$block findInst $name]
+    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
+      -location $location -buffer_name $name -net_name ${name}_net]]
     set leaf [[$buffer findITerm Y] getNet]
     set feed [[$buffer findITerm A] getNet]
     set leaf_pins 0
@@ -297,8 +296,8 @@ proc buffer_clock_sinks {violations} {
     }
     if {!$leaf_pins} { $feed setSigType CLOCK }
     $leaf setSigType SIGNAL
-    puts [format "buffer_clock_sinks: %d pins of %s behind %s at (%.2f, %.2f)" [llength $pins] $net_name $name \
-      {*}$location]
+    puts [format "buffer_clock_sinks: %d pins of %s behind %s at (%.2f, %.2f)" [llength $pins] $net_name \
+      [$buffer getName] {*}$location]
   }
   return $count
 }
