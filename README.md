@@ -25,14 +25,16 @@ whole is **not closed**, for the reasons below:
   signoff` on a clean clone of commit f14010c, stopped once in the repair
   after global routing and continued from its clock-tree database on commit
   2e5f980) and four passes of the final ECO stage, run by hand one after the
-  other, the last at a setup margin of 35 ps that the first three did not
-  have. The latest attempt, build m3 (`make signoff` on a clean clone, every
-  stage on the files of commit f1043d9), routed clean through two ECO passes:
-  each incremental route stopped with DRT-1231 at a flop that no edit
-  touched, and the retry routed the whole design again in a new process. Each such
-  route took 18 to 24 ps of setup slack, the second pass left setup at
-  +3.5 ps with one slew pin, and m3 was stopped at the retry of its third
-  pass with no sign-off run (`runs/README.rst`, Build m3).
+  other. The latest attempt, build m4, is `make signoff` on a clean clone of
+  commit d5c7e67, the first build of the fixed RTL. Its second ECO pass
+  stopped when the router found the `clk` net open (DRT-0206) and was resumed
+  with `make eco-route` (commit faab0bc); the third pass found nothing to
+  repair (setup +22.8 ps, hold +5.6 ps, no slew pin). Sign-off of that build
+  (run s13) gives **SIGNOFF FAIL** on one check, clocks: 12 register clock
+  pins of one leaf net over the 60 ps that sign-off allows at TT (73.2 ps
+  worst), which no stage checked. Every other check of s13 passes. A fourth
+  ECO pass, which gives such pins a clock buffer of their own (commit
+  6eba305), was run on m4 by hand as build m4e4 (`runs/README.rst`, Build m4).
 - The project's own clock check fails (listed in `signoff/pending`): worst
   `clk` insertion 384.4 ps at SS against 350 ps (mean 350.6 ps), skew 85.3 ps
   within `clk` and 119.4 ps from `axi_clk`, both at the angle-table macros,
