@@ -16,7 +16,11 @@ and clocking*.
 
 The figures of this guide come from build c1e4, its full sign-off run s12 and
 the read-back of its views (99 comparisons with s12, all agreeing), unless a
-paragraph names another build.
+paragraph names another build. Build m4e4, the first build of the RTL with the
+table-read fix, also passes sign-off (run s14), and its views were built and
+read back the same way (99 comparisons with s14, all agreeing); this guide's
+figures have not yet been taken again from it. Its clock insertion at SS is
+350.0 ps mean and 402.7 ps worst (c1e4: 350.6 and 384.4 ps).
 
 Hand-off views
 --------------
