@@ -10,7 +10,7 @@ WORK_HOME ?= build/flow
 # the attempts of the last ECO round), which leaves room for one build at a time. The own checks run on the counts
 # that they were measured with.
 NUM_CORES       = 14
-SIGNOFF_THREADS = 14
+SIGNOFF_THREADS = 10
 CLOCK_THREADS   = 1
 POWER_THREADS   = 4
 
@@ -123,8 +123,15 @@ signoff-full:
 # check runs. A failed check whose name stands at the start of a row of signoff/pending is open, and any other
 # failure fails the run. A check that could not run (its tool stopped, or an input or a rule was missing) fails
 # even when it is listed.
+# The sign-off run goes in the background, with its output in its log only, while the checks that read only the
+# build run one after another beside it. The checks that read its parasitics start once its log reports the
+# parasitics step (or once it has stopped), and the read-back of the views, which compares them with its report,
+# starts when it has ended. The run therefore takes SIGNOFF_THREADS of the cores and leaves the rest to the checks.
 SIGNOFF_CHECKS = signoff-full views views-readback check-floorplan check-cells check-hold-buffers scan-shift-sim \
                  reset-sim check-clock check-idle-power
+SIGNOFF_CHECKS_BUILD      = check-floorplan check-cells check-hold-buffers scan-shift-sim reset-sim
+SIGNOFF_CHECKS_PARASITICS = views check-clock check-idle-power
+SIGNOFF_CHECKS_REPORT     = views-readback
 
 SIGNOFF_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
 SIGNOFF_VIEW_DIR   ?= $(VIEW_DIR)
@@ -142,15 +149,38 @@ FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_O
                         VIEW_DIR=$(abspath $(SIGNOFF_VIEW_DIR)) VIEW_SPEF_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
                         VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) VIEW_WORK=$(abspath $(WORK_HOME)/views_work)
 
+SIGNOFF_CHECKS_OTHER = $(filter-out signoff-full $(SIGNOFF_CHECKS_BUILD) $(SIGNOFF_CHECKS_PARASITICS) \
+                         $(SIGNOFF_CHECKS_REPORT),$(SIGNOFF_CHECKS))
+
 signoff-checks:
 	@mkdir -p $(SIGNOFF_CHECK_LOGS); \
+	run_check() { \
+	  log=$(SIGNOFF_CHECK_LOGS)/$$1.log; \
+	  echo "=== signoff-checks: $$1 ($$(date +%H:%M:%S))"; \
+	  { $(MAKE) -k --no-print-directory $$1 $(FINAL_CHECK_VARIABLES) 2>&1; echo $$? > $$log.status; } > $$log; \
+	  [ "$$2" = quiet ] || cat $$log; \
+	  echo "=== signoff-checks: $$1 ended ($$(date +%H:%M:%S))"; \
+	}; \
+	for check in $(SIGNOFF_CHECKS); do rm -f $(SIGNOFF_CHECK_LOGS)/$$check.log.status; done; \
+	signoff_pid=""; \
+	for check in $(filter signoff-full,$(SIGNOFF_CHECKS)); do \
+	  rm -f $(SIGNOFF_LOG); run_check signoff-full quiet & signoff_pid=$$!; \
+	done; \
+	for check in $(filter $(SIGNOFF_CHECKS_BUILD) $(SIGNOFF_CHECKS_OTHER),$(SIGNOFF_CHECKS)); do run_check $$check; done; \
+	if [ -n "$$signoff_pid" ]; then \
+	  until grep -Eq "^[A-Z/]+ +parasitics " $(SIGNOFF_LOG) 2>/dev/null || ! kill -0 $$signoff_pid 2>/dev/null; do \
+	    sleep 15; \
+	  done; \
+	fi; \
+	for check in $(filter $(SIGNOFF_CHECKS_PARASITICS),$(SIGNOFF_CHECKS)); do run_check $$check; done; \
+	if [ -n "$$signoff_pid" ]; then wait $$signoff_pid; cat $(SIGNOFF_CHECK_LOGS)/signoff-full.log; fi; \
+	for check in $(filter $(SIGNOFF_CHECKS_REPORT),$(SIGNOFF_CHECKS)); do run_check $$check; done; \
 	failed=""; open=""; summary=""; \
 	for check in $(SIGNOFF_CHECKS); do \
 	  log=$(SIGNOFF_CHECK_LOGS)/$$check.log; \
-	  echo "=== signoff-checks: $$check ($$(date +%H:%M:%S))"; \
-	  { $(MAKE) -k --no-print-directory $$check $(FINAL_CHECK_VARIABLES) 2>&1; echo $$? > $$log.status; } \
-	    | tee $$log; \
-	  if [ "$$(cat $$log.status)" = 0 ]; then \
+	  if [ ! -f $$log.status ]; then \
+	    result="FAIL, could not run"; failed="$$failed $$check"; \
+	  elif [ "$$(cat $$log.status)" = 0 ]; then \
 	    result=PASS; \
 	    if grep -q "^$$check[[:space:]]" signoff/pending; then \
 	      result="PASS, and its row in signoff/pending can go"; \
@@ -162,7 +192,6 @@ signoff-checks:
 	  else \
 	    result=FAIL; failed="$$failed $$check"; \
 	  fi; \
-	  echo "=== signoff-checks: $$check $$result"; \
 	  summary="$$summary$$check: $$result\n"; \
 	done; \
 	echo; printf "$$summary" | sed "s/^/signoff-checks: /"; \
