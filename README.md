@@ -125,7 +125,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `make sim-table-read` | directed testbench of AXI angle-table reads during a chunk-layer with output back-pressure |
 | `make eco-pins ECO_WORK=FOLDER` | narrows clock pins of an even multiple of the minimum width (builds placed before commit 6c843eb) on a routed build and writes its final files again |
 | `make signoff` | the flow to the GDS, up to three passes of `make eco-final` (into `build/flow/eco`, `eco2` and `eco3`, each from the one before, a pass that finds nothing copying the build), then `make signoff-checks` on `build/flow/eco3` |
-| `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` and every own check on a routed build, each judged against `signoff/pending` |
+| `make signoff-checks [WORK_HOME=FOLDER]` | the full `signoff run` (10 threads, in the background) and every own check on a routed build beside it, the checks that read its parasitics once they exist and the views' read-back after it, each judged against `signoff/pending` |
 | `make check-clock`, `make check-hold-buffers` | insertion delay by segment, skew, clock transition and trunk layers in both modes at SS, TT and FF, and the hold-buffer area |
 | `make views`, `make views-readback` | hand-off views into `build/views`, and their read-back against the sign-off run (see `doc/integration.rst`) |
 | `make check-idle-power`, `make reset-sim` | idle against full-load power from a gate-level simulation of the workload run, and the four-state reset simulation |
