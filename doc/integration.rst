@@ -14,13 +14,11 @@ interface*. The clocks, resets, modes and floorplan are derived in *Rotary
 attention engine specification*, sections *Clocks and resets* and *Floorplan
 and clocking*.
 
-The figures of this guide come from build c1e4, its full sign-off run s12 and
-the read-back of its views (99 comparisons with s12, all agreeing), unless a
-paragraph names another build. Build m4e4, the first build of the RTL with the
-table-read fix, also passes sign-off (run s14), and its views were built and
-read back the same way (99 comparisons with s14, all agreeing); this guide's
-figures have not yet been taken again from it. Its clock insertion at SS is
-350.0 ps mean and 402.7 ps worst (c1e4: 350.6 and 384.4 ps).
+The figures of this guide come from build m5, its full sign-off run s15 and
+from the read-back of its views (99 comparisons with s15, all agreeing),
+unless a paragraph names another build. Build m5 is one
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit e7d4942, and
+it is the first build to pass sign-off from one run of ``make signoff``.
 
 Hand-off views
 --------------
@@ -51,7 +49,7 @@ Liberty files.
      - abstract: outline, pins, supply pins, obstructions
      - 
    * - ``rotary_attention.v``
-     - flat netlist without taps, fill and decaps (109,238 instances on c1e4)
+     - flat netlist without taps, fill and decaps (109,228 instances on m5)
      - 
    * - ``rotary_attention_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics that the sign-off run extracted from the final layout
@@ -84,8 +82,8 @@ the clock port into every arc. They hold no derate.
 The SDC files read no other file. The grade and the port budgets are written
 out as plain commands, and every port budget counts from one register of its
 clock, whose arrival is near the mean at all three corners (``-reference_pin``).
-On c1e4 these are ``u_stream_out.pair_words[7][31]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_regs.access_wdata[31]$_SDFFE_PP0P_/CLK`` for ``axi_clk``, in both modes.
+On m5 these are ``u_stream_out.pair_words[1][80]$_DFFE_PP_/CLK`` for ``clk`` and
+``u_regs.staging[0][52]$_DFFE_PP_/CLK`` for ``axi_clk``, in both modes.
 
 Placement and pins
 ------------------
@@ -111,11 +109,11 @@ may stand next to it.
    * - ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``, ``out_last`` (133)
      - south
      - M5
-     - x 199.1 to 260.4, east of the centre
+     - x 198.3 to 259.8, east of the centre
    * - ``s_axi_*`` (114), ``irq``
      - west
      - M4
-     - y 30.5 to 146.1
+     - y 27.9 to 146.1
    * - ``clk``, ``axi_clk``
      - west
      - M6, 48 nm wide
@@ -123,17 +121,17 @@ may stand next to it.
    * - ``rst_n``, ``axi_rst_n``
      - west
      - M4
-     - y 76.7 and 69.3
+     - y 68.8 and 68.7
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (18)
      - west
      - M4
-     - y 23.8 to 145.7
+     - y 29.0 to 145.7
    * - ``VDD``, ``VSS`` (17 straps each)
      - top
      - M9
      - x 4.1 to 352.3
 
-These spans are read from the abstract of build c1e4 in the read-back
+These spans are read from the abstract of build m5 in the read-back
 (session model). The clock pins sit on M6, the layer of the clock trunk.
 
 Supplies
@@ -148,22 +146,22 @@ grid from above with V9 vias from Pad straps onto the M9 pins. M8 and M9 carry
 power only, and every signal of the engine stays on M1 to M7.
 
 The static IR drop of the engine is held to 2% of the supply on each rail. The
-sign-off run s12 measured it on c1e4 with ideal supplies at the 17 M9 pins of
+sign-off run s15 measured it on m5 with ideal supplies at the 17 M9 pins of
 each net, at 0.7 V, from the power of each instance in the sign-off workload
 (174.4 mW at TT). On e5 (run s7, 173.0 mW) 131.8 mW of it was in the macros,
 for example 5.7 mW in a key ring macro and 4.3 mW in the score buffer, above
 the specification's 3 mW and 1.5 mW.
 
-=======  ===============  ==========================  ============================
-rail     drop in s12      worst near                  drop in s7, on build e5
-=======  ===============  ==========================  ============================
-VDD      4.81 mV (0.69%)  ``u_clk_tap_3``             0.76%
-VSS      4.51 mV (0.64%)  ``u_clk_tap_3``             0.97%
-=======  ===============  ==========================  ============================
+=======  ===============  ==========================================  ============================
+rail     drop in s15      worst near                                  drop in s7, on build e5
+=======  ===============  ==========================================  ============================
+VDD      4.66 mV (0.67%)  ``u_score_array.u_score_buffer.u_macro``    0.76%
+VSS      4.13 mV (0.59%)  ``clkbuf_0_u_gate_value_ring.gclk_t7``      0.97%
+=======  ===============  ==========================================  ============================
 
 The drop of your grid down to the M9 pins adds to these, since the engine's
 figure starts at its pins. If the chip holds the same 2% per rail, your grid
-may use at most 1.31% on VDD and 1.36% on VSS at the engine's pins.
+may use at most 1.33% on VDD and 1.41% on VSS at the engine's pins.
 
 Clocks
 ------
@@ -188,21 +186,26 @@ early mean is the one that hold sees.
 =======  ===========  ===========  ==========  ===========  ===================  ==============
 corner   clock        registers    late mean   late range   early mean           SRAM clock pins
 =======  ===========  ===========  ==========  ===========  ===================  ==============
-SS       ``clk``      15,374       350.5       319 to 372   278.1                283 to 384
-SS       ``axi_clk``  223          399.7       396 to 403   314.9
-TT       ``clk``      15,374       274.9       252 to 296   220.2                223 to 301
-TT       ``axi_clk``  223          291.2       288 to 294   230.7
-FF       ``clk``      15,374       233.9       215 to 256   188.9                191 to 257
-FF       ``axi_clk``  223          228.0       225 to 231   181.7
+SS       ``clk``      15,374       350.2       330 to 406   278.0                290 to 380
+SS       ``axi_clk``  223          399.1       394 to 403   314.5
+TT       ``clk``      15,374       275.0       257 to 324   220.5                228 to 301
+TT       ``axi_clk``  223          290.7       287 to 294   230.4
+FF       ``clk``      15,374       234.3       218 to 280   189.4                195 to 258
+FF       ``axi_clk``  223          227.7       224 to 231   181.5
 =======  ===========  ===========  ==========  ===========  ===================  ==============
 
-The figures are in ps, from the read-back's sessions of mode ``func`` on c1e4,
-and equal the sign-off's mean clock arrivals of s12 (the read-back compares
-them). The limit at SS is 350 ps on ``clk`` and 420 ps on ``axi_clk``. The
-worst ``clk`` arrival, 384.4 ps at an SRAM, is over it, and so are the skew
-within ``clk`` (85.3 ps at SS, ``make check-clock``) and from ``axi_clk`` to
-``clk`` (119.4 ps), both at the angle-table macros, against 80 ps. These
-items stay open in the project's pending list.
+The figures are in ps, from the read-back's sessions of mode ``func`` on m5.
+The sign-off's own mean clock arrival is a different figure (314.1 ps for
+``clk`` and 356.8 ps for ``axi_clk`` at SS in s15), and the read-back
+reproduces it at every corner. The limit at SS is 350 ps on ``clk`` and
+420 ps on ``axi_clk``. The mean ``clk`` arrival of 350.2 ps is just over it,
+and so is the worst arrival, 405.6 ps at the register
+``u_rotator.upper_fine[22]``. The skew within ``clk`` (116.0 ps at SS,
+``make check-clock`` with the parasitics of s15) and from ``axi_clk`` to
+``clk`` (112.1 ps) are over their 80 ps. Both worst pairs have the
+angle-table macro ``u_rotator.g_table[1]`` at one end, whose clock pin is the
+earliest ``clk`` sink at 289.6 ps. These items stay open in the project's
+pending list.
 
 Port budgets
 ------------
@@ -249,16 +252,16 @@ The inside share includes the setup uncertainty (28.1 ps on ``clk``, 56.3 ps on
 the functional constraints and the sign-off configuration give them. Buffer a
 larger load next to the pin.
 
-The read-back of c1e4 in mode ``func`` leaves these worst slacks at the ports, in ps:
+The read-back of m5 in mode ``func`` leaves these worst slacks at the ports, in ps:
 
 ====================================  ======  ======  ======  ======  ======  ======
 interface                             setup   setup   setup   hold    hold    hold
                                       SS      TT      FF      SS      TT      FF
 ====================================  ======  ======  ======  ======  ======  ======
-stream inputs                         5.0     123.0   183.4   40.9    24.4    11.3
-stream outputs                        41.4    152.3   215.6   98.0    68.7    50.9
-AXI4-Lite inputs                      218.1   394.4   490.2   43.3    22.2    12.5
-AXI4-Lite outputs and ``irq``         600.9   661.4   695.9   100.7   68.2    48.7
+stream inputs                         37.7    148.6   205.0   51.3    27.8    12.0
+stream outputs                        39.0    161.8   234.6   107.2   76.6    57.6
+AXI4-Lite inputs                      189.5   362.9   459.0   46.6    23.1    11.6
+AXI4-Lite outputs and ``irq``         591.1   653.4   688.6   101.7   69.0    49.4
 ====================================  ======  ======  ======  ======  ======  ======
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous in mode ``func``. Their wire to the
@@ -327,10 +330,11 @@ Timing at the chip level
 ------------------------
 
 Sign the engine's interfaces off flat, with ``rotary_attention.v``, the SPEF of
-each corner and the SDC of each mode. That is how the read-back on c1e4 matched
-the sign-off run s12: every worst setup and hold slack of both modes at SS, TT
-and FF within 0.3 ps (setup at SS read 5.0 ps against 4.7 ps), and every timed
-endpoint the same (34,501 setup and 34,497 hold endpoints in mode ``func``).
+each corner and the SDC of each mode. That is how the read-back on m5 matched
+the sign-off run s15: every worst setup and hold slack of both modes at SS, TT
+and FF within 0.3 ps (setup at TT read 148.6 ps against 148.3 ps), and every
+timed endpoint the same (34,502 setup and 34,498 hold endpoints in mode
+``func``).
 
 Read the kit's sequential libraries with the condition ``(ENA) + (!ENA * SE)``
 removed from the clock arc of each ICG cell (the ``combinational_fall`` arc from
@@ -340,27 +344,27 @@ gate whose test enable is held at 1. On build e5, mode ``shift`` then timed only
 sign-off's at SS. The sign-off and every view session read such copies
 (``scripts/view_libraries.tcl``). Mode ``func`` is the same either way.
 
-The timing models match the flat netlist at no load: on c1e4 every compared arc
+The timing models match the flat netlist at no load: on m5 every compared arc
 agreed to 0.01 ps at all three corners (setup and hold of 12 inputs, latest
 clock to output of 10 outputs). Use them for floorplanning and for your tree,
 and note what they do not carry. The figures below are the read-back's port
-slacks on c1e4, each output and input timed against a zero budget, flat and in
+slacks on m5, each output and input timed against a zero budget, flat and in
 the model:
 
 * At the budgets' 10 fF the flat clock-to-output is later than the model's, by
-  10.9, 11.6 and 12.5 ps at SS, TT and FF on ``in_ready``, up to 6.5 ps on the
-  other ``clk`` outputs (``out_data[127]`` at SS) and under 1 ps on the
-  AXI4-Lite outputs. From no load to 10 fF the model's delay to ``in_ready``
-  grows by 7.1 ps at SS and the flat one by 18.0 ps, so the model appears to
+  7.2, 9.2 and 10.8 ps at SS, TT and FF on ``out_last``, up to 8.0 ps on the
+  other ``clk`` outputs (``in_ready`` at FF) and up to 1.1 ps on the AXI4-Lite
+  outputs and ``irq``. From no load to 10 fF the model's delay to ``out_last``
+  grows by 17.1 ps at SS and the flat one by 24.3 ps, so the model appears to
   leave out the wire's resistance between the last buffer and the pin.
 * A model holds one clock-to-output table, the latest path. At no load the
-  shortest paths to ``in_ready`` and ``out_valid`` are 217 and 203 ps (SS)
-  shorter than the model says, and those to the other outputs 19 to 36 ps, so
+  shortest paths to ``in_ready`` and ``out_valid`` are 131 and 172 ps (SS)
+  shorter than the model says, and those to the other outputs 19 to 37 ps, so
   check hold at your capturing registers flat.
 * The grade derates the model's clock-to-output arcs but not its setup and hold
   arcs, and not by the macros' extra 10%. With ``grade.tcl`` sourced, an input
-  reads up to 70.3 ps better in setup (``s_axi_awvalid`` and ``s_axi_wvalid``
-  at SS) and up to 50.6 ps better in hold (``s_axi_bready`` at SS) in the model
+  reads up to 76.2 ps better in setup (``s_axi_awvalid`` and ``s_axi_wvalid``
+  at SS) and up to 52.4 ps better in hold (``s_axi_bready`` at SS) in the model
   than flat.
 
 What rests on the SRAM models
@@ -369,17 +373,20 @@ What rests on the SRAM models
 The fakeram macros have one typical Liberty view, which every corner reads with
 10% more derate on top of the aging derate. Every figure that depends on a macro
 is therefore an estimate: the timing of every path that starts or ends at a
-macro, and the macro power behind the IR drop. On c1e4 the read-back gives these
+macro, and the macro power behind the IR drop. On m5 the read-back gives these
 worst slacks:
 
 =======  ================  ==============  ===============  =============
 corner   setup from SRAM   setup to SRAM   hold from SRAM   hold to SRAM
 =======  ================  ==============  ===============  =============
-SS       87.0              87.0            154.7            68.2
-TT       195.6             195.6           156.2            32.0
-FF       232.2             232.2           132.0            9.9
+SS       202.1             49.8            85.6             63.5
+TT       285.2             275.9           135.0            30.4
+FF       320.8             320.8           107.7            9.7
 =======  ================  ==============  ===============  =============
 
-The figures are in ps, from the read-back's sessions of mode ``func`` on c1e4. The
-ring read path, from a key ring macro to its capture register, has the least
-setup slack from an SRAM at SS.
+The figures are in ps, from the read-back's sessions of mode ``func`` on m5.
+The least setup slack at an SRAM is on the write enable of an angle-table macro
+(``u_rotator.g_table[2]``, launched by ``u_rotator.k_valid``, 49.8 ps at SS in
+the endpoint list of s15). The ring read path, from a key ring macro to its
+capture register, has the least setup slack from an SRAM (202.1 ps at SS, and
+202.5 ps in the endpoint list of s15).

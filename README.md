@@ -10,104 +10,83 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of build m4e4 (drawn by `scripts/gds_picture.py`) (M2 blue, M3 green, M4 orange, M5 purple,
+The picture is the GDS of build m5 (drawn by `scripts/gds_picture.py`) (M2 blue, M3 green, M4 orange, M5 purple,
 M6 red, M7 cyan, M8 and M9 outlined): the key and value rings along the north
 edge, the angle tables on the west side, the convolution history and weights on
 the east side and the score buffer in the middle.
 
 ## Status
 
-The sign-off command gives **SIGNOFF PASS** on build m4e4 (run s14, 28 checks passed, 6 not applicable),
-the first build of the fixed RTL, as it did on build c1e4 (run s12), which is
-release 1.0. Those verdicts sign the layouts off. The design as a whole is
-**not closed**, for the reasons below:
+Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
+from start to end without a stop. Its sign-off run s15 gives **SIGNOFF
+PASS** (28 checks passed, 6 not applicable), so the layout of m5 is signed
+off. Every own check passes on m5 but the clock check, which stays open:
 
-- `make signoff` has not yet run through in one go. m4e4 is build m4, `make
-  signoff` on a clean clone of commit d5c7e67, plus a fourth ECO pass run by
-  hand. m4's second ECO pass stopped when the router found the `clk` net open
-  (DRT-0206) and was resumed with `make eco-route` (commit faab0bc); its
-  third pass found nothing to repair (setup +22.8 ps, hold +5.6 ps, no slew
-  pin). Sign-off of m4 (run s13) failed one check, clocks: 12 register clock
-  pins of one leaf net over the 60 ps that sign-off allows at TT (73.2 ps
-  worst), which no stage checked. The fourth pass (`make eco-final
-  ECO_FROM=build/flow/eco3 ECO_WORK=build/flow/eco4`, commit 6eba305) gives
-  such pins a clock buffer of their own. Every stage that made m4e4 is one
-  that `make signoff` runs at 6eba305, which adds that class to every pass,
-  but no run has gone from start to end (`runs/README.rst`, Build m4).
-- The project's own clock check fails (listed in `signoff/pending`; best
-  figures from c1e4): worst `clk` insertion 384.4 ps at SS against 350 ps
-  (mean 350.6 ps), skew 85.3 ps within `clk` and 119.4 ps from `axi_clk`,
-  13 tree pins over 80 ps (worst 96.0 ps), and 240 trunk runs on 59 nets off
-  M6 and M7. Three structures were tried (`runs/README.rst`, Clock structure
-  at closure). m4 reads 350.8 ps mean and 392.1 ps worst.
+- The project's own clock check fails (listed in `signoff/pending`, with the
+  best figures of any build, c1e4's): on m5 the worst `clk` insertion is
+  405.6 ps at SS against 350 ps (mean 350.2 ps), skew 116.0 ps within `clk`
+  and 112.1 ps from `axi_clk`, 18 tree pins over 80 ps (worst 121.9 ps) and
+  212 trunk runs on 56 nets off M6 and M7. Three structures were tried
+  (`runs/README.rst`, Clock structure at closure). The latest sink sits
+  behind the clock buffer that the final ECO puts in front of register clock
+  pins over sign-off's 60 ps limit, which adds a stage.
+- Two of m5's three ECO passes stopped in the incremental detailed route
+  (DRT-0206 with `clk` open by its port, and DRT-1231 at a pin that no edit
+  touched) and routed the whole design again, as the stage provides. Each
+  such retry costs about 40 minutes.
 
-The RTL of c1e4 has one defect, found by a probe after the freeze: an AXI
-read of an angle table while the rotator stalls can return a wrong word (X
-with the project's SRAM model; 12 of 2,979 reads wrong in `make
-sim-table-read`). It is fixed in the RTL since commit efbd0a4, which clocks
-the table-answer registers on the unit clock; the test passes there with
-seeds 1 to 10 (`doc/design_review.rst`, RT-1), and m4e4 is built from it.
-With c1e4, read the tables back only while `BUSY` is 0 (`doc/interface.rst`,
-Where requests meet).
-
-**Release 1.0** is build c1e4. `signoff run signoff/rotary_attention.toml
---release` on it (run r1, from the clone of c1 at commit eaaa23d, 10 threads)
-gives SIGNOFF PASS with the release bars applied: 29 checks passed, 5 not
-applicable (frozen, antenna, rebuilt, levels, faults). The release's open
-items are the own clock check, `make signoff` in one go and the table-read
-defect of its RTL. The `--release` run on m4e4 has not been made yet.
-
-Build m4e4: `make signoff SIGNOFF_ARGS=--record` on a clean clone of commit
-d5c7e67 (build m4, resumed once with `make eco-route` at faab0bc), then
-`make eco-final ECO_FROM=build/flow/eco3 ECO_WORK=build/flow/eco4` at commit
-6eba305. Run s14 is `make signoff-checks WORK_HOME=build/flow/eco4
-SIGNOFF_ARGS=--record` on it (the full `signoff run --record`, 10 threads),
-and the own checks ran on m4e4 with the parasitics of s14.
+**Release 1.0** is build c1e4 (run r1). Its RTL has the table-read defect
+RT-1: an AXI read of an angle table while the rotator stalls can return a
+wrong word (12 of 2,979 reads wrong in `make sim-table-read`), fixed since
+commit efbd0a4, which m5 and m4e4 are built from (`doc/design_review.rst`,
+RT-1). With c1e4, read the tables back only while `BUSY` is 0
+(`doc/interface.rst`, Where requests meet). The `--release` run on build
+m4e4 (run r2) passes (29 passed, 5 not applicable).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s14 (bench, goals) |
+| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s15 (bench, goals) |
 | MAC lanes | 8 to 16 | 8 | RTL |
-| size, logic cells (taps, fill and decaps apart) | about 50,000 planned, corrected to about 111,000 (specification, Size) | 109,235 placed logic cells; 284,796 instances with 5,146 taps, 64,204 fill and 106,188 decaps | m4e4 (`make check-cells`) |
-| synthesized cells | 150,000 (1.5 x 100,000) | 93,633 (86,347 without buffers and ties) | s14 (size) |
-| die area | at most 84,300 um2 | 84,275 um2 (354.54 x 237.70 um), fixed in the flow settings | s14 (goals) |
-| core shape | 3:2 | 350.46 x 233.28 um, 56.7% placed | m4e4 (`make check-floorplan`) |
-| setup WNS, both modes, SS/TT/FF, with the grade | 0 | +20.0 ps (func SS, `u_stream_in.head_kind[1]` to `u_stream_out.spare_data[23]`) | s14 (slack) |
-| hold WNS, both modes, SS/TT/FF | 0 | +7.8 ps (func FF, `out_ready` to `u_stream_out.spare_valid`); +13.3 ps at SS | s14 (slack) |
-| slew | 0.15 ns | 0 pins over; worst 0.143 ns (`out_data[118]`, SS) | s14 (electrical) |
-| register clock-pin slew at TT | 60 ps | 45.9 ps worst, 0 of 15,597 pins over (73.2 ps on m4, run s13) | s14 (clocks) |
-| port-register skew | 46.9 ps | 23.3 ps (`clk`, func SS) | s14 (clocks) |
-| routing, DRC, LVS | no violation | 0 in each (258 deck rules) | s14 (routing, lvs, drc) |
-| RTL against the final netlist | equal | 7 of 7 items | s14 (rtl) |
-| SLVT share | 28% of logic cells | 10.0% of 109,235 | m4e4 (`make check-cells`) |
-| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | m4e4 (`make check-cells`) |
-| hold buffer area | under 10% of cell area | 4.75% | m4e4 (`make check-hold-buffers`) |
-| scan chains | 8, shift through every flop | all 8 pass | m4e4 (`make scan-shift-sim`) |
-| control outputs known after reset (four-state, Icarus) | no X or Z | all known | m4e4 (`make reset-sim`, final netlist) |
+| size, logic cells (taps, fill and decaps apart) | about 50,000 planned, corrected to about 111,000 (specification, Size) | 109,205 placed logic cells; 284,746 instances with 5,146 taps, 64,181 fill and 106,191 decaps | m5 (`make check-cells`) |
+| synthesized cells | 150,000 (1.5 x 100,000) | 93,633 (86,347 without buffers and ties) | s15 (size) |
+| die area | at most 84,300 um2 | 84,275 um2 (354.54 x 237.70 um), fixed in the flow settings | s15 (goals) |
+| core shape | 3:2 | 350.46 x 233.28 um, 56.7% placed | m5 (`make check-floorplan`) |
+| setup WNS, both modes, SS/TT/FF, with the grade | 0 | +24.5 ps (func SS, `u_stream_in.key_held` to `u_stream_out.spare_data[84]`) | s15 (slack) |
+| hold WNS, both modes, SS/TT/FF | 0 | +7.2 ps (func FF, `u_value_array.chain[1][927]` to `chain[0][679]/SI`); +14.7 ps at SS | s15 (slack) |
+| slew | 0.15 ns | 0 pins over; worst 0.147 ns (`out_data[17]`, SS) | s15 (electrical) |
+| register clock-pin slew at TT | 60 ps | 47.3 ps worst, 0 of 15,597 pins over | s15 (clocks) |
+| port-register skew | 46.9 ps | 22.4 ps (`clk`, func SS) | s15 (clocks) |
+| routing, DRC, LVS | no violation | 0 in each (258 deck rules) | s15 (routing, lvs, drc) |
+| RTL against the final netlist | equal | 7 of 7 items | s15 (rtl) |
+| SLVT share | 28% of logic cells | 10.0% of 109,205 | m5 (`make check-cells`) |
+| flops behind a clock gate | at least 95% | 96.7% (15,082 of 15,597) | m5 (`make check-cells`) |
+| hold buffer area | under 10% of cell area | 4.73% | m5 (`make check-hold-buffers`) |
+| scan chains | 8, shift through every flop | all 8 pass | m5 (`make scan-shift-sim`) |
+| control outputs known after reset (four-state, Icarus) | no X or Z | all known | m5 (`make reset-sim`, final netlist) |
 | AXI angle-table reads during a chunk-layer, with output back-pressure | the written word | 0 of 3,078 reads wrong (seed 1; seeds 2 to 10 also pass); on the RTL of c1e4, 12 of 2,979 wrong, all X (defect RT-1) | RTL of commit efbd0a4 (`make sim-table-read`); c1e4's RTL at commit 8795ae9 |
-| clk insertion delay, with the grade | 350 ps | SS 350.0 ps mean, 402.7 ps worst (open); TT 274.8 / 320.9 ps; FF 234.0 / 277.0 ps | m4e4 (`make check-clock`, both modes, s14 parasitics) |
-| axi_clk insertion delay, SS | 420 ps | 398.7 ps mean, 401.3 ps worst | m4e4 (`make check-clock`) |
-| skew within clk and between the clocks, SS | 80 ps | 112.7 ps within clk, 111.3 ps from axi_clk to clk (open) | m4e4 (`make check-clock`) |
-| clock transition at tree pins | 80 ps | 19 / 18 / 17 pins over at SS / TT / FF, worst 119.5 ps at a balance buffer (open) | m4e4 (`make check-clock`) |
-| clock tree on M6 and M7 | only | 214 runs on 57 trunk and subtree nets elsewhere (open) | m4e4 (`make check-clock`) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s14 (mutants) |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 4.58% (2.057 of 44.898 mW) | m4e4 (`make check-idle-power`, TT parasitics of s14) |
-| power at the sign-off workload, TT | | 174.5 mW | s14 (power) |
-| IR drop, static | 2% per rail | 0.67% (VDD), 0.59% (VSS) | s14 (ir) |
-| hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s14 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | m4e4 (`make views views-readback`, s14 parasitics) |
+| clk insertion delay, with the grade | 350 ps | SS 350.2 ps mean, 405.6 ps worst (open); TT 275.1 / 324.0 ps; FF 234.3 / 280.3 ps | m5 (`make check-clock`, both modes, s15 parasitics) |
+| axi_clk insertion delay, SS | 420 ps | 399.1 ps mean, 402.6 ps worst | m5 (`make check-clock`) |
+| skew within clk and between the clocks, SS | 80 ps | 116.0 ps within clk, 112.1 ps from axi_clk to clk (open) | m5 (`make check-clock`) |
+| clock transition at tree pins | 80 ps | 18 / 17 / 17 pins over at SS / TT / FF, worst 121.9 ps at a balance buffer (open) | m5 (`make check-clock`) |
+| clock tree on M6 and M7 | only | 212 runs on 56 trunk and subtree nets elsewhere (open) | m5 (`make check-clock`) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s15 (mutants) |
+| idle standard-cell power over the gap, TT | at most 15% of full load | 4.58% (2.056 of 44.889 mW) | m5 (`make check-idle-power`, TT parasitics of s15) |
+| power at the sign-off workload, TT | | 174.4 mW | s15 (power) |
+| IR drop, static | 2% per rail | 0.67% (VDD), 0.59% (VSS) | s15 (ir) |
+| hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s15 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | m5 (`make views views-readback`, s15 parasitics) |
 
 The own clock check's best figures over all builds stand in `signoff/pending`
-(c1e4, run s12: 384.4 ps worst, skew 85.3 ps, 13 tree pins, 240 runs). m4
-read 392.1 ps worst and 101.8 ps of skew before the fourth pass; where
-m4e4's worst sinks sit against the 13 pins that its clock buffer moved was
-not read.
+(c1e4, run s12: 384.4 ps worst, skew 85.3 ps, 13 tree pins, 240 runs).
 
-The builds before: m4 (run s13) failed clocks on 12 register clock pins at
-TT; c1e4 (s12) passed sign-off and is release 1.0; c1e (s9) missed setup by 1.3 ps with two slew pins
-and four M6.W.3 errors at the clock pins; c1e2 (s10t) and c1e3 (s11t) missed
-setup by 3.0 and 1.4 ps at `in_valid`; n2e (s8) missed setup by 22.8 ps with
-clk insertion 405.4 ps worst; e5 (s7) passed sign-off from four hand-written
-ECO rounds with clk insertion 482 ps worst (`runs/README.rst`).
+The builds before: m4e4 (s14) passed sign-off from build m4 plus a fourth
+ECO pass by hand; m4 (s13) failed clocks on 12 register clock pins at TT;
+c1e4 (s12) passed sign-off and is release 1.0; c1e (s9) missed setup by
+1.3 ps with two slew pins and four M6.W.3 errors at the clock pins; c1e2
+(s10t) and c1e3 (s11t) missed setup by 3.0 and 1.4 ps at `in_valid`; n2e
+(s8) missed setup by 22.8 ps with clk insertion 405.4 ps worst; e5 (s7)
+passed sign-off from four hand-written ECO rounds with clk insertion 482 ps
+worst (`runs/README.rst`).
 
 ## Use
 
