@@ -25,7 +25,7 @@ off. Every own check passes on m5 but the clock check, which stays open:
 
 - The project's own clock check fails (listed in `signoff/pending`, with the
   best figures of any build, c1e4's): on m5 the worst `clk` insertion is
-  405.6 ps at SS against 350 ps (mean 350.2 ps), skew 116.0 ps within `clk`
+  405.6 ps at SS against 350 ps (mean 350.2 ps, also over), skew 116.0 ps within `clk`
   and 112.1 ps from `axi_clk`, 18 tree pins over 80 ps (worst 121.9 ps) and
   212 trunk runs on 56 nets off M6 and M7. Three structures were tried
   (`runs/README.rst`, Clock structure at closure). The latest sink sits
@@ -36,13 +36,15 @@ off. Every own check passes on m5 but the clock check, which stays open:
   touched) and routed the whole design again, as the stage provides. Each
   such retry costs about 40 minutes.
 
-**Release 1.0** is build c1e4 (run r1). Its RTL has the table-read defect
-RT-1: an AXI read of an angle table while the rotator stalls can return a
-wrong word (12 of 2,979 reads wrong in `make sim-table-read`), fixed since
-commit efbd0a4, which m5 and m4e4 are built from (`doc/design_review.rst`,
-RT-1). With c1e4, read the tables back only while `BUSY` is 0
-(`doc/interface.rst`, Where requests meet). The `--release` run on build
-m4e4 (run r2) passes (29 passed, 5 not applicable).
+**Release 1.0** is build m5, from commit e7d4942. `signoff run
+signoff/rotary_attention.toml --release -D work=build/flow/eco3` on it (run
+r3, in the clone of m5, 10 threads, after s15) gives **SIGNOFF PASS** with the
+release bars applied: 29 checks passed, 5 not applicable (frozen, antenna,
+rebuilt, levels, faults), and the record check found s15's figures. The
+release's open item is the project's own clock check above. The `--release`
+runs on the earlier builds c1e4 (r1) and m4e4 (r2) passed too. c1e4's RTL
+has the table-read defect RT-1, fixed since commit efbd0a4, which m5 is built
+from (`doc/design_review.rst`, RT-1).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
@@ -81,7 +83,7 @@ The own clock check's best figures over all builds stand in `signoff/pending`
 
 The builds before: m4e4 (s14) passed sign-off from build m4 plus a fourth
 ECO pass by hand; m4 (s13) failed clocks on 12 register clock pins at TT;
-c1e4 (s12) passed sign-off and is release 1.0; c1e (s9) missed setup by
+c1e4 (s12) passed sign-off and its `--release` run r1, but its RTL has RT-1; c1e (s9) missed setup by
 1.3 ps with two slew pins and four M6.W.3 errors at the clock pins; c1e2
 (s10t) and c1e3 (s11t) missed setup by 3.0 and 1.4 ps at `in_valid`; n2e
 (s8) missed setup by 22.8 ps with clk insertion 405.4 ps worst; e5 (s7)
