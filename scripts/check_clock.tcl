@@ -411,6 +411,68 @@ foreach clock {clk axi_clk} limit [list $clk_insertion_max $axi_insertion_max] {
   }
 }
 
+# Latest path of each clock by stage
+# Each line is one driver: its input arrival, its cell delay, the wire to the next stage by layer and the arrival
+# there, all late with the grade.
+proc layer_lengths {net} {
+  set db_net [sta::sta_to_db_net $net]
+  set wire [$db_net getWire]
+  if {$wire eq "NULL"} {
+    return "estimate"
+  }
+  set lengths {}
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $shape]} {
+      set box [$shape cget -shape]
+      if {[$box isVia]} continue
+      set layer [[$shape cget -layer] getName]
+      set run [expr {double(max([$box getDX], [$box getDY]) - min([$box getDX], [$box getDY])) / $::dbu}]
+      dict set lengths $layer [expr {([dict exists $lengths $layer] ? [dict get $lengths $layer] : 0.0) + $run}]
+    }
+  }
+  return [join [lmap layer [lsort [dict keys $lengths]] {format "%s %.1f" $layer [dict get $lengths $layer]}] " "]
+}
+
+foreach clock {clk axi_clk} {
+  set latest ""
+  dict for {name sink} $sinks {
+    if {[dict get $sink clock] ne $clock} continue
+    if {$latest eq "" || [dict get $sink late] > [dict get $sinks $latest late]} {
+      set latest $name
+    }
+  }
+  if {$latest eq ""} continue
+  set pin [dict get $sinks $latest pin]
+  set stages {}
+  while {1} {
+    set net [get_nets -of_objects $pin]
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    set load_arrival [arrival $pin max]
+    if {![llength $driver]} {
+      lappend stages [format "    %-44s %-22s %6s %6.1f  %-24s %6.1f" "port $clock" "" "" 0.0 \
+        [layer_lengths $net] $load_arrival]
+      break
+    }
+    set cell [get_cells -of_objects $driver]
+    set ref [get_property $cell ref_name]
+    set input [get_pins [get_full_name $cell]/[expr {[string match ICG* $ref] ? "CLK" : "A"}]]
+    set out [arrival $driver max]
+    set in [arrival $input max]
+    lappend stages [format "    %-44s %-22s %6.1f %6.1f  %-24s %6.1f" [get_full_name $cell] $ref $in \
+      [expr {$out - $in}] [layer_lengths $net] $load_arrival]
+    set pin $input
+  }
+  say "latest $clock sink $latest by stage: cell, input arrival, cell delay, wire by layer (um), arrival at the\
+ next stage (ps)"
+  foreach line [lreverse $stages] {
+    say $line
+  }
+}
+
 # Check the SRAM clock buffers
 # Every SRAM clock pin has a buffer of its own beside the macro.
 set macro_pins 0

@@ -163,6 +163,36 @@ set tap_points {}
 foreach box [lindex $tree_regions end] { lappend tap_points [free_point {*}[region_centre $box]] }
 puts "clock_trunk: [llength $tap_points] tap points"
 
+# The port buffers stand in the slots that the floorplan leaves in the clock port keep-out, on the row of each pin
+proc port_slot {port} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set row_y [expr {[$core yMin] + ($y - [$core yMin]) / $height * $height}]
+  return [list [expr {[$core xMin] + [$block getDbUnitsPerMicron] / 2}] $row_y]
+}
+
+# Clear a pocket at each tap point and the slot of each port buffer
+# The clones of a tap and their balance buffers stand at its point, and the port buffers in their slots. With the
+# space cleared, the clones stacked on a point legalize within 4 um of it (trial h5).
+set pocket [expr {4 * $dbu}]
+set pockets {}
+foreach point $tap_points {
+  lassign $point x y
+  lappend pockets [odb::dbBlockage_create $block [expr {int($x) - $pocket}] [expr {int($y) - $pocket}] \
+    [expr {int($x) + $pocket}] [expr {int($y) + $pocket}]]
+}
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+foreach port {clk axi_clk} {
+  lassign [port_slot $port] x y
+  lappend pockets [odb::dbBlockage_create $block [$core xMin] $y [expr {[$core xMin] + 3 * $dbu}] \
+    [expr {$y + $row_height}]]
+}
+detailed_placement
+foreach blockage $pockets { odb::dbBlockage_destroy $blockage }
+
 proc nearest_tap {x y taps} {
   set best 0
   set best_distance ""
@@ -217,10 +247,7 @@ proc group_sinks {sinks taps minimum} {
 # One buffer stands by the port and drives the centre buffer. Every level below is a buffer at the centre of each
 # region, and the last level's nets reach the tap points. The trunk nets get the wide trunk rule and
 # the trunk layers before global routing.
-set port_pin [lindex [[$block findBTerm clk] getBPins] 0]
-set port_box [$port_pin getBBox]
-set port_y [expr {([$port_box yMin] + [$port_box yMax]) / 2}]
-set port_buffer [new_inst BUFx24_ASAP7_75t_SL u_clk_trunk_port [expr {[$core xMin] + $dbu}] $port_y]
+set port_buffer [new_inst BUFx24_ASAP7_75t_SL u_clk_trunk_port {*}[port_slot clk]]
 [$port_buffer findITerm A] connect $clk_net
 set port_net [new_net clk_trunk_port]
 [$port_buffer findITerm Y] connect $port_net
@@ -289,15 +316,21 @@ if {$style eq "spine"} {
           dict set tap_of_point $index $net
         } else {
           lassign [free_point {*}[region_centre $box]] x y
+          set names u_clk_htree_${level}_[llength $next]
           if {$level == $level_count - 1} {
-            set name u_clk_tap_[llength $next]
-          } else {
-            set name u_clk_htree_${level}_[llength $next]
+            # Give each tap point a tap buffer of its own
+            # One tap buffer for the two points of a quadrant drove about 20 clones over 150 um, and the balance
+            # chains at the far end saw up to 119 ps of transition at placement (build m5's tree).
+            set points [expr {[llength [lindex $tree_regions end]] / [llength $regions]}]
+            set names {}
+            for {set point 0} {$point < $points} {incr point} { lappend names u_clk_tap_[expr {[llength $next] + $point}] }
           }
-          set buffer [new_inst BUFx24_ASAP7_75t_SL $name $x $y]
-          [$buffer findITerm A] connect $net
-          lappend next [list $buffer [region_centre $box]]
-          puts [format "clock_trunk: %-20s at %7.2f %7.2f" $name [um $x] [um $y]]
+          foreach name $names {
+            set buffer [new_inst BUFx24_ASAP7_75t_SL $name $x $y]
+            [$buffer findITerm A] connect $net
+            lappend next [list $buffer [region_centre $box]]
+            puts [format "clock_trunk: %-20s at %7.2f %7.2f" $name [um $x] [um $y]]
+          }
         }
         incr index
       }
@@ -420,12 +453,23 @@ dict for {tap members} $groups {
   puts [format "clock_trunk: %-40s tap %2d, %5d sinks" [$buffer getName] $tap [llength $members]]
 }
 
+# Hold the clones and free buffers at their tap points
+# The tree builder moves a clock gate toward its registers. Left free, the clones of one tap spread over 65 by 60 um
+# (trial h4), and their tap net saw up to 102 ps of transition at its far loads. Legalized in their pockets and
+# fixed, they stay at the point and each tree starts there.
+detailed_placement
+set held {}
+foreach inst [$block getInsts] {
+  if {[is_gate $inst] || [string match u_clk_free_t* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    lappend held [$inst getName]
+  }
+}
+puts "clock_trunk: [llength $held] clones and free buffers held at their tap points"
+
 # Buffer axi_clk by its port
 set axi_net [$block findNet axi_clk]
-set axi_pin [lindex [[$block findBTerm axi_clk] getBPins] 0]
-set axi_box [$axi_pin getBBox]
-set axi_buffer [new_inst BUFx24_ASAP7_75t_SL u_axi_clk_trunk_port [expr {[$core xMin] + $dbu}] \
-  [expr {([$axi_box yMin] + [$axi_box yMax]) / 2}]]
+set axi_buffer [new_inst BUFx24_ASAP7_75t_SL u_axi_clk_trunk_port {*}[port_slot axi_clk]]
 set axi_trunk [new_net axi_clk_trunk]
 foreach iterm [net_loads $axi_net] {
   $iterm disconnect
@@ -443,6 +487,7 @@ set_wire_rc -clock -layer M5
 set joins_file [open $::env(RESULTS_DIR)/clock_joins.tcl w]
 puts $joins_file "set ::rotary_sram_clocks [list $::rotary_sram_clocks]"
 puts $joins_file "set ::rotary_tree_nets [list $tree_nets]"
+puts $joins_file "set ::rotary_held [list $held]"
 close $joins_file
 
 # Tree builder arguments

@@ -266,38 +266,73 @@ proc clock_sink_slew_violations {limit} {
   return $found
 }
 
-# Drive the clock pins over the limit from a buffer of their own
-# Each net's pins over the limit move behind a BUFx12f at their centroid, the clock buffer of the tree's upper
-# levels. The net above then drives only buffers and routes with the clock tree on M6 and M7; the new net is a
-# leaf net and routes with the signals. Returns the number of buffers.
-proc buffer_clock_sinks {violations} {
+# Repair the leaf nets whose register clock pins are over the limit
+# The leaf's driver is resized up the buffer ladder, and a driver that is already the largest is split: a twin fed
+# from the same net takes the pins over the limit. Neither adds a level to the tree, whereas a buffer in front of
+# the pins (the final ECO of build m5) made the latest sink one stage later. Returns {resized split}.
+set ::clock_leaf_ladders {{BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {ICGx4 ICGx5}}
+
+proc repair_clock_leaves {violations} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set count 0
+  set resized 0
+  set split 0
   dict for {net_name pins} $violations {
+    set net [$block findNet $net_name]
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+    }
+    if {$driver eq ""} { error "repair_clock_leaves: $net_name has no driver" }
+    set master [[$driver getMaster] getName]
+    set ladder {}
+    if {[regexp {^(\w+)_(ASAP7_75t_\w+)$} $master -> size flavour]} {
+      foreach candidate $::clock_leaf_ladders {
+        if {$size in $candidate} { set ladder $candidate }
+      }
+    }
+    if {![llength $ladder]} {
+      error "repair_clock_leaves: $net_name is driven by $master, which is on no ladder"
+    }
+
+    # Resize the driver
+    set step [lsearch $ladder $size]
+    if {$step < [llength $ladder] - 1} {
+      set larger [lindex $ladder [expr {$step + 1}]]_$flavour
+      $driver swapMaster [[ord::get_db] findMaster $larger]
+      puts [format "repair_clock_leaves: %s %s to %s for %d pins of %s" [$driver getName] $master $larger \
+        [llength $pins] $net_name]
+      incr resized
+      continue
+    }
+
+    # Split the net
+    if {[string match ICG* $size]} { error "repair_clock_leaves: the clock gate [$driver getName] is the largest" }
     set sx 0.0
     set sy 0.0
     foreach name $pins {
       set box [[[sta::sta_to_db_pin [get_pins $name]] getInst] getBBox]
-      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+      set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
     }
-    set location [list [expr {$sx / [llength $pins]}] [expr {$sy / [llength $pins]}]]
-    set name u_clk_sink_[incr count]
-    set buffer [sta::sta_to_db_inst [insert_buffer -buffer_cell BUFx12f_ASAP7_75t_SL -load_pins [get_pins $pins] \
-      -location $location -buffer_name $name -net_name ${name}_net]]
-    set leaf [[$buffer findITerm Y] getNet]
-    set feed [[$buffer findITerm A] getNet]
-    set leaf_pins 0
-    foreach iterm [$feed getITerms] {
-      if {[$iterm getIoType] eq "INPUT" && ![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        incr leaf_pins
-      }
-    }
-    if {!$leaf_pins} { $feed setSigType CLOCK }
+    incr split
+    set index 0
+    while {[$block findInst [set name u_clk_split_[incr index]]] ne "NULL"} {}
+    set twin [odb::dbInst_create $block [$driver getMaster] $name]
+    $twin setLocation [expr {int($sx / [llength $pins])}] [expr {int($sy / [llength $pins])}]
+    $twin setPlacementStatus PLACED
+    set leaf [odb::dbNet_create $block ${name}_net]
     $leaf setSigType SIGNAL
-    puts [format "buffer_clock_sinks: %d pins of %s behind %s at (%.2f, %.2f)" [llength $pins] $net_name \
-      [$buffer getName] {*}$location]
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $leaf
+    foreach pin_name $pins {
+      set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+      $iterm disconnect
+      $iterm connect $leaf
+    }
+    puts [format "repair_clock_leaves: %d pins of %s moved to the twin %s at (%.2f, %.2f)" [llength $pins] \
+      $net_name $name [expr {$sx / [llength $pins] / $dbu}] [expr {$sy / [llength $pins] / $dbu}]]
   }
-  return $count
+  global_connect
+  return [list $resized $split]
 }

@@ -84,11 +84,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [signature $inst]
 }
 
-# Give the clock pins over the sign-off's limit a buffer of their own, then read setup and hold again
-# The pins move later by the buffer's delay less the sharper edge, which can take slack from the paths that they
-# capture or launch.
+# Resize or split the leaf nets of the clock pins over the sign-off's limit, then read setup and hold again
+# The pins see a sharper edge and a changed leaf delay, which can move the slack of the paths that they capture
+# or launch.
 if {$clock_pins} {
-  puts "eco_final: [buffer_clock_sinks $clock_sinks] clock buffers added"
+  lassign [repair_clock_leaves $clock_sinks] resized split
+  puts "eco_final: $resized leaf drivers resized, $split leaf nets split"
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   set repair_setup [expr {$repair_setup || $setup < $margin}]

@@ -52,6 +52,11 @@ proc tree_leaves {root} {
 
 source $::env(RESULTS_DIR)/clock_joins.tcl
 
+# Release the clones and free buffers that were held for the tree builder
+foreach name $::rotary_held {
+  [$block findInst $name] setPlacementStatus PLACED
+}
+
 proc find_net {name} {
   set net [[ord::get_db_block] findNet $name]
   if {$net eq "NULL"} { error "post_cts: no net $name" }
@@ -157,6 +162,23 @@ read_sdc $::env(PROJECT_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Repair the heavy leaf nets
+# Every register clock pin must stay under the sign-off's 60 ps at TT once routed. A leaf whose pins read over
+# CLOCK_LEAF_SLEW at SS on the placement estimate gets a larger driver, or a twin where the driver is the largest,
+# so that the final ECO has nothing to add at the leaves.
+source flow/scripts/eco.tcl
+set leaf_slew [expr {[info exists ::env(CLOCK_LEAF_SLEW)] ? $::env(CLOCK_LEAF_SLEW) : 50}]
+for {set round 1} {$round <= 3} {incr round} {
+  set heavy [clock_sink_slew_violations $leaf_slew]
+  if {![dict size $heavy]} break
+  lassign [repair_clock_leaves $heavy] resized split
+  puts "post_cts: leaf round $round, [llength [concat {*}[dict values $heavy]]] pins over $leaf_slew ps on\
+ [dict size $heavy] nets, $resized drivers resized, $split nets split"
+  estimate_parasitics -placement
+}
+puts "post_cts: [llength [concat {*}[dict values [clock_sink_slew_violations $leaf_slew]]]] register clock pins\
+ over $leaf_slew ps after the leaf repair"
+
 # Trace a register's clock pin up to the gate, free buffer or port that heads its branch
 proc branch_head {pin} {
   set net [[sta::sta_to_db_pin $pin] getNet]
@@ -172,10 +194,12 @@ proc branch_head {pin} {
   }
 }
 
-# Mean slow-corner arrival at the registers of each branch, in ps
+# Mean slow-corner arrival at the registers and SRAMs of each branch, in ps
+# The SRAMs count, so that a clone that clocks only SRAMs is balanced too. Left out, the angle-table clone clocked
+# its macros at 283 ps, 85 ps ahead of the registers that they talk to (build c1e4).
 proc branch_means {} {
   set sums {}
-  dict for {clock pins} [::clock_arrival::latencies [::clock_arrival::macros]] {
+  dict for {clock pins} [::clock_arrival::latencies {}] {
     dict for {pin corners} $pins {
       set head [branch_head $pin]
       dict lappend sums $head [expr {[dict get $corners slow] * 1e12}]
@@ -189,12 +213,14 @@ proc report_branches {means} {
 }
 
 # Delay a set of clock loads by a chain of buffers
+# Each stage is a BUFx4f beside the loads that it delays.
+set ::balance_cell [expr {[info exists ::env(CLOCK_BALANCE_CELL)] ? $::env(CLOCK_BALANCE_CELL) : "BUFx4f_ASAP7_75t_L"}]
 set ::balance_count 0
 set ::balance_buffers {}
 proc delay_loads {pins stages location} {
   for {set stage 0} {$stage < $stages} {incr stage} {
     set name u_clk_balance_[incr ::balance_count]
-    insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $pins] -location $location \
+    insert_buffer -buffer_cell $::balance_cell -load_pins [get_pins $pins] -location $location \
       -buffer_name $name -net_name ${name}_net
     set load [sta::sta_to_db_pin [lindex [get_pins $pins] 0]]
     lappend ::balance_buffers [[net_driver [$load getNet]] getInst]
@@ -210,8 +236,13 @@ proc location_of {inst_name} {
 
 # Balance the branches
 # The tree builder balances each clone's net on its own. Buffers ahead of a clone or free buffer bring its mean
-# arrival up to the latest branch of the core clock, and axi_clk to the core clock at the crossings. Each step is
-# measured again, and a second round takes up what the estimate of a stage's delay missed.
+# arrival into a window below the latest branch of the core clock, and axi_clk into the same window at the
+# crossings. Raising every branch up to the latest (build m5) set the mean insertion next to the worst and cost
+# up to five stages a branch. Each step is measured again, and a second round takes up what the estimate of a
+# stage's delay missed.
+set window [expr {[info exists ::env(CLOCK_BALANCE_WINDOW)] ? $::env(CLOCK_BALANCE_WINDOW) : 25}]
+set stage_delay [expr {[info exists ::env(CLOCK_BALANCE_STAGE)] ? $::env(CLOCK_BALANCE_STAGE) : 20}]
+
 proc latest_branch {means} {
   set latest 0.0
   dict for {head mean} $means {
@@ -220,36 +251,57 @@ proc latest_branch {means} {
   return $latest
 }
 
-proc balance_roots {stage_delay latest} {
+proc stages_to {floor mean stage_delay} {
+  if {$mean >= $floor} { return 0 }
+  return [expr {int(ceil(($floor - $mean) / $stage_delay))}]
+}
+
+# Put the axi_clk chain at the root of its tree, away from the port
+proc axi_loads {} {
+  set net [find_net axi_clk_trunk]
+  set pins {}
+  set sx 0.0
+  set sy 0.0
+  foreach iterm [net_loads $net] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    lassign [iterm_centre $iterm] x y
+    set sx [expr {$sx + $x}]
+    set sy [expr {$sy + $y}]
+  }
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set count [llength $pins]
+  return [list $pins [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]]
+}
+
+proc balance_roots {stage_delay floor} {
   set means [branch_means]
   report_branches $means
   dict for {head mean} $means {
     if {$head eq "axi_clk"} continue
-    set stages [expr {int(($latest - $mean) / $stage_delay + 0.5)}]
+    set stages [stages_to $floor $mean $stage_delay]
     if {$stages == 0} continue
     set pin [expr {[string match u_clk_free_t* $head] ? "$head/A" : "$head/CLK"}]
-    puts "post_cts: delaying $head by $stages stages"
+    puts [format "post_cts: delaying %s (%.1f ps) by %d stages" $head $mean $stages]
     delay_loads [list $pin] $stages [location_of $head]
   }
 
-  # Bring axi_clk to the core clock's arrival at the crossings
-  set stages [expr {int(($latest - [dict get $means axi_clk]) / $stage_delay + 0.5)}]
+  set stages [stages_to $floor [dict get $means axi_clk] $stage_delay]
   if {$stages > 0} {
-    puts "post_cts: delaying axi_clk by $stages stages"
-    delay_loads [list u_axi_clk_trunk_port/A] $stages [location_of u_axi_clk_trunk_port]
+    lassign [axi_loads] pins location
+    puts [format "post_cts: delaying axi_clk (%.1f ps) by %d stages" [dict get $means axi_clk] $stages]
+    delay_loads $pins $stages $location
   }
   estimate_parasitics -placement
 }
 
-# A BUFx2 stage ahead of one gate's clock pin adds about 19 ps at SS, and one ahead of every load of a root gate's net
-# about 28 ps. The estimates lean long, so that a round falls short of its target rather than past it: a branch that
-# is delayed too far raises the target of every other branch.
-# The target stays at the latest branch before balancing, so that a branch raised too far in the first round
-# does not raise every other branch in the second (a round-2 target of 370 against 360 ps in run n2's first try).
-set target [latest_branch [branch_means]]
-puts [format "post_cts: balance target %.1f ps" $target]
-balance_roots 20.0 $target
-balance_roots 20.0 $target
+# The floor stays at the latest branch before balancing less the window, so that a branch raised too far in the
+# first round does not raise every other branch in the second (a round-2 target of 370 against 360 ps in run n2's
+# first try). The estimate of a stage leans long, so that a round falls short rather than past the latest.
+set latest [latest_branch [branch_means]]
+set floor [expr {$latest - $window}]
+puts [format "post_cts: latest branch %.1f ps, balance floor %.1f ps" $latest $floor]
+balance_roots $stage_delay $floor
+balance_roots $stage_delay $floor
 report_branches [branch_means]
 
 # Connect the supplies of the balance buffers before they are kept: global_connect skips dont_touch instances, and

@@ -52,6 +52,38 @@ foreach group [list $ring_box $table_box $conv_box] edges {{west east north} {} 
   puts [format "tapcell: keep-out %.2f %.2f %.2f %.2f" $x1 $y1 $x2 $y2]
 }
 
+# Keep cells away from the clock ports
+# Only the port buffers stand in front of the clock pins, each in a slot of its own at the row of its pin. With the
+# cells packed around the port (about 65 within 8 um on build m5), the ECO's router left clk open between its port
+# and its buffer twice (DRT-0206).
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set core_ly [expr {[$core yMin] / double($dbu)}]
+set port_rows {}
+foreach name {axi_clk clk} {
+  set pin_box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+  lappend port_rows [expr {$core_ly + floor(($pin_y - $core_ly) / $row_height) * $row_height}]
+}
+set port_rows [lsort -real $port_rows]
+set slot_width 3.0
+set port_depth 10.0
+set port_margin 5.0
+set bands {}
+set y [expr {[lindex $port_rows 0] - $port_margin}]
+foreach row_y $port_rows {
+  lappend bands [list $core_lx $y [expr {$core_lx + $slot_width}] $row_y]
+  set y [expr {$row_y + $row_height}]
+}
+lappend bands [list $core_lx $y [expr {$core_lx + $slot_width}] [expr {[lindex $port_rows end] + $row_height + $port_margin}]]
+lappend bands [list [expr {$core_lx + $slot_width}] [expr {[lindex $port_rows 0] - $port_margin}] \
+  [expr {$core_lx + $port_depth}] [expr {[lindex $port_rows end] + $row_height + $port_margin}]]
+foreach band $bands {
+  lassign $band x1 y1 x2 y2
+  odb::dbBlockage_create $block [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] \
+    [expr {round($x2 * $dbu)}] [expr {round($y2 * $dbu)}]
+  puts [format "tapcell: clock port keep-out %.2f %.2f %.2f %.2f" $x1 $y1 $x2 $y2]
+}
+
 # Remove the rows under the keep-outs
 # tapcell cuts rows only around each macro, which leaves short pieces in the channels of a macro row. Every row
 # that crosses a hard placement blockage is replaced by the pieces beside it.

@@ -17,34 +17,35 @@ the east side and the score buffer in the middle.
 
 ## Status
 
-Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
-commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
-from start to end without a stop. Its sign-off run s15 gives **SIGNOFF
-PASS** (28 checks passed, 6 not applicable), so the layout of m5 is signed
-off. Every own check passes on m5 but the clock check, which stays open:
+**The design is not signed off.** The specification's sign-off is one `make
+signoff` that gives SIGNOFF PASS with every own check passing, and on the
+latest build, m5 (release 1.0, commit e7d4942), the sign-off command passes
+but the project's own clock check fails. The open items are:
 
-- The project's own clock check fails (listed in `signoff/pending`, with the
-  best figures of any build, c1e4's): on m5 the worst `clk` insertion is
-  405.6 ps at SS against 350 ps (mean 350.2 ps, also over), skew 116.0 ps within `clk`
-  and 112.1 ps from `axi_clk`, 18 tree pins over 80 ps (worst 121.9 ps) and
-  212 trunk runs on 56 nets off M6 and M7. Three structures were tried
-  (`runs/README.rst`, Clock structure at closure). The latest sink sits
-  behind the clock buffer that the final ECO puts in front of register clock
-  pins over sign-off's 60 ps limit, which adds a stage.
+- Clock tree (`make check-clock`, listed in `signoff/pending`): on m5 the
+  worst `clk` insertion is 405.6 ps at SS against 350 ps (mean 350.2 ps),
+  skew 116.0 ps within `clk` and 112.1 ps from `axi_clk` against 80 ps, 18
+  tree pins over 80 ps of transition (worst 121.9 ps) and 212 trunk runs on
+  56 nets off M6 and M7.
 - Two of m5's three ECO passes stopped in the incremental detailed route
   (DRT-0206 with `clk` open by its port, and DRT-1231 at a pin that no edit
-  touched) and routed the whole design again, as the stage provides. Each
-  such retry costs about 40 minutes.
+  touched) and routed the whole design again, about 40 minutes each.
 
-**Release 1.0** is build m5, from commit e7d4942. `signoff run
-signoff/rotary_attention.toml --release -D work=build/flow/eco3` on it (run
-r3, in the clone of m5, 10 threads, after s15) gives **SIGNOFF PASS** with the
-release bars applied: 29 checks passed, 5 not applicable (frozen, antenna,
-rebuilt, levels, faults), and the record check found s15's figures. The
-release's open item is the project's own clock check above. The `--release`
-runs on the earlier builds c1e4 (r1) and m4e4 (r2) passed too. c1e4's RTL
-has the table-read defect RT-1, fixed since commit efbd0a4, which m5 is built
-from (`doc/design_review.rst`, RT-1).
+Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
+commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
+from start to end without a stop. Its sign-off run s15 gives SIGNOFF PASS
+(28 checks passed, 6 not applicable), and every own check but the clock check
+passes on it.
+
+**Release 1.0** is build m5, from commit e7d4942, and `make signoff` at that
+commit rebuilds it. `signoff run signoff/rotary_attention.toml --release -D
+work=build/flow/eco3` on it (run r3, in the clone of m5, 10 threads, after
+s15) gives SIGNOFF PASS with the release bars applied: 29 checks passed, 5 not
+applicable (frozen, antenna, rebuilt, levels, faults), and the record check
+found s15's figures. Release 1.0 is handed off with the clock check open. The
+`--release` runs on the earlier builds c1e4 (r1) and m4e4 (r2) passed too.
+c1e4's RTL has the table-read defect RT-1, fixed since commit efbd0a4, which
+m5 is built from (`doc/design_review.rst`, RT-1).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
