@@ -321,6 +321,78 @@ about 4% of full load.
        The hold-buffer limit judges the rest.
      - ``make check-hold-buffers``, ``make scan-shift-sim``
 
+Clock structure for release 1.1
+-------------------------------
+
+A fourth round reviewed the revised Clock tree section (a tap buffer for each
+tap point, clones held at their points while the tree builder runs, branches
+balanced into a window, heavy leaves resized or split, the clock port
+keep-out) against the requirements, with the kit's Liberty tables and the
+databases of clock trials h2 and h5 (``runs/README.rst``), and no flow run.
+Cases that showed no fault: the west and east legs of the H-tree differ by at
+most 4.3 ps at the taps, the tap nets stay under 80 ps routed, the
+``axi_clk`` chain moves the crossing skew to at most 58 ps at FF, no clone
+enable gains a hold exposure, the port slots and tap pockets hold their
+cells, and the 50 ps leaf threshold at SS leaves margin to the 60 ps at TT.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - item
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - CK-1
+     - The segment budgets add to 320 ps, but the latest path of trial h5
+       holds four stages that they leave out (trunk repeater, balance stage,
+       kept root buffer, SRAM buffer): 388.7 ps worst at M5's RC, about
+       344 ps with the routed trunk's RC.
+     - serious
+     - CK-2 and CK-4 below. The insertion limit stays open in
+       ``signoff/pending`` with the routed build's figures and its latest
+       path by stage. BUFx16f in place of BUFx24 at the centre and half
+       buffers (about 3 ps a stage) is not built.
+     - ``make check-clock`` on the routed build
+   * - CK-2
+     - The tree builder's clock-net repair put a BUFx6f on the 175 um trunk
+       span (29.9 ps in h5). Its net had a generated name, so it missed the
+       trunk's wide rule and was routed at the minimum width.
+     - major
+     - A named BUFx16f repeater (``u_clk_trunk_mid``) east of the angle
+       tables, and the trunk nets and buffers kept from the tree builder's
+       repair.
+     - trial h6 (no unnamed repeater)
+   * - CK-3
+     - The final ECO fixes every clock cell in place, then resizes a leaf
+       driver. The wider cell cannot be legalized, and the row has no room
+       for it at 38% of the BUFx8 leaf drivers of h2, so the ECO stops at its
+       placement check.
+     - serious
+     - A resized driver is released for the ECO's legalization, like a new
+       cell.
+     - the final ECO of the routed build
+   * - CK-4
+     - A BUFx4f balance stage costs 26 to 32 ps at SS, not 20. Rounded up,
+       one stage took a branch from 327.7 to 359.6 ps, 6 ps past the latest
+       branch, and h5's latest sink is behind a balance stage.
+     - major
+     - Each branch goes to the nearest 30 ps stage of a target 12 ps below
+       the latest branch, so a raised branch ends within 3 ps of the latest.
+       A 35 ps window rounded up (trial h6) met the insertion but left
+       ``axi_clk`` 73 ps from the core registers at its crossings.
+     - trials h6 and h7
+   * - CK-5
+     - The tree builder hangs dummy loads (inverters with open outputs) on its
+       nets. The routing-layer step took such a net for a leaf and routed it
+       with the signals, while the clock check judges it as a trunk net: 40
+       nets in h2, a likely cause of m5's 212 runs off M6 and M7.
+     - major
+     - Dummy loads are no sinks when the nets are classed for routing, nor
+       when the SRAM joins look for leaf nets.
+     - ``make check-clock`` trunk layers on the routed build
+
 Probes of the frozen RTL
 ------------------------
 

@@ -615,14 +615,17 @@ registers and SRAM clock pins of its own region through a small tree.
 ============================  ================================================
 segment                       structure
 ============================  ================================================
-port to centre                a BUFx24 by the port drives about 175 um of M6
-                              to two BUFx24 side by side at the centre of the
-                              logic area below the ring row
+port to centre                a BUFx24 by the port drives about 96 um of M6
+                              to a BUFx16f repeater just east of the angle
+                              tables, which drives about 78 um to two BUFx24
+                              side by side at the centre of the logic area
+                              below the ring row
 centre to taps                each centre buffer drives a BUFx24 at the
-                              centre of its half (88 um), which drives a
-                              BUFx24 at the centre of each quadrant (37 um);
-                              each quadrant buffer drives the clones at two tap
-                              points 44 um to its east and west
+                              centre of its half (88 um), which drives two
+                              BUFx24 tap buffers side by side at the centre of
+                              each quadrant (37 um); each tap buffer drives
+                              the clones at one tap point 44 um to its east
+                              or west
 tap to registers              ICGx4 clones of at most 500 registers each, then
                               a tree of BUFx8 and BUFx12f with clusters of up
                               to 20 registers within 40 um; the clone drives
@@ -637,7 +640,10 @@ nearest free spot beside it. Each register belongs to the nearest tap point. A
 group of fewer than 12 registers joins the nearest tap point where its gate has
 a full group, and a group of more than 500 is split by location among several
 clones at the same tap point. Every clone stands at its tap point, so the tap
-nets stay short. Each SRAM clock pin has its own BUFx16f beside the macro, fed
+nets stay short. Before the clones are placed, the cells in an 8 um square at
+each tap point are moved aside, so that the clones legalize within a few um of
+the point, and the clones and free-branch buffers are held fixed while the tree
+builder runs, because it would otherwise move each gate toward its registers. Each SRAM clock pin has its own BUFx16f beside the macro, fed
 from the net above the nearest leaf buffer of its clone's tree. The SRAMs of a
 tap point where their gate has no registers hang on a clone of their own.
 
@@ -652,9 +658,24 @@ whenever the upper gate is off. The ungated registers take a BUFx12f at each
 tap point. ``axi_clk`` enters on M6 beside ``clk``, with a BUFx24 by its port
 and a tree of its own.
 
-The tree builder balances each clone's tree. Chains of BUFx2 ahead of the
-early clones then raise every branch to the latest one, and ``axi_clk`` to
-``clk`` at the crossing registers.
+The tree builder balances each clone's tree. A leaf net whose register clock
+pins read over 50 ps at SS on the placement estimate then gets a larger driver,
+or a second driver of the same size fed from the same net, so that no leaf adds
+a level. Chains of BUFx4f beside the early clones bring each branch's mean
+arrival, SRAM clock pins included, to the nearest stage of a target 12 ps
+below the latest branch (one stage costs 26 to 32 ps at SS, so a raised
+branch stays within 3 ps of the latest). A chain at the root of the
+``axi_clk`` tree brings it 35 ps below that target on the placement
+estimate, since the core clock's trunk reads about 40 ps faster once routed
+and the chain does not. The final ECO treats a register clock pin
+over the sign-off limit the same way, by resizing or splitting its leaf net.
+A placement keep-out of 10 by 11 um stands in front of the two clock ports, with
+a slot on each pin's row for its port buffer, so that the router finds free
+tracks between each port and its buffer.
+The trunk nets and buffers are kept out of the tree builder's clock-net repair.
+The tree builder's dummy loads (inverters and buffers with open outputs) are
+no sinks, so a net that drives only buffers and dummy loads is routed with the
+trunk.
 From the repair after global routing on, every cell of the clock network is
 fixed in place, so that no later legalization moves it and no later
 incremental route has to route a trunk net again. The final ECO legalizes only
@@ -663,8 +684,9 @@ the cells that it adds or resizes.
 ===========================  =========  ======================================
 segment                      budget     basis at SS with the grade
 ===========================  =========  ======================================
-port to centre buffer out    110 ps     two BUFx24 stages and 175 um of wide
-                                        M6, with the port's driving cell
+port to centre buffer out    110 ps     two BUFx24 stages, the BUFx16f
+                                        repeater and 175 um of wide M6, with
+                                        the port's driving cell
 centre to tap points         80 ps      two BUFx24 stages and 169 um of
                                         H-tree wire
 tap to registers             130 ps     ICGx4, one to three buffer levels,

@@ -11,6 +11,8 @@ puts "clock_layers: [fix_clock_cells] clock cells fixed in place"
 # Mark the clock tree above the leaves
 # The global router keeps nets of type CLOCK on the clock layers. Every clock net from the ports down to the last
 # buffer above the registers is of that type, and the leaf nets, which reach the register pins, route as signals.
+# The tree builder's dummy loads, inverters and buffers with open outputs, are no sinks: counted as sinks, they put
+# 40 nets above the leaves on the signal layers (trial h5).
 set block [ord::get_db_block]
 set queue {}
 foreach port {clk axi_clk} { lappend queue [$block findNet $port] }
@@ -23,6 +25,11 @@ while {[llength $queue]} {
     if {[$iterm getIoType] ne "INPUT"} continue
     set inst [$iterm getInst]
     set master [[$inst getMaster] getName]
+    set open 1
+    foreach output [$inst getITerms] {
+      if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { set open 0 }
+    }
+    if {$open && ([string match BUF* $master] || [string match *INV* $master])} continue
     if {[string match BUF* $master] || [string match ICG* $master]} {
       set out [[$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]] getNet]
       if {$out ne "NULL" && [[$iterm getMTerm] getName] in {A CLK}} { lappend queue $out }

@@ -285,10 +285,22 @@ if {$style eq "spine"} {
   }
 } else {
   lassign [free_point {*}[region_centre $area]] centre_x centre_y
+
+  # Repeat the trunk halfway to the centre
+  # One BUFx24 over the 175 um to the centre read 147 ps of transition on the placement estimate, and the tree
+  # builder's clock-net repair then put an unnamed BUFx6f there, whose net missed the trunk's wide rule (trial h5).
+  lassign [port_slot clk] port_x port_y
+  lassign [free_point [expr {($port_x + $centre_x) / 2}] $port_y] mid_x mid_y
+  set mid [new_inst BUFx16f_ASAP7_75t_SL u_clk_trunk_mid $mid_x $mid_y]
+  [$mid findITerm A] connect $port_net
+  set mid_net [new_net clk_trunk_mid]
+  [$mid findITerm Y] connect $mid_net
+  puts [format "clock_trunk: trunk repeater at %.2f %.2f" [um $mid_x] [um $mid_y]]
+
   set drivers {}
   foreach name {u_clk_trunk_centre u_clk_trunk_centre_east} offset {-1 1} {
     set centre [new_inst BUFx24_ASAP7_75t_SL $name [expr {$centre_x + $offset * $dbu}] $centre_y]
-    [$centre findITerm A] connect $port_net
+    [$centre findITerm A] connect $mid_net
     lappend drivers [list $centre [region_centre $area]]
   }
   puts [format "clock_trunk: centre buffers at %.2f %.2f" [um $centre_x] [um $centre_y]]
@@ -478,6 +490,16 @@ foreach iterm [net_loads $axi_net] {
 [$axi_buffer findITerm A] connect $axi_net
 [$axi_buffer findITerm Y] connect $axi_trunk
 lappend tree_nets axi_clk_trunk
+
+# Keep the trunk out of the tree builder's clock-net repair
+# Connect the supplies first, since global_connect skips dont_touch instances.
+global_connect
+foreach net [$block getNets] {
+  if {[regexp {^(clk|clk_trunk_.*|clk_htree_.*|clk_spine_.*|clk_tap_.*)$} [$net getName]]} { $net setDoNotTouch 1 }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk_(trunk|htree|spine|tap)} [$inst getName]]} { $inst setDoNotTouch 1 }
+}
 
 # Estimate clock wires on the upper layers
 # The platform's clock estimate of 51 ohm/um is for thin layers; the tree runs on M5 and above.

@@ -300,6 +300,8 @@ proc repair_clock_leaves {violations} {
     if {$step < [llength $ladder] - 1} {
       set larger [lindex $ladder [expr {$step + 1}]]_$flavour
       $driver swapMaster [[ord::get_db] findMaster $larger]
+      # Free the driver, fixed with the clock network, so that legalization makes room for its new width
+      $driver setPlacementStatus PLACED
       puts [format "repair_clock_leaves: %s %s to %s for %d pins of %s" [$driver getName] $master $larger \
         [llength $pins] $net_name]
       incr resized

@@ -28,6 +28,16 @@ proc iterm_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Tell the tree builder's dummy loads, inverters and buffers whose outputs are open
+proc dummy_load {inst} {
+  set master [[$inst getMaster] getName]
+  if {![string match BUF* $master] && ![string match *INV* $master]} { return 0 }
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT" && [$iterm getNet] ne "NULL"} { return 0 }
+  }
+  return 1
+}
+
 # Nets of a buffer tree that drive registers
 proc tree_leaves {root} {
   set leaves {}
@@ -37,10 +47,9 @@ proc tree_leaves {root} {
     set leaf 0
     foreach iterm [net_loads $net] {
       set inst [$iterm getInst]
+      if {[dummy_load $inst]} continue
       if {[is_buffer $inst]} {
-        # Skip the tree builder's dummy loads, whose outputs are open
-        set out [[$inst findITerm Y] getNet]
-        if {$out ne "NULL"} { lappend queue $out }
+        lappend queue [[$inst findITerm Y] getNet]
       } else {
         set leaf 1
       }
@@ -55,6 +64,15 @@ source $::env(RESULTS_DIR)/clock_joins.tcl
 # Release the clones and free buffers that were held for the tree builder
 foreach name $::rotary_held {
   [$block findInst $name] setPlacementStatus PLACED
+}
+
+# Open the trunk nets to the balance chains, which stand on the tap nets
+# They were kept from the tree builder's repair, and are kept again below once the chains are in.
+foreach net [$block getNets] {
+  if {[regexp {^(clk|clk_trunk_.*|clk_htree_.*|clk_spine_.*|clk_tap_.*)$} [$net getName]]} { $net setDoNotTouch 0 }
+}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_clk_(trunk|htree|spine|tap)} [$inst getName]]} { $inst setDoNotTouch 0 }
 }
 
 proc find_net {name} {
@@ -236,12 +254,22 @@ proc location_of {inst_name} {
 
 # Balance the branches
 # The tree builder balances each clone's net on its own. Buffers ahead of a clone or free buffer bring its mean
-# arrival into a window below the latest branch of the core clock, and axi_clk into the same window at the
-# crossings. Raising every branch up to the latest (build m5) set the mean insertion next to the worst and cost
-# up to five stages a branch. Each step is measured again, and a second round takes up what the estimate of a
-# stage's delay missed.
-set window [expr {[info exists ::env(CLOCK_BALANCE_WINDOW)] ? $::env(CLOCK_BALANCE_WINDOW) : 25}]
-set stage_delay [expr {[info exists ::env(CLOCK_BALANCE_STAGE)] ? $::env(CLOCK_BALANCE_STAGE) : 20}]
+# arrival, and the axi_clk chain the mean of axi_clk, to the nearest stage of a target a little below the latest
+# branch of the core clock. Raising every branch up to the latest (build m5) set the mean insertion next to the
+# worst. Each step is measured again, and a second round takes up what the estimate of a stage's delay missed.
+# A BUFx4f stage ahead of a clone costs 26 to 32 ps at SS and one of the axi_clk chain about 19 ps. A target 12 ps
+# below the latest keeps a raised branch within 3 ps of the latest, and rounding to the nearest stage keeps the
+# branches within one stage of each other. A floor 35 ps below the latest with stages rounded up left the axi_clk
+# registers 73 ps before the core registers that they talk to (trial h6).
+set offset [expr {[info exists ::env(CLOCK_BALANCE_OFFSET)] ? $::env(CLOCK_BALANCE_OFFSET) : 12}]
+set stage_delay [expr {[info exists ::env(CLOCK_BALANCE_STAGE)] ? $::env(CLOCK_BALANCE_STAGE) : 30}]
+set axi_stage_delay [expr {[info exists ::env(CLOCK_AXI_STAGE)] ? $::env(CLOCK_AXI_STAGE) : 19}]
+
+# Aim axi_clk 35 ps below the core clock's target
+# The core clock's trunk is routed wide on M6 and M7 and reads far faster routed than on the M5 estimate, while the
+# axi_clk chain is nearly all cell delay: run n2 read clk 44 ps and axi_clk 5 ps earlier routed than at the tree
+# stage. Balanced to the same target, axi_clk would end about 40 ps after the core registers at its crossings.
+set axi_offset [expr {[info exists ::env(CLOCK_AXI_OFFSET)] ? $::env(CLOCK_AXI_OFFSET) : 35}]
 
 proc latest_branch {means} {
   set latest 0.0
@@ -251,9 +279,8 @@ proc latest_branch {means} {
   return $latest
 }
 
-proc stages_to {floor mean stage_delay} {
-  if {$mean >= $floor} { return 0 }
-  return [expr {int(ceil(($floor - $mean) / $stage_delay))}]
+proc stages_to {target mean stage_delay} {
+  return [expr {max(0, int(round(($target - $mean) / $stage_delay)))}]
 }
 
 # Put the axi_clk chain at the root of its tree, away from the port
@@ -273,19 +300,19 @@ proc axi_loads {} {
   return [list $pins [list [expr {$sx / $count / $dbu}] [expr {$sy / $count / $dbu}]]]
 }
 
-proc balance_roots {stage_delay floor} {
+proc balance_roots {stage_delay axi_stage_delay target axi_target} {
   set means [branch_means]
   report_branches $means
   dict for {head mean} $means {
     if {$head eq "axi_clk"} continue
-    set stages [stages_to $floor $mean $stage_delay]
+    set stages [stages_to $target $mean $stage_delay]
     if {$stages == 0} continue
     set pin [expr {[string match u_clk_free_t* $head] ? "$head/A" : "$head/CLK"}]
     puts [format "post_cts: delaying %s (%.1f ps) by %d stages" $head $mean $stages]
     delay_loads [list $pin] $stages [location_of $head]
   }
 
-  set stages [stages_to $floor [dict get $means axi_clk] $stage_delay]
+  set stages [stages_to $axi_target [dict get $means axi_clk] $axi_stage_delay]
   if {$stages > 0} {
     lassign [axi_loads] pins location
     puts [format "post_cts: delaying axi_clk (%.1f ps) by %d stages" [dict get $means axi_clk] $stages]
@@ -294,14 +321,14 @@ proc balance_roots {stage_delay floor} {
   estimate_parasitics -placement
 }
 
-# The floor stays at the latest branch before balancing less the window, so that a branch raised too far in the
-# first round does not raise every other branch in the second (a round-2 target of 370 against 360 ps in run n2's
-# first try). The estimate of a stage leans long, so that a round falls short rather than past the latest.
+# The target stays where the latest branch was before balancing, so that a branch raised too far in the first round
+# does not raise every other branch in the second (a round-2 target of 370 against 360 ps in run n2's first try).
 set latest [latest_branch [branch_means]]
-set floor [expr {$latest - $window}]
-puts [format "post_cts: latest branch %.1f ps, balance floor %.1f ps" $latest $floor]
-balance_roots $stage_delay $floor
-balance_roots $stage_delay $floor
+set target [expr {$latest - $offset}]
+set axi_target [expr {$target - $axi_offset}]
+puts [format "post_cts: latest branch %.1f ps, balance target %.1f ps, axi_clk %.1f ps" $latest $target $axi_target]
+balance_roots $stage_delay $axi_stage_delay $target $axi_target
+balance_roots $stage_delay $axi_stage_delay $target $axi_target
 report_branches [branch_means]
 
 # Connect the supplies of the balance buffers before they are kept: global_connect skips dont_touch instances, and
