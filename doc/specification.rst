@@ -262,22 +262,22 @@ value swap-outs may already start.
 Memories
 --------
 
-=================  ======  ==================  =====================================
-macros             owner   organization        word address
-=================  ======  ==================  =====================================
-8 x 256x128 (K)    kv_ring 128 slots x 4 heads bank ``slot[2:0]``, address
-                           x 4 words           ``{slot[6:3], head, word}``
-8 x 256x128 (V)    kv_ring as the key ring     as the key ring; convolution inputs
-                                               parked by linear index ``j``: bank
-                                               ``j[2:0]``, address ``j[7:3]``
-4 x 256x128 (A)    rotator angle tables        ``{index[5:0], group[1:0]}``
-1 x 256x128 (CH)   value   16 frame slots x    ``16 * frame_slot + channel_group``
-                   array   16 words
-1 x 256x128 (CW)   value   weight set          weight set word index
+=================  ========  ==================  =====================================
+macros             owner     organization        word address
+=================  ========  ==================  =====================================
+8 x 256x128 (K)    kv_ring   128 slots x 4       bank ``slot[2:0]``, address
+                             heads x 4 words     ``{slot[6:3], head, word}``
+8 x 256x128 (V)    kv_ring   as the key ring     as the key ring; convolution inputs
+                                                 parked by linear index ``j``: bank
+                                                 ``j[2:0]``, address ``j[7:3]``
+4 x 256x128 (A)    rotator   angle tables        ``{index[5:0], group[1:0]}``
+1 x 256x128 (CH)   value     16 frame slots x    ``16 * frame_slot + channel_group``
+                   array     16 words
+1 x 256x128 (CW)   value     weight set          weight set word index
                    array
-1 x 256x32 (SB)    score   2 regions x 128     ``{region, order_index[6:0]}``
-                   array   slots x 2 heads
-=================  ======  ==================  =====================================
+1 x 256x32 (SB)    score     2 regions x 128     ``{region, order_index[6:0]}``
+                   array     slots x 2 heads
+=================  ========  ==================  =====================================
 
 Angle tables
 ~~~~~~~~~~~~
@@ -399,8 +399,8 @@ value ring swap-in              the previous chunk-layer's convolution has read 
 history swap-in                 the previous history swap-out has read its last word from
                                 the history macro
 weight set                      the previous convolution has ended
-query words 0 to 7 (8 to 15)   frame ``f-1``'s score pass of head pair 0 (1) has ended
-of frame ``f``
+query of frame ``f``            words 0 to 7 (8 to 15) wait until frame ``f-1``'s score pass
+                                of head pair 0 (1) has ended
 key of frame ``f``              frame ``f-1``'s last score pass has read its oldest slot
 value of frame ``f``            frame ``f-1``'s last value pass has read its oldest slot,
                                 and the frame's 16 key words are in the key ring
