@@ -286,11 +286,13 @@ if {$style eq "spine"} {
 } else {
   lassign [free_point {*}[region_centre $area]] centre_x centre_y
 
-  # Repeat the trunk halfway to the centre
+  # Repeat the trunk on its way to the centre
   # One BUFx24 over the 175 um to the centre read 147 ps of transition on the placement estimate, and the tree
   # builder's clock-net repair then put an unnamed BUFx6f there, whose net missed the trunk's wide rule (trial h5).
+  # The repeater stands 60% of the way, since halfway it landed beside the west half's buffer, which the angle
+  # tables push to the same spot, and four wide trunk nets met in one gcell (build m6).
   lassign [port_slot clk] port_x port_y
-  lassign [free_point [expr {($port_x + $centre_x) / 2}] $port_y] mid_x mid_y
+  lassign [free_point [expr {$port_x + 0.6 * ($centre_x - $port_x)}] $port_y] mid_x mid_y
   set mid [new_inst BUFx16f_ASAP7_75t_SL u_clk_trunk_mid $mid_x $mid_y]
   [$mid findITerm A] connect $port_net
   set mid_net [new_net clk_trunk_mid]
@@ -328,16 +330,24 @@ if {$style eq "spine"} {
           dict set tap_of_point $index $net
         } else {
           lassign [free_point {*}[region_centre $box]] x y
-          set names u_clk_htree_${level}_[llength $next]
+          set places [list [list u_clk_htree_${level}_[llength $next] $x $y]]
           if {$level == $level_count - 1} {
-            # Give each tap point a tap buffer of its own
+            # Give each tap point a tap buffer of its own, 4 um from the region's centre toward its point
             # One tap buffer for the two points of a quadrant drove about 20 clones over 150 um, and the balance
-            # chains at the far end saw up to 119 ps of transition at placement (build m5's tree).
-            set points [expr {[llength [lindex $tree_regions end]] / [llength $regions]}]
-            set names {}
-            for {set point 0} {$point < $points} {incr point} { lappend names u_clk_tap_[expr {[llength $next] + $point}] }
+            # chains at the far end saw up to 119 ps of transition at placement (build m5's tree). Side by side,
+            # the two tap buffers and their trunk rule crowded one gcell, and global routing dropped the rule on
+            # both (build m6).
+            set places {}
+            foreach child [split_region $box [lindex $levels end]] {
+              lassign [region_centre $child] cx cy
+              set span [expr {max(1.0, hypot($cx - $x, $cy - $y))}]
+              set shift [expr {4.0 * $dbu / $span}]
+              lappend places [concat u_clk_tap_[expr {[llength $next] + [llength $places]}] \
+                [free_point [expr {$x + ($cx - $x) * $shift}] [expr {$y + ($cy - $y) * $shift}]]]
+            }
           }
-          foreach name $names {
+          foreach place $places {
+            lassign $place name x y
             set buffer [new_inst BUFx24_ASAP7_75t_SL $name $x $y]
             [$buffer findITerm A] connect $net
             lappend next [list $buffer [region_centre $box]]
@@ -514,8 +524,10 @@ close $joins_file
 
 # Tree builder arguments
 # Only the nets below the clones and the axi_clk trunk get a tree. Clusters of up to 20 registers within 40 um keep
-# the subtrees shallow.
+# the subtrees shallow. The tree builder's own wide rule on each tree's root net is left off: with the clones held
+# at their tap points, several such nets leave one gcell, and global routing of build m6 took 55 minutes to drop
+# the rule on four of them (and on three trunk nets) before it had no overflow.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -sink_clustering_size 20 -sink_clustering_max_diameter 40 \
-  -repair_clock_nets -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
+  -repair_clock_nets -apply_ndr none -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} -root_buf BUFx12f_ASAP7_75t_SL \
   -clk_nets $tree_nets]
 puts "clock_trunk: [llength $tree_nets] tree nets"

@@ -266,11 +266,33 @@ proc clock_sink_slew_violations {limit} {
   return $found
 }
 
+# Clock buffer inputs over a limit below the trunk, by net
+# The trunk's own buffers are left out: they are BUFx24 already.
+proc clock_buffer_slew_violations {limit} {
+  set found [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![string match BUF* $master] || [regexp {^u_clk_(trunk|htree|spine|tap)} [$inst getName]]} continue
+    set iterm [$inst findITerm A]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    set pin [get_pins -quiet [$inst getName]/A]
+    if {$pin eq "" || ![sta::is_clock $pin] || [get_property $pin slew_max] <= $limit} continue
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other getIoType] eq "OUTPUT"} { set driver [$other getInst] }
+    }
+    if {$driver eq "" || [regexp {^u_clk_(trunk|htree|spine|tap)} [$driver getName]]} continue
+    dict lappend found [$net getName] [get_full_name $pin]
+  }
+  return $found
+}
+
 # Repair the leaf nets whose register clock pins are over the limit
 # The leaf's driver is resized up the buffer ladder, and a driver that is already the largest is split: a twin fed
 # from the same net takes the pins over the limit. Neither adds a level to the tree, whereas a buffer in front of
 # the pins (the final ECO of build m5) made the latest sink one stage later. Returns {resized split}.
-set ::clock_leaf_ladders {{BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {ICGx4 ICGx5}}
+set ::clock_leaf_ladders {{BUFx8 BUFx10 BUFx12f BUFx16f BUFx24} {ICGx4 ICGx5 ICGx6p67DC ICGx8DC}}
 
 proc repair_clock_leaves {violations} {
   set block [ord::get_db_block]
@@ -309,7 +331,10 @@ proc repair_clock_leaves {violations} {
     }
 
     # Split the net
-    if {[string match ICG* $size]} { error "repair_clock_leaves: the clock gate [$driver getName] is the largest" }
+    if {[string match ICG* $size]} {
+      puts "repair_clock_leaves: the clock gate [$driver getName] is the largest, [llength $pins] pins of $net_name left"
+      continue
+    }
     set sx 0.0
     set sy 0.0
     foreach name $pins {

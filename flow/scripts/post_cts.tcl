@@ -93,6 +93,9 @@ proc find_inst {name} {
 # group, drives the tree's first level itself where that level has at most four buffers. Where the builder hung
 # the whole tree on its root buffer, the buffer stays: without it the rotator clone u_icg_t2 drove sixteen BUFx12f
 # over 40 um, and their inputs saw 150 to 172 ps of transition in sign-off run s8 (209 ps at placement, trial A6).
+# It stays too where a load lies over 40 um from the clone: with the clones held at their tap points, the clone
+# u_value_array.u_chain_gate.u_icg_t3 drove four BUFx12f at 81.6 ps, and an ICGx8DC in its place still missed
+# 72 ps (build m6 at the tree stage, M6 RC).
 set removed 0
 set kept 0
 foreach name $::rotary_tree_nets {
@@ -102,7 +105,10 @@ foreach name $::rotary_tree_nets {
   set buffer [[lindex $loads 0] getInst]
   if {![string match clkbuf_0_* [$buffer getName]]} continue
   set out [[$buffer findITerm Y] getNet]
-  if {[llength [net_loads $out]] > 4} {
+  set reach 0
+  set origin [iterm_centre [net_driver $net]]
+  foreach iterm [net_loads $out] { set reach [expr {max($reach, [distance $origin [iterm_centre $iterm]])}] }
+  if {[llength [net_loads $out]] > 4 || $reach > 40 * [$block getDbUnitsPerMicron]} {
     incr kept
     continue
   }
@@ -114,7 +120,7 @@ foreach name $::rotary_tree_nets {
   odb::dbNet_destroy $out
   incr removed
 }
-puts "post_cts: removed $removed root buffers of fanout 1, kept $kept that drive more than four loads"
+puts "post_cts: removed $removed root buffers of fanout 1, kept $kept that drive more than four loads or reach far"
 
 # Join the SRAM clock pins to the register tree
 # Each pin gets a buffer of its own beside the macro's edge, driven from the net that feeds the nearest leaf buffer of
@@ -196,6 +202,23 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 puts "post_cts: [llength [concat {*}[dict values [clock_sink_slew_violations $leaf_slew]]]] register clock pins\
  over $leaf_slew ps after the leaf repair"
+
+# Repair the heavy nets inside the trees
+# A clone that drives the first level of its tree itself, once the root buffer is gone, gave four BUFx12f inputs
+# 81.6 ps at SS with M6's wire RC, the layer that these nets are routed on (build m6 at the tree stage). Their
+# drivers are sized up against a limit of 72 ps on that estimate.
+set_wire_rc -clock -layer M6
+estimate_parasitics -placement
+for {set round 1} {$round <= 4} {incr round} {
+  set heavy [clock_buffer_slew_violations 72]
+  if {![dict size $heavy]} break
+  lassign [repair_clock_leaves $heavy] resized split
+  puts "post_cts: tree round $round, [llength [concat {*}[dict values $heavy]]] buffer inputs over 72 ps on\
+ [dict size $heavy] nets, $resized drivers resized, $split nets split"
+  estimate_parasitics -placement
+}
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
 
 # Trace a register's clock pin up to the gate, free buffer or port that heads its branch
 proc branch_head {pin} {
