@@ -615,23 +615,27 @@ registers and SRAM clock pins of its own region through a small tree.
 ============================  ================================================
 segment                       structure
 ============================  ================================================
-port to centre                a BUFx24 by the port drives about 96 um of M6
-                              to a BUFx16f repeater just east of the angle
-                              tables, which drives about 78 um to two BUFx24
+port to centre                a BUFx24 by the port drives about 105 um of
+                              M6 to a BUFx16f repeater 60% of the way, clear
+                              of the west half's buffer, which drives about
+                              70 um to two BUFx24
                               side by side at the centre of the logic area
                               below the ring row
 centre to taps                each centre buffer drives a BUFx24 at the
                               centre of its half (88 um), which drives two
-                              BUFx24 tap buffers side by side at the centre of
-                              each quadrant (37 um); each tap buffer drives
-                              the clones at one tap point 44 um to its east
-                              or west
+                              BUFx24 tap buffers 4 um to either side of the
+                              centre of each quadrant (37 um); each tap buffer
+                              drives the clones at one tap point 44 um to its
+                              east or west
 tap to registers              ICGx4 clones of at most 500 registers each, then
                               a tree of BUFx8 and BUFx12f with clusters of up
                               to 20 registers within 40 um; the clone drives
                               the tree's first level itself where that level
-                              has at most four buffers, and through the tree
-                              builder's root buffer where it has more
+                              has at most four buffers within 40 um of the
+                              clone, and through the tree builder's root
+                              buffer otherwise; a buffer inside a tree whose
+                              input reads over 72 ps at SS with M6's wire RC
+                              gets a larger driver
 ============================  ================================================
 
 The tap points are the centres of the eighths of the logic area (four columns
@@ -672,7 +676,9 @@ over the sign-off limit the same way, by resizing or splitting its leaf net.
 A placement keep-out of 10 by 11 um stands in front of the two clock ports, with
 a slot on each pin's row for its port buffer, so that the router finds free
 tracks between each port and its buffer.
-The trunk nets and buffers are kept out of the tree builder's clock-net repair.
+The trunk nets and buffers are kept out of the tree builder's clock-net repair,
+and the tree builder puts no wide rule of its own on the trees' root nets,
+because several of them leave each tap point.
 The tree builder's dummy loads (inverters and buffers with open outputs) are
 no sinks, so a net that drives only buffers and dummy loads is routed with the
 trunk.
