@@ -292,6 +292,18 @@ views-readback: $(VIEW_FILES)
 	  | tee $(VIEW_READBACK)/compare_views.log
 	tail -n 1 $(VIEW_READBACK)/compare_views.log | grep -q "^compare_views: PASS"
 
+# Draw the layout picture
+# The cells, the macros and the clock nets above the leaves are drawn, with the M8 and M9 straps as outlines.
+PICTURE_ODB ?= $(FINAL_ODB)
+PICTURE     ?= build/routed.png
+
+.PHONY: layout-picture
+
+layout-picture:
+	mkdir -p $(dir $(PICTURE))
+	ODB=$(PICTURE_ODB) BOXES=$(WORK_HOME)/picture_boxes.txt openroad -no_init -exit scripts/layout_boxes.tcl
+	klayout -zz -r scripts/layout_picture.py -rd boxes=$(WORK_HOME)/picture_boxes.txt -rd out=$(PICTURE)
+
 clean-flow:
 	rm -rf $(WORK_HOME)
 

@@ -31,6 +31,21 @@ but the project's own clock check fails. The open items are:
   (DRT-0206 with `clk` open by its port, and DRT-1231 at a pin that no edit
   touched) and routed the whole design again, about 40 minutes each.
 
+The clock tree has been reworked for release 1.1 since release 1.0 (commits
+f692c27, a21050a and 500f1dc; `runs/README.rst`, Clock tree rework for release
+1.1, and `doc/design_review.rst`, Clock structure for release 1.1): every SRAM
+clock pin counts in the branch balance, branches are balanced to a target
+below the latest branch instead of up to it, each tap point has its own tap
+buffer, the clones are held at their tap points while the tree builder runs,
+the trunk has a named repeater, heavy leaves are resized or split instead of
+buffered, and a keep-out stands in front of the clock ports. At the clock
+tree stage on m5's placement (trial h9, func, SS, placement estimate with M6's
+wire RC) skew is 42.3 ps and no tree pin is over 80 ps, against 76.4 ps and 25
+pins for m5's tree (trial h1). No routed build of the reworked tree has been
+signed off yet: build m6 (`make signoff` on a clean clone of commit a21050a)
+was routing when this status was written, and its routed figures are in
+`runs/README.rst`, Build m6.
+
 Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
 from start to end without a stop. Its sign-off run s15 gives SIGNOFF PASS
@@ -111,6 +126,7 @@ platform, Yosys, OpenROAD, Verilator, Icarus Verilog, Python 3 and KLayout.
 | `make check-clock`, `make check-hold-buffers` | insertion delay by segment, skew, clock transition and trunk layers in both modes at SS, TT and FF, and the hold-buffer area |
 | `make views`, `make views-readback` | hand-off views into `build/views`, and their read-back against the sign-off run (see `doc/integration.rst`) |
 | `make check-idle-power`, `make reset-sim` | idle against full-load power from a gate-level simulation of the workload run, and the four-state reset simulation |
+| `make layout-picture [PICTURE_ODB=FILE PICTURE=PNG]` | draws the cells, macros and clock nets above the leaves of a database, with the upper power straps as outlines |
 | `make size-by-unit` | cell count and area of each unit from a synthesis that keeps the unit boundaries |
 | `python3 model/generate.py` | regenerates the test cases from the reference model |
 | `python3 scripts/scan_shift_sim.py NETLIST CHAINS` | scan shift simulation through all eight chains |
