@@ -354,7 +354,8 @@ cells, and the 50 ps leaf threshold at SS leaves margin to the 60 ps at TT.
        ``signoff/pending`` with the routed build's figures and its latest
        path by stage. BUFx16f in place of BUFx24 at the centre and half
        buffers (about 3 ps a stage) is not built.
-     - ``make check-clock`` on the routed build
+     - build m6 before its ECO passes: 351.2 ps worst, 1.2 ps over, on a tap
+       net that global routing took off the trunk layers
    * - CK-2
      - The tree builder's clock-net repair put a BUFx6f on the 175 um trunk
        span (29.9 ps in h5). Its net had a generated name, so it missed the
@@ -372,7 +373,8 @@ cells, and the 50 ps leaf threshold at SS leaves margin to the 60 ps at TT.
      - serious
      - A resized driver is released for the ECO's legalization, like a new
        cell.
-     - the final ECO of the routed build
+     - not yet run on a routed build: m6's first ECO pass found no register
+       clock pin over 60 ps, so it resized nothing
    * - CK-4
      - A BUFx4f balance stage costs 26 to 32 ps at SS, not 20. Rounded up,
        one stage took a branch from 327.7 to 359.6 ps, 6 ps past the latest
@@ -391,7 +393,8 @@ cells, and the 50 ps leaf threshold at SS leaves margin to the 60 ps at TT.
      - major
      - Dummy loads are no sinks when the nets are classed for routing, nor
        when the SRAM joins look for leaf nets.
-     - ``make check-clock`` trunk layers on the routed build
+     - build m6: still 205 runs on 63 nets off M6 and M7, from other causes
+       (``runs/README.rst``, Build m6)
 
 Probes of the frozen RTL
 ------------------------

@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
   incr count
 }
 
-# Write the wires of the clock nets above the leaves
+# Write the wires of the clock nets above the leaves, the trunk apart
 # clock_layers.tcl marks these nets CLOCK and the leaf nets SIGNAL. An unrouted database has no wires.
 set wires 0
 set path [odb::dbWirePath]
@@ -38,12 +38,14 @@ set shape [odb::dbWirePathShape]
 set paths [odb::dbWirePathItr]
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK" || [$net getWire] eq "NULL"} continue
+  set trunk [regexp {^(clk|axi_clk|clk_trunk_.*|clk_htree_.*|clk_spine_.*|clk_tap_[0-9]+)$} [$net getName]]
+  set kind [expr {$trunk ? "trunk" : "clock"}]
   $paths begin [$net getWire]
   while {[$paths getNextPath $path]} {
     while {[$paths getNextShape $shape]} {
       set box [$shape cget -shape]
       if {[$box isVia]} continue
-      puts $out "clock [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+      puts $out "$kind [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
       incr wires
     }
   }

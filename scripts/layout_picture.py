@@ -20,8 +20,9 @@ STYLES = [
     ("tap", 0xb0b0b0, 0, 0),
     ("macro", 0xe0a060, 0, 1),
     ("power", 0x808080, 1, 1),
+    ("clock", 0xf0a0a0, 0, 0),
     ("clock_cell", 0x000000, 0, 0),
-    ("clock", 0xd02020, 0, 2),
+    ("trunk", 0xc00000, 0, 3),
 ]
 
 # Draw each kind on a layer of its own

@@ -10,10 +10,14 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the GDS of build m5 (drawn by `scripts/gds_picture.py`) (M2 blue, M3 green, M4 orange, M5 purple,
-M6 red, M7 cyan, M8 and M9 outlined): the key and value rings along the north
+The picture is the routed database of build m6 before its ECO passes (drawn
+by `make layout-picture`): the placed cells in light blue, the macros in
+orange, the clock trunk from the `clk` port through the H-tree to the tap
+points in dark red, the other clock nets above the leaves in pink, and the M8
+and M9 power straps as outlines. The key and value rings stand along the north
 edge, the angle tables on the west side, the convolution history and weights on
-the east side and the score buffer in the middle.
+the east side and the score buffer in the middle. Build m6 is not the release
+build (release 1.0 is m5, below).
 
 ## Status
 
@@ -42,9 +46,15 @@ buffered, and a keep-out stands in front of the clock ports. At the clock
 tree stage on m5's placement (trial h9, func, SS, placement estimate with M6's
 wire RC) skew is 42.3 ps and no tree pin is over 80 ps, against 76.4 ps and 25
 pins for m5's tree (trial h1). No routed build of the reworked tree has been
-signed off yet: build m6 (`make signoff` on a clean clone of commit a21050a)
-was routing when this status was written, and its routed figures are in
-`runs/README.rst`, Build m6.
+signed off yet. Build m6 (`make signoff` on a clean clone of commit a21050a)
+routed with no router violation, and on its routed database before the ECO
+passes, with the flow's own extraction, the clock check reads skew 51.2 ps
+within `clk` and 23.3 ps from `axi_clk` (limit 80 ps, met), `clk` insertion
+314.4 ps mean and 351.2 ps worst at SS, 15 tree pins over 80 ps (all on one tap
+net, worst 120.2 ps) and 205 trunk runs on 63 nets off M6 and M7. Its ECO
+passes and sign-off run had not ended when this status was written
+(`runs/README.rst`, Build m6). The later commit 500f1dc acts on what m6's
+global route and clock stage showed and has no routed build yet.
 
 Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
