@@ -71,9 +71,59 @@ foreach inst [$block getInsts] {
 }
 set area [list [$core xMin] [$core yMin] [$core xMax] [expr {$logic_top - $halo}]]
 
-# Move a point off the macros to the nearest free spot
+# Find the upper power straps
+# The trunk runs on M6 and M7, so a trunk cell whose row lies under an M6 strap pair, or whose column under an M7
+# pair, has no track to leave by. Taps 2 and 3 of build m6 stood on the M6 pair at y = 121.3 um. Global routing saw
+# an overflow of about 190 on each gcell of that row, dropped the trunk rule of clk_tap_2 after 29 iterations and
+# took nearby clock nets off M6 and M7.
+set ::strap_spans {M6 {} M7 {}}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set layer [[$box getTechLayer] getName]
+      if {$layer eq "M6" && [$box getDX] > 50 * $dbu} {
+        dict lappend ::strap_spans M6 [list [$box yMin] [$box yMax]]
+      } elseif {$layer eq "M7" && [$box getDY] > 50 * $dbu} {
+        dict lappend ::strap_spans M7 [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+foreach layer {M6 M7} {
+  if {![llength [dict get $::strap_spans $layer]]} { error "clock_trunk: no $layer power straps found" }
+  dict set ::strap_spans $layer [lsort -unique [dict get $::strap_spans $layer]]
+}
+
+# Move a coordinate out of the straps' spans
+# The window covers the cell from its origin (low to high) and a margin of 1 um on each side.
+proc clear_of_straps {value spans low high} {
+  set margin [[ord::get_db_block] getDbUnitsPerMicron]
+  set best $value
+  set best_move -1
+  foreach candidate [concat [list $value] [concat {*}[lmap span $spans {
+      list [expr {[lindex $span 0] - $margin - $high}] [expr {[lindex $span 1] + $margin - $low}]}]]] {
+    set clear 1
+    foreach span $spans {
+      if {$candidate + $high + $margin > [lindex $span 0] && $candidate + $low - $margin < [lindex $span 1]} {
+        set clear 0
+        break
+      }
+    }
+    set move [expr {abs($candidate - $value)}]
+    if {$clear && ($best_move < 0 || $move < $best_move)} {
+      set best $candidate
+      set best_move $move
+    }
+  }
+  return $best
+}
+
+# Move a point off the macros to the nearest free spot, and off the upper straps
 proc free_point {x y} {
-  set halo [expr {3 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set halo [expr {3 * $dbu}]
   foreach box $::macro_boxes {
     lassign $box x1 y1 x2 y2
     if {$x < $x1 - $halo || $x > $x2 + $halo || $y < $y1 - $halo || $y > $y2 + $halo} continue
@@ -83,6 +133,8 @@ proc free_point {x y} {
       [list [expr {$y2 + $halo - $y}] $x [expr {$y2 + $halo}]]]
     lassign [lindex [lsort -real -index 0 $options] 0] - x y
   }
+  set x [clear_of_straps $x [dict get $::strap_spans M7] 0 [expr {4 * $dbu}]]
+  set y [clear_of_straps $y [dict get $::strap_spans M6] 0 [expr {$dbu / 4}]]
   return [list $x $y]
 }
 
