@@ -640,7 +640,9 @@ tap to registers              ICGx4 clones of at most 500 registers each, then
 
 The tap points are the centres of the eighths of the logic area (four columns
 and two rows). A buffer or tap point that would fall on a macro moves to the
-nearest free spot beside it. Each register belongs to the nearest tap point. A
+nearest free spot beside it. Every trunk buffer, tap point and clone then
+moves at least 1 um clear of the M6 power straps in y and of the M7 straps in
+x, so that the trunk legs between them find free tracks on both layers. Each register belongs to the nearest tap point. A
 group of fewer than 12 registers joins the nearest tap point where its gate has
 a full group, and a group of more than 500 is split by location among several
 clones at the same tap point. Every clone stands at its tap point, so the tap

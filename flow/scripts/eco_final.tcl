@@ -190,6 +190,7 @@ if {![dict size $touched]} {
 set removed [remove_wires [dict keys $touched]]
 puts "eco_final: [dict size $touched] nets touched, wires removed from $removed"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_final.rpt
+source flow/scripts/clock_guides.tcl
 
 # Keep the globally routed state for a second routing process
 # The router can stop with DRT-1231 on a pin that no edit touched (round 4 of the ECO, twice on one flop's scan

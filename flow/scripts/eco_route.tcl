@@ -32,6 +32,7 @@ foreach net [$block getNets] {
 }
 puts "eco_route: wires removed from [remove_wires $nets] of [llength $nets] nets"
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_route.rpt
+source flow/scripts/clock_guides.tcl
 
 set reasons [route_detail eco_route]
 if {[llength $reasons]} { error "eco_route: the whole-design route stopped too: [join $reasons {, }]" }

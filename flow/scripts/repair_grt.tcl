@@ -34,3 +34,6 @@ reroute_changes
 repair_slew 0
 reroute_changes
 report_repair repair_grt "after repair"
+
+# Lift the clock guides that the repairs and overflow passes left below M6
+source flow/scripts/clock_guides.tcl
