@@ -14,7 +14,15 @@ proc clock_guide_runs {} {
     set leaf 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
-      set master [[[$iterm getInst] getMaster] getName]
+      set inst [$iterm getInst]
+
+      # Skip the tree builder's dummy loads, cells with open outputs, as the clock check does
+      set open 1
+      foreach output [$inst getITerms] {
+        if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { set open 0 }
+      }
+      if {$open} continue
+      set master [[$inst getMaster] getName]
       if {![string match BUF* $master] && ![string match ICG* $master]} { set leaf 1 }
     }
     if {$leaf} continue
