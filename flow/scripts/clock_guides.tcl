@@ -4,8 +4,8 @@
 # Global routing keeps these nets on M6 and M7 in its first pass, but its later passes against overflow move parts
 # of some of them to M4 and M5 (trial s1: 28 of 266 nets, 569 um of guides, none after the first pass alone), and
 # the detailed router follows the guides. Every run of such a net on M2 to M5 longer than one gcell is moved to M6
-# if it runs across and to M7 if it runs up, with a via stack at each end, where it meets the rest of the net on
-# its old layer. Pin stacks, one gcell each, stay as they are.
+# if it runs across and to M7 if it runs up. A via stack joins it to the rest of the net on its old layer at each
+# end and wherever another guide of the net meets it. Pin stacks, one gcell each, stay as they are.
 proc clock_guide_runs {} {
   set block [ord::get_db_block]
   set runs {}
@@ -36,44 +36,143 @@ proc clock_guide_runs {} {
   return $runs
 }
 
+# Tell whether straps cover most of a gcell line
+proc strap_covered {layer low high} {
+  set covered 0
+  foreach span [dict get $::clock_strap_spans $layer] {
+    lassign $span from to
+    set covered [expr {$covered + max(0, min($to, $high) - max($from, $low))}]
+  }
+  expr {2 * $covered >= $high - $low}
+}
+
+proc add_guide {net layer x1 y1 x2 y2} {
+  odb::dbGuide_create $net $layer $layer [odb::new_Rect $x1 $y1 $x2 $y2] 0
+}
+
+# Stack vias from one routing layer up to another in one gcell
+proc add_stack {net low high x1 y1 x2 y2} {
+  set tech [ord::get_db_tech]
+  for {set level [$low getRoutingLevel]} {$level < [$high getRoutingLevel]} {incr level} {
+    odb::dbGuide_create $net [$tech findRoutingLayer $level] [$tech findRoutingLayer [expr {$level + 1}]] \
+      [odb::new_Rect $x1 $y1 $x2 $y2] 0
+  }
+}
+
 # Take the gcell from the pin stacks of the clock port's net
 set tech [ord::get_db_tech]
+set block [ord::get_db_block]
 set ::clock_gcell 0
-foreach guide [[[ord::get_db_block] findNet clk] getGuides] {
+foreach guide [[$block findNet clk] getGuides] {
   set box [$guide getBox]
   set side [expr {min([$box dx], [$box dy])}]
   if {!$::clock_gcell || $side < $::clock_gcell} { set ::clock_gcell $side }
 }
 if {!$::clock_gcell} { error "clock_guides: the clk net has no global route guides" }
+set gcell $::clock_gcell
+
+# Find the M6 and M7 power straps
+set ::clock_strap_spans {M6 {} M7 {}}
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND}} continue
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} continue
+      set name [[$box getTechLayer] getName]
+      if {$name eq "M6" && [$box getDX] > 50 * $gcell} {
+        dict lappend ::clock_strap_spans M6 [list [$box yMin] [$box yMax]]
+      } elseif {$name eq "M7" && [$box getDY] > 50 * $gcell} {
+        dict lappend ::clock_strap_spans M7 [list [$box xMin] [$box xMax]]
+      }
+    }
+  }
+}
+
 set runs [clock_guide_runs]
 set nets [lsort -unique [lmap run $runs { [lindex $run 0] getName }]]
 set length 0.0
+set shifted 0
+set m6 [$tech findLayer M6]
+set m7 [$tech findLayer M7]
 foreach run $runs {
   lassign $run net guide
   set box [$guide getBox]
   set low [$guide getLayer]
-  set across [expr {[$box dx] > [$box dy]}]
-  set top [$tech findLayer [expr {$across ? "M6" : "M7"}]]
-  set length [expr {$length + max([$box dx], [$box dy]) / double([[ord::get_db_block] getDbUnitsPerMicron])}]
   set x1 [$box xMin]
   set y1 [$box yMin]
   set x2 [$box xMax]
   set y2 [$box yMax]
-  set ends [list [odb::new_Rect $x1 $y1 [expr {$across ? $x1 + $::clock_gcell : $x2}] \
-                   [expr {$across ? $y2 : $y1 + $::clock_gcell}]] \
-                 [odb::new_Rect [expr {$across ? $x2 - $::clock_gcell : $x1}] \
-                   [expr {$across ? $y1 : $y2 - $::clock_gcell}] $x2 $y2]]
+  set across [expr {$x2 - $x1 > $y2 - $y1}]
+  set length [expr {$length + max($x2 - $x1, $y2 - $y1) / double([$block getDbUnitsPerMicron])}]
+
+  # Find the other guides of the net that meet the run
+  set joins {}
+  foreach other [$net getGuides] {
+    if {$other eq $guide} continue
+    set name [[$other getLayer] getName]
+    set other_box [$other getBox]
+    if {[$other_box xMax] <= $x1 || [$other_box xMin] >= $x2 || [$other_box yMax] <= $y1 || [$other_box yMin] >= $y2} continue
+    if {$across} {
+      set from [expr {max($x1, [$other_box xMin])}]
+      lappend joins [expr {$x1 + ($from - $x1) / $gcell * $gcell}]
+    } else {
+      set from [expr {max($y1, [$other_box yMin])}]
+      lappend joins [expr {$y1 + ($from - $y1) / $gcell * $gcell}]
+    }
+  }
+  lappend joins [expr {$across ? $x1 : $y1}] [expr {$across ? $x2 - $gcell : $y2 - $gcell}]
+  set joins [lsort -integer -unique $joins]
   odb::dbGuide_destroy $guide
-  odb::dbGuide_create $net $top $top [odb::new_Rect $x1 $y1 $x2 $y2] 0
-  foreach end $ends {
-    odb::dbGuide_create $net $low $low $end 0
-    for {set number [$low getRoutingLevel]} {$number < [$top getRoutingLevel]} {incr number} {
-      set layer [$tech findRoutingLayer $number]
-      odb::dbGuide_create $net $layer [$tech findRoutingLayer [expr {$number + 1}]] $end 0
+
+  # Move the run off a strap-covered line to the nearest free one
+  set top [expr {$across ? $m6 : $m7}]
+  set offset 0
+  for {set step 0} {$step <= 8} {incr step} {
+    set found 0
+    foreach sign {1 -1} {
+      set delta [expr {$sign * $step * $gcell}]
+      if {$across} {
+        set covered [strap_covered M6 [expr {$y1 + $delta}] [expr {$y2 + $delta}]]
+      } else {
+        set covered [strap_covered M7 [expr {$x1 + $delta}] [expr {$x2 + $delta}]]
+      }
+      if {!$covered} {
+        set offset $delta
+        set found 1
+        break
+      }
+    }
+    if {$found} break
+  }
+  if {$offset} { incr shifted }
+
+  # Lay the run on its trunk layer, with a stack and a jog on the other trunk layer at each join
+  if {$across} {
+    add_guide $net $top $x1 [expr {$y1 + $offset}] $x2 [expr {$y2 + $offset}]
+  } else {
+    add_guide $net $top [expr {$x1 + $offset}] $y1 [expr {$x2 + $offset}] $y2
+  }
+  foreach join $joins {
+    if {$across} {
+      set cell [list $join $y1 [expr {$join + $gcell}] $y2]
+      set moved [list $join [expr {$y1 + $offset}] [expr {$join + $gcell}] [expr {$y2 + $offset}]]
+      set jog [list $join [expr {min($y1, $y1 + $offset)}] [expr {$join + $gcell}] [expr {max($y2, $y2 + $offset)}]]
+    } else {
+      set cell [list $x1 $join $x2 [expr {$join + $gcell}]]
+      set moved [list [expr {$x1 + $offset}] $join [expr {$x2 + $offset}] [expr {$join + $gcell}]]
+      set jog [list [expr {min($x1, $x1 + $offset)}] $join [expr {max($x2, $x2 + $offset)}] [expr {$join + $gcell}]]
+    }
+    add_guide $net $low {*}$cell
+    if {$offset} {
+      add_stack $net $low $m7 {*}$cell
+      add_guide $net [expr {$across ? $m7 : $m6}] {*}$jog
+      add_stack $net $m6 $m7 {*}$moved
+    } else {
+      add_stack $net $low $top {*}$cell
     }
   }
 }
-puts [format "clock_guides: %d runs on %d clock nets above the leaves lifted to M6 and M7 (%.1f um)" \
-  [llength $runs] [llength $nets] $length]
+puts [format "clock_guides: %d runs on %d clock nets above the leaves lifted to M6 and M7 (%.1f um), %d moved off\
+  the straps" [llength $runs] [llength $nets] $length $shifted]
 set left [llength [clock_guide_runs]]
 if {$left} { error "clock_guides: $left guide runs still below M6" }
