@@ -10,13 +10,13 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of build m6 before its ECO passes (drawn
+The picture is the routed database of build m7 before its ECO passes (drawn
 by `make layout-picture`): the placed cells in light blue, the macros in
 orange, the clock trunk from the `clk` port through the H-tree to the tap
 points in dark red, the other clock nets above the leaves in pink, and the M8
 and M9 power straps as outlines. The key and value rings stand along the north
 edge, the angle tables on the west side, the convolution history and weights on
-the east side and the score buffer in the middle. Build m6 is not the release
+the east side and the score buffer in the middle. Build m7 is not the release
 build (release 1.0 is m5, below).
 
 ## Status
