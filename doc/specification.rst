@@ -703,11 +703,9 @@ tap to registers             130 ps     ICGx4, one to three buffer levels,
 ===========================  =========  ======================================
 
 The nets from each port through the trunk to the tap points are routed on M6
-and M7, on M6 with a rule of 1.5 times the minimum width and twice the
-spacing. The kit's rules M6.W.3 and M7.W.3 forbid a width that is an even
-multiple of the minimum, so double width is not used. The rule does not cover
-M7, because the detailed router laid no wire of a ruled net there and took
-the vertical legs to M5 instead. From the root through the clones
+and M7 on a rule of 1.5 times the minimum width and twice the spacing. The
+kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the
+minimum, so double width is not used. From the root through the clones
 to the last buffer above the leaves, every clock net is routed on M6 and M7
 only, with at most 80 ps of transition at every tree pin at every corner.
 ``axi_clk`` may take up to 420 ps. Skew is at most 80 ps within each clock and

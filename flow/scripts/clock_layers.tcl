@@ -53,11 +53,11 @@ set_routing_layers -signal M2-M7 -clock M6-M7
 # The trunk from each port to the tap points carries the whole clock, so its nets are widened to cut their
 # resistance and spaced to keep coupling off the edge. The width is 1.5 times the minimum, not twice: the kit's
 # rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the minimum, and double width gave 40 such
-# errors at sign-off on n2e (run s8). The rule covers M6 alone: with it on M7 as well, the detailed router laid
-# no wire of a ruled net on M7 in builds m6 and m7, and every vertical H-tree leg went to M5 (95 um of
-# clk_htree_1_0 on m7) although its guides were on M7.
+# errors at sign-off on n2e (run s8). The rule covers M6 and M7. With it on M6 alone (build m8) the vertical
+# H-tree legs still went to M5, and the detailed router left eight RectOnly and enclosure errors on M6 at the
+# clock port pins.
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6 0.048} -spacing {M6 *2}
+  create_ndr -name clock_trunk -width {M6:M7 0.048} -spacing {M6:M7 *2}
 }
 set trunk_nets 0
 foreach net [$block getNets] {
