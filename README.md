@@ -22,39 +22,44 @@ build (release 1.0 is m5, below).
 ## Status
 
 **The design is not signed off.** The specification's sign-off is one `make
-signoff` that gives SIGNOFF PASS with every own check passing, and on the
-latest build, m5 (release 1.0, commit e7d4942), the sign-off command passes
-but the project's own clock check fails. The open items are:
+signoff` that gives SIGNOFF PASS with every own check passing. Release 1.0
+(build m5, commit e7d4942) passes the sign-off command, but the project's own
+clock check fails on it, and it fails on every later build too. The open
+items are:
 
-- Clock tree (`make check-clock`, listed in `signoff/pending`): on m5 the
-  worst `clk` insertion is 405.6 ps at SS against 350 ps (mean 350.2 ps),
-  skew 116.0 ps within `clk` and 112.1 ps from `axi_clk` against 80 ps, 18
-  tree pins over 80 ps of transition (worst 121.9 ps) and 212 trunk runs on
-  56 nets off M6 and M7.
-- Two of m5's three ECO passes stopped in the incremental detailed route
-  (DRT-0206 with `clk` open by its port, and DRT-1231 at a pin that no edit
-  touched) and routed the whole design again, about 40 minutes each.
+- Clock transition: on build m7, the latest signed-off build, 15 tree pins
+  read over 80 ps (worst 86.9 ps at SS, 93.0 ps at FF, sign-off parasitics of
+  run s16), every one a load of tap net `clk_tap_3`. On m5 there were 18 pins
+  over (worst 121.9 ps).
+- Clock trunk layers: on m7, 76 wire runs on 53 clock nets above the leaves
+  lie off M6 and M7 beyond pin access (m5: 212 on 56). The largest are the
+  vertical legs of the two H-tree nets, which the detailed router laid on M5
+  although their guides were on M7.
 
-The clock tree has been reworked for release 1.1 since release 1.0 (commits
-f692c27, a21050a and 500f1dc; `runs/README.rst`, Clock tree rework for release
-1.1, and `doc/design_review.rst`, Clock structure for release 1.1): every SRAM
-clock pin counts in the branch balance, branches are balanced to a target
-below the latest branch instead of up to it, each tap point has its own tap
-buffer, the clones are held at their tap points while the tree builder runs,
-the trunk has a named repeater, heavy leaves are resized or split instead of
-buffered, and a keep-out stands in front of the clock ports. At the clock
-tree stage on m5's placement (trial h9, func, SS, placement estimate with M6's
-wire RC) skew is 42.3 ps and no tree pin is over 80 ps, against 76.4 ps and 25
-pins for m5's tree (trial h1). No routed build of the reworked tree has been
-signed off yet. Build m6 (`make signoff` on a clean clone of commit a21050a)
-routed with no router violation, and on its routed database before the ECO
-passes, with the flow's own extraction, the clock check reads skew 51.2 ps
-within `clk` and 23.3 ps from `axi_clk` (limit 80 ps, met), `clk` insertion
-314.4 ps mean and 351.2 ps worst at SS, 15 tree pins over 80 ps (all on one tap
-net, worst 120.2 ps) and 205 trunk runs on 63 nets off M6 and M7. Its ECO
-passes and sign-off run had not ended when this status was written
-(`runs/README.rst`, Build m6). The later commit 500f1dc acts on what m6's
-global route and clock stage showed and has no routed build yet.
+Skew and insertion delay now meet their limits: on m7's routed database
+before its ECO passes, with the flow's own extraction, skew is 38.5 ps within
+`clk` and 20.0 ps from `axi_clk` (limit 80 ps), and `clk` insertion is 322.6 ps
+mean and 347.6 ps worst at SS (limit 350 ps), against 116.0 ps, 112.1 ps and
+405.6 ps worst on m5. The clock tree was reworked for release 1.1 in commits
+f692c27 to 500f1dc (`runs/README.rst`, Clock tree rework for release 1.1;
+`doc/design_review.rst`, Clock structure for release 1.1), and commits 9476d54
+to 99f8641 keep the trunk cells off the M6 and M7 power straps and hold the
+clock nets above the leaves to M6 and M7 in the global route guides
+(`runs/README.rst`, Trunk clearance from the power straps and clock guides).
+Build m7 is `make signoff SIGNOFF_ARGS=--record` on a clean clone, the build
+of commit 99f8641 (`runs/README.rst`, Build m7). Its sign-off run s16 gives
+SIGNOFF PASS (28 checks passed, 6 not applicable; setup +12.8 ps at SS, hold
++7.2 ps at FF), and on its sign-off parasitics the clock check reads 347.3 ps
+worst insertion, skew 39.1 ps within `clk` and 18.5 ps from `axi_clk` at SS,
+15 tree pins over 80 ps (worst 86.9 ps at SS, 93.0 ps at FF) and 76 trunk runs
+on 53 nets off M6 and M7. m7 is not released, because the clock check fails.
+
+Build m8 (m7's tree stage routed again with commit 475ac65) kept the lifted
+guides off the straps and took the trunk rule off M7: its runs off M6 and M7
+fell to 52 on 37 nets, but the H-tree legs stayed on M5 and the router left
+eight errors at the clock port pins, so commit e5808d6 puts the rule back on
+M7 (`runs/README.rst`, Build m8). The commits after m7 have no clean routed
+build.
 
 Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
@@ -105,7 +110,8 @@ m5 is built from (`doc/design_review.rst`, RT-1).
 | hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s15 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | m5 (`make views views-readback`, s15 parasitics) |
 
 The own clock check's best figures over all builds stand in `signoff/pending`
-(c1e4, run s12: 384.4 ps worst, skew 85.3 ps, 13 tree pins, 240 runs).
+beside those of the release build (m7 routed: 347.6 ps worst, skew 38.5 ps,
+15 tree pins, 80 runs).
 
 The builds before: m4e4 (s14) passed sign-off from build m4 plus a fourth
 ECO pass by hand; m4 (s13) failed clocks on 12 register clock pins at TT;
