@@ -35,6 +35,10 @@ items are:
   lie off M6 and M7 beyond pin access (m5: 212 on 56). The largest are the
   vertical legs of the two H-tree nets, which the detailed router laid on M5
   although their guides were on M7.
+- Read-back of the hand-off views on m7: one of 100 comparisons misses its
+  2 ps tolerance (worst func setup slack at FF, 204.8 ps from the views
+  against 201.6 ps in run s16, on the input path from `in_valid`). Its cause
+  was not read. On m5 all 99 comparisons agreed.
 
 Skew and insertion delay now meet their limits: on m7's routed database
 before its ECO passes, with the flow's own extraction, skew is 38.5 ps within
@@ -52,7 +56,8 @@ SIGNOFF PASS (28 checks passed, 6 not applicable; setup +12.8 ps at SS, hold
 +7.2 ps at FF), and on its sign-off parasitics the clock check reads 347.3 ps
 worst insertion, skew 39.1 ps within `clk` and 18.5 ps from `axi_clk` at SS,
 15 tree pins over 80 ps (worst 86.9 ps at SS, 93.0 ps at FF) and 76 trunk runs
-on 53 nets off M6 and M7. m7 is not released, because the clock check fails.
+on 53 nets off M6 and M7. Every other own check passes on m7 except the
+read-back above. m7 is not released, because those checks fail.
 
 Build m8 (m7's tree stage routed again with commit 475ac65) kept the lifted
 guides off the straps and took the trunk rule off M7: its runs off M6 and M7
