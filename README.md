@@ -37,8 +37,10 @@ items are:
   although their guides were on M7.
 - Read-back of the hand-off views on m7: one of 100 comparisons misses its
   2 ps tolerance (worst func setup slack at FF, 204.8 ps from the views
-  against 201.6 ps in run s16, on the input path from `in_valid`). Its cause
-  was not read. On m5 all 99 comparisons agreed.
+  against 201.6 ps in run s16, on the input path from `in_valid`). The
+  difference is the clock arrival at the input budget's reference register
+  (223.9 against 227.1 ps); why it differs was not read. On m5 all 99
+  comparisons agreed.
 
 Skew and insertion delay now meet their limits: on m7's routed database
 before its ECO passes, with the flow's own extraction, skew is 38.5 ps within
