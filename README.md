@@ -117,8 +117,8 @@ m5 is built from (`doc/design_review.rst`, RT-1).
 | hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s15 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | m5 (`make views views-readback`, s15 parasitics) |
 
 The own clock check's best figures over all builds stand in `signoff/pending`
-beside those of the release build (m7 routed: 347.6 ps worst, skew 38.5 ps,
-15 tree pins, 80 runs).
+beside those of the release build (m7 with the parasitics of s16: 347.3 ps
+worst, skew 39.1 ps, 15 tree pins, 76 runs).
 
 The builds before: m4e4 (s14) passed sign-off from build m4 plus a fourth
 ECO pass by hand; m4 (s13) failed clocks on 12 register clock pins at TT;
