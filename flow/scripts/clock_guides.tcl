@@ -1,22 +1,16 @@
 # Clock guides on the trunk layers
 
-# Lift the clock guides above the leaves to M6 and M7
-# Global routing keeps these nets on M6 and M7 in its first pass, but its later passes against overflow move parts
-# of some of them to M4 and M5 (trial s1: 28 of 266 nets, 569 um of guides, none after the first pass alone), and
-# the detailed router follows the guides. Every run of such a net on M2 to M5 longer than one gcell is moved to M6
-# if it runs across and to M7 if it runs up. A via stack joins it to the rest of the net on its old layer at each
-# end and wherever another guide of the net meets it. Pin stacks, one gcell each, stay as they are.
-proc clock_guide_runs {} {
+# The clock nets above the leaves, without the tree builder's dummy loads (cells with open outputs), as the clock
+# check counts them
+proc clock_trunk_nets {} {
   set block [ord::get_db_block]
-  set runs {}
+  set nets {}
   foreach net [$block getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set leaf 0
     foreach iterm [$net getITerms] {
       if {[$iterm getIoType] ne "INPUT"} continue
       set inst [$iterm getInst]
-
-      # Skip the tree builder's dummy loads, cells with open outputs, as the clock check does
       set open 1
       foreach output [$inst getITerms] {
         if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} { set open 0 }
@@ -25,7 +19,20 @@ proc clock_guide_runs {} {
       set master [[$inst getMaster] getName]
       if {![string match BUF* $master] && ![string match ICG* $master]} { set leaf 1 }
     }
-    if {$leaf} continue
+    if {!$leaf} { lappend nets $net }
+  }
+  return $nets
+}
+
+# Lift the clock guides above the leaves to M6 and M7
+# Global routing keeps these nets on M6 and M7 in its first pass, but its later passes against overflow move parts
+# of some of them to M4 and M5 (trial s1: 28 of 266 nets, 569 um of guides, none after the first pass alone), and
+# the detailed router follows the guides. Every run of such a net on M2 to M5 longer than one gcell is moved to M6
+# if it runs across and to M7 if it runs up. A via stack joins it to the rest of the net on its old layer at each
+# end and wherever another guide of the net meets it. Pin stacks, one gcell each, stay as they are.
+proc clock_guide_runs {} {
+  set runs {}
+  foreach net [clock_trunk_nets] {
     foreach guide [$net getGuides] {
       set layer [$guide getLayer]
       if {[$layer getName] ni {M2 M3 M4 M5} || [$guide getViaLayer] ne $layer} continue
@@ -176,3 +183,128 @@ puts [format "clock_guides: %d runs on %d clock nets above the leaves lifted to 
   the straps" [llength $runs] [llength $nets] $length $shifted]
 set left [llength [clock_guide_runs]]
 if {$left} { error "clock_guides: $left guide runs still below M6" }
+
+# Keep the detailed router on the trunk layers
+# The detailed router follows the guides' layers only as a start. Where it routes a net again it takes the path with
+# the fewest vias, so a vertical run guided on M7 goes to M5 and a horizontal one on M6 goes to M4, two vias fewer
+# at each end: on build m7 both vertical H-tree legs (about 90 and 70 um) and about 40 short runs of the tree
+# builder's nets lay on M5 or M4 although every guide of theirs was on M6 or M7. A routing blockage on M5 along each
+# vertical run longer than three gcells, and on M4 along each horizontal one, one gcell to either side of the guide
+# so that a jog round it on the layer below costs more than the four vias up and down, leaves the trunk layer as the
+# cheaper path. The blockage stops one gcell short of each end of the run and of every place where the net itself
+# goes down (its pins and joins), stays clear of the pins of the macros and of the signal ports below M6, and is
+# removed once the detailed router has ended (clock_route_unblock, after the flow's detailed route and after each
+# ECO route).
+# Take the parts of the interval from low to high that lie outside every interval of cuts
+proc interval_rest {low high cuts} {
+  set pieces [list [list $low $high]]
+  foreach cut $cuts {
+    lassign $cut from to
+    set next {}
+    foreach piece $pieces {
+      lassign $piece a b
+      if {$to <= $a || $from >= $b} { lappend next $piece; continue }
+      if {$from > $a} { lappend next [list $a $from] }
+      if {$to < $b} { lappend next [list $to $b] }
+    }
+    set pieces $next
+  }
+  return $pieces
+}
+
+proc clock_route_block {gcell} {
+  set tech [ord::get_db_tech]
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set clear [expr {2 * $dbu}]
+  set m4 [$tech findLayer M4]
+  set m5 [$tech findLayer M5]
+  set old [clock_route_unblock]
+
+  # Keep-outs: two microns round the pins of the macros and one round the signal ports on M5 and below. The clock ports
+  # are on M6, and their nets should come down only at their port buffers.
+  set keepouts {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND}} continue
+      set box [$iterm getBBox]
+      lappend keepouts [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+                             [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
+  }
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getRoutingLevel] > [$m5 getRoutingLevel]} continue
+        lappend keepouts [list [expr {[$box xMin] - $dbu}] [expr {[$box yMin] - $dbu}] \
+                               [expr {[$box xMax] + $dbu}] [expr {[$box yMax] + $dbu}]]
+      }
+    }
+  }
+
+  set count 0
+  set length 0.0
+  set nets {}
+  foreach net [clock_trunk_nets] {
+    set guides [$net getGuides]
+    foreach guide $guides {
+      set layer [$guide getLayer]
+      set name [$layer getName]
+      if {$name ni {M6 M7} || [$guide getViaLayer] ne $layer} continue
+      set box [$guide getBox]
+      set up [expr {$name eq "M7"}]
+      if {$up} {
+        if {[$box dy] <= 3 * $gcell} continue
+        set low [$box yMin]; set high [$box yMax]
+        set side_low [expr {[$box xMin] - $gcell}]; set side_high [expr {[$box xMax] + $gcell}]
+        set below $m5
+      } else {
+        if {[$box dx] <= 3 * $gcell} continue
+        set low [$box xMin]; set high [$box xMax]
+        set side_low [expr {[$box yMin] - $gcell}]; set side_high [expr {[$box yMax] + $gcell}]
+        set below $m4
+      }
+
+      # Cut out the ends, the net's own descents and the keep-outs
+      set cuts [list [list $low [expr {$low + $gcell}]] [list [expr {$high - $gcell}] $high]]
+      foreach other $guides {
+        if {[[$other getLayer] getRoutingLevel] > [$below getRoutingLevel]} continue
+        set obox [$other getBox]
+        if {$up} {
+          if {[$obox xMax] <= $side_low || [$obox xMin] >= $side_high} continue
+          lappend cuts [list [expr {[$obox yMin] - $gcell}] [expr {[$obox yMax] + $gcell}]]
+        } else {
+          if {[$obox yMax] <= $side_low || [$obox yMin] >= $side_high} continue
+          lappend cuts [list [expr {[$obox xMin] - $gcell}] [expr {[$obox xMax] + $gcell}]]
+        }
+      }
+      foreach keepout $keepouts {
+        lassign $keepout kx1 ky1 kx2 ky2
+        if {$up} {
+          if {$kx2 <= $side_low || $kx1 >= $side_high} continue
+          lappend cuts [list $ky1 $ky2]
+        } else {
+          if {$ky2 <= $side_low || $ky1 >= $side_high} continue
+          lappend cuts [list $kx1 $kx2]
+        }
+      }
+      foreach piece [interval_rest $low $high $cuts] {
+        lassign $piece a b
+        if {$b - $a < $gcell} continue
+        if {$up} {
+          odb::dbObstruction_create $block $below $side_low $a $side_high $b
+        } else {
+          odb::dbObstruction_create $block $below $a $side_low $b $side_high
+        }
+        incr count
+        set length [expr {$length + ($b - $a) / double($dbu)}]
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  puts [format "clock_guides: %d routing blockages on M4 and M5 along the trunk runs of %d nets (%.1f um), %d old\
+    ones removed" $count [dict size $nets] $length $old]
+}
+clock_route_block $gcell

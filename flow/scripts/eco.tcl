@@ -221,6 +221,7 @@ proc route_detail {stage} {
       -output_maze $::env(RESULTS_DIR)/eco_final_maze.log -verbose 1
   } message]
   set log [utl::teeStringEnd]
+  puts "$stage: [clock_route_unblock] routing blockages of the clock trunk removed"
   if {!$failed} { return {} }
   set reasons {}
   foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log] {
@@ -229,6 +230,24 @@ proc route_detail {stage} {
   if {[regexp {DRT-0206} "$message $log"]} { lappend reasons DRT-0206 }
   if {![llength $reasons]} { error "$stage: detailed route failed: $message" }
   return $reasons
+}
+
+# Remove the routing blockages on M4 and M5 that keep the clock trunk on M6 and M7 while the detailed router runs
+# (clock_guides.tcl). Only the block's own obstructions count; the macros' lie in their masters.
+proc clock_route_blockage_layer {layer} {
+  expr {[$layer getName] in {M4 M5}}
+}
+
+proc clock_route_unblock {} {
+  set block [ord::get_db_block]
+  set removed 0
+  foreach obstruction [$block getObstructions] {
+    if {[$obstruction getInstance] ne "NULL"} continue
+    if {![clock_route_blockage_layer [[$obstruction getBBox] getTechLayer]]} continue
+    odb::dbObstruction_destroy $obstruction
+    incr removed
+  }
+  return $removed
 }
 
 # Hold the route to no violation, fill, connect the supplies and write the stage's database
