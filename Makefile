@@ -213,7 +213,7 @@ VIEW_ORFS = VIEW_ODB=$(abspath $(FINAL_ODB)) VIEW_DIR=$(abspath $(VIEW_DIR)) \
 
 VIEW_SPEFS = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rotary_attention_$(corner).spef)
 VIEW_LIBS  = $(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rotary_attention_$(corner).lib)
-VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),$(VIEW_DIR)/rotary_attention_$(mode).sdc)
+VIEW_SDCS  = $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(VIEW_DIR)/rotary_attention_$(mode)_$(corner).sdc))
 VIEW_FILES = $(VIEW_DIR)/rotary_attention.gds $(VIEW_DIR)/rotary_attention.lef $(VIEW_DIR)/rotary_attention.v \
              $(VIEW_SPEFS) $(VIEW_LIBS) $(VIEW_SDCS) $(VIEW_DIR)/grade.tcl \
              $(VIEW_DIR)/rotary_attention_scan_chains.txt
@@ -250,10 +250,15 @@ $(VIEW_DIR)/rotary_attention_%.lib: $(VIEW_DIR)/rotary_attention_%.spef $(FINAL_
 	VIEW_CORNER=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_views.tcl RUN_LOG_NAME_STEM=views_lib_$* \
 	  && tail -n 1 $(VIEW_LOG_DIR)/views_lib_$*.log | grep -q "^write_views: PASS" || { rm -f $@; exit 1; }
 
-# Write the constraints of each mode
-$(VIEW_DIR)/rotary_attention_%.sdc: constraints/%.sdc constraints/grade.tcl $(FINAL_ODB) $(VIEW_SPEFS)
-	VIEW_MODE=$* $(VIEW_ORFS) RUN_SCRIPT=scripts/write_view_sdc.tcl RUN_LOG_NAME_STEM=views_sdc_$* \
-	  && tail -n 1 $(VIEW_LOG_DIR)/views_sdc_$*.log | grep -q "^write_view_sdc: PASS" || { rm -f $@; exit 1; }
+# Write the constraints of each mode at each corner, one session each
+define view_sdc
+$(VIEW_DIR)/rotary_attention_$(1)_$(2).sdc: constraints/$(1).sdc constraints/grade.tcl $(FINAL_ODB) \
+    $(VIEW_DIR)/rotary_attention_$(2).spef
+	VIEW_MODE=$(1) VIEW_CORNER=$(2) $$(VIEW_ORFS) RUN_SCRIPT=scripts/write_view_sdc.tcl \
+	  RUN_LOG_NAME_STEM=views_sdc_$(1)_$(2) \
+	  && tail -n 1 $$(VIEW_LOG_DIR)/views_sdc_$(1)_$(2).log | grep -q "^write_view_sdc: PASS" || { rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_sdc,$(mode),$(corner)))))
 
 $(VIEW_DIR)/grade.tcl: constraints/grade.tcl
 	mkdir -p $(VIEW_DIR)

@@ -57,9 +57,10 @@ Liberty files.
    * - ``rotary_attention_ss.lib``, ``_tt.lib``, ``_ff.lib``
      - timing model, one OpenROAD session per corner with only that corner loaded
      - SS, TT, FF; mode ``func``
-   * - ``rotary_attention_func.sdc``, ``rotary_attention_shift.sdc``
-     - constraints of each mode, standing alone
-     - every corner
+   * - ``rotary_attention_func_ss.sdc`` to ``rotary_attention_shift_ff.sdc``
+     - constraints of each mode at each corner, standing alone, one OpenROAD
+       session per corner with only that corner loaded
+     - SS, TT, FF; modes ``func`` and ``shift``
    * - ``grade.tcl``
      - the long-life grade, copy of ``constraints/grade.tcl``
      - every corner and mode
@@ -81,9 +82,12 @@ the clock port into every arc. They hold no derate.
 
 The SDC files read no other file. The grade and the port budgets are written
 out as plain commands, and every port budget counts from one register of its
-clock, whose arrival is near the mean at all three corners (``-reference_pin``).
-On m5 these are ``u_stream_out.pair_words[1][80]$_DFFE_PP_/CLK`` for ``clk`` and
-``u_regs.staging[0][52]$_DFFE_PP_/CLK`` for ``axi_clk``, in both modes.
+clock (``-reference_pin``): the register whose clock arrival lies nearest the
+mean at that corner, the one that the sign-off run names at that corner. Read
+each corner's file in that corner's scenario. Up to build m7 one file per mode
+served every corner, with a register near the mean at all three; at FF its
+clock arrived 3.2 ps before the sign-off's reference on m7, and the budgets
+moved by that much.
 
 Placement and pins
 ------------------

@@ -168,14 +168,15 @@ def check_views(views, signoff, data, final_odb):
     found = PHYSICAL_ONLY.findall(text)
     check(bool(text) and not found, f"{netlist.name} holds no tap, fill or decap ({len(found)} found)")
 
-    # Check that each mode's constraints stand alone and hold the grade
+    # Check that the constraints of each mode and corner stand alone and hold the grade
     for mode in MODES:
-        sdc = views / f"{NAME}_{mode}.sdc"
-        text = sdc.read_text(errors="replace") if sdc.is_file() else ""
-        reads = re.findall(r"^\s*(?:source|read_\w+|include)\s.*$|/opt/|constraints/", text, re.MULTILINE)
-        derates = len(re.findall(r"^set_timing_derate ", text, re.MULTILINE))
-        check(bool(text) and not reads and derates >= 8,
-              f"{sdc.name} stands alone ({len(reads)} reads of other files) and holds {derates} derates")
+        for corner in CORNERS:
+            sdc = views / f"{NAME}_{mode}_{corner}.sdc"
+            text = sdc.read_text(errors="replace") if sdc.is_file() else ""
+            reads = re.findall(r"^\s*(?:source|read_\w+|include)\s.*$|/opt/|constraints/", text, re.MULTILINE)
+            derates = len(re.findall(r"^set_timing_derate ", text, re.MULTILINE))
+            check(bool(text) and not reads and derates >= 8,
+                  f"{sdc.name} stands alone ({len(reads)} reads of other files) and holds {derates} derates")
 
     # Check the abstract's supply pins
     lef = views / f"{NAME}.lef"

@@ -204,7 +204,7 @@ proc annotation {spef} {
 
 # Read the mode's constraints
 if {$session in {func shift}} {
-  set sdc $views/${name}_$session.sdc
+  set sdc $views/${name}_${session}_$corner.sdc
   read_sdc $sdc
   say "read $sdc"
   annotation $spef

@@ -1,27 +1,30 @@
-# Hand-off constraints of one mode
+# Hand-off constraints of one mode at one corner
 
 set mode $::env(VIEW_MODE)
+set corner $::env(VIEW_CORNER)
 set views $::env(VIEW_DIR)
 set name $::env(DESIGN_NAME)
-set corners {ss tt ff}
-set constraints $views/${name}_$mode.sdc
+set constraints $views/${name}_${mode}_$corner.sdc
 
-# Load every corner
-# The budgets count from one register whose clock arrival is near the mean at every corner, so all three are
-# loaded here.
+# Load the one corner
+# Each port budget counts from the register whose clock arrival lies nearest the mean, and that register depends on
+# the corners loaded. The sign-off run times one corner a session, so each corner's constraints are written in a
+# session of their own with only that corner loaded, and name the register that the sign-off names at that corner.
+# One file for all three corners (build m7) named a register near the mean at every corner, whose clock arrived
+# 3.2 ps earlier at FF than the sign-off's, and the read-back's worst func setup slack at FF missed the sign-off's
+# by that much.
+if {$corner ni {ss tt ff}} {
+  puts "write_view_sdc: FAIL corner $corner is unknown"
+  exit 1
+}
 source [file dirname [info script]]/view_libraries.tcl
 suppress_message STA 1212
-define_corners {*}$corners
-foreach corner $corners {
-  read_view_libraries $corner $::env(OBJECTS_DIR)/liberty_$corner $corner
-}
+read_view_libraries $corner $::env(OBJECTS_DIR)/liberty_$corner
 read_db $::env(VIEW_ODB)
-puts "write_view_sdc: read $::env(VIEW_ODB) for mode $mode"
+puts "write_view_sdc: read $::env(VIEW_ODB) for mode $mode at corner $corner"
 
-# Read the parasitics of every corner
-foreach corner $corners {
-  read_spef -corner $corner $views/${name}_$corner.spef
-}
+# Read the corner's parasitics
+read_spef $views/${name}_$corner.spef
 
 # Read the mode with the tree built
 set ::clock_tree_built 1
