@@ -708,6 +708,15 @@ kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the
 minimum, so double width is not used. From the root through the clones
 to the last buffer above the leaves, every clock net is routed on M6 and M7
 only, with at most 80 ps of transition at every tree pin at every corner.
+After global routing, every guide run of these nets that lies on M2 to M5 over
+more than one gcell is lifted to M6 or M7. While the detailed router runs, a
+routing blockage lies on M5 along each of their vertical M7 runs longer than
+three gcells, one gcell to either side and short of the net's own pins and
+joins, because the router otherwise takes M5, with four vias fewer, wherever it
+routes such a run again (build m7: both H-tree legs on M5). The blockages are
+removed once the router has ended, in the flow and in each ECO route. The same
+blockage on M4 along the horizontal runs crowded the signal routing too much
+(trial blkA).
 ``axi_clk`` may take up to 420 ps. Skew is at most 80 ps within each clock and
 between the two at the registers of a crossing, measured as the difference of
 late arrivals.

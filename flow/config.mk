@@ -95,7 +95,8 @@ export PROJECT_SDC            = constraints/func.sdc
 # Routing
 # The clock tree above the leaves is routed on M6 and M7, the leaf nets and signals on M2 to M7. The hook after the
 # global route buffers the ports and repairs setup, hold and, last, slew with the margins above, and lifts the clock
-# guides onto M6 and M7 with routing blockages below them, which the hook after the detailed route removes.
+# guides onto M6 and M7 with routing blockages on M5 along the M7 runs, which the hook after the detailed route
+# removes.
 export PRE_GLOBAL_ROUTE_TCL  = flow/scripts/clock_layers.tcl
 export POST_GLOBAL_ROUTE_TCL = flow/scripts/repair_grt.tcl
 export POST_DETAIL_ROUTE_TCL = flow/scripts/clock_unblock.tcl

@@ -186,15 +186,16 @@ if {$left} { error "clock_guides: $left guide runs still below M6" }
 
 # Keep the detailed router on the trunk layers
 # The detailed router follows the guides' layers only as a start. Where it routes a net again it takes the path with
-# the fewest vias, so a vertical run guided on M7 goes to M5 and a horizontal one on M6 goes to M4, two vias fewer
-# at each end: on build m7 both vertical H-tree legs (about 90 and 70 um) and about 40 short runs of the tree
-# builder's nets lay on M5 or M4 although every guide of theirs was on M6 or M7. A routing blockage on M5 along each
-# vertical run longer than three gcells, and on M4 along each horizontal one, one gcell to either side of the guide
-# so that a jog round it on the layer below costs more than the four vias up and down, leaves the trunk layer as the
-# cheaper path. The blockage stops one gcell short of each end of the run and of every place where the net itself
-# goes down (its pins and joins), stays clear of the pins of the macros and of the signal ports below M6, and is
-# removed once the detailed router has ended (clock_route_unblock, after the flow's detailed route and after each
-# ECO route).
+# the fewest vias, so a vertical run guided on M7 goes to M5, two vias fewer at each end: on build m7 both vertical
+# H-tree legs (about 90 and 70 um) and about 40 short runs of the tree builder's nets lay on M5 although every guide
+# of theirs was on M7. A routing blockage on M5 along each vertical M7 run longer than three gcells, one gcell to
+# either side of the guide so that a jog round it on M4 costs more than the four vias up and down, leaves M7 as the
+# cheaper path. It stops one gcell short of each end of the run and of every place where the net itself goes down
+# (its pins and joins), stays clear of the pins of the macros and of the signal ports below M6, and is removed once
+# the detailed router has ended (clock_route_unblock, after the flow's detailed route and after each ECO route).
+# The same blockage on M4 along the horizontal M6 runs (trial blkA, from m7's global route) left the first iteration
+# of the detailed router with 104,391 violations, against 29,420 without blockages and 50,257 with those on M5
+# alone (trial blkB), so the few horizontal runs on M4 stay as they are.
 # Take the parts of the interval from low to high that lie outside every interval of cuts
 proc interval_rest {low high cuts} {
   set pieces [list [list $low $high]]
@@ -217,12 +218,10 @@ proc clock_route_block {gcell} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set clear [expr {2 * $dbu}]
-  set m4 [$tech findLayer M4]
   set m5 [$tech findLayer M5]
   set old [clock_route_unblock]
 
-  # Keep-outs: two microns round the pins of the macros and one round the signal ports on M5 and below. The clock ports
-  # are on M6, and their nets should come down only at their port buffers.
+  # Keep-outs in x: two microns round the pins of the macros and one round the signal ports on M5 and below
   set keepouts {}
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -251,60 +250,38 @@ proc clock_route_block {gcell} {
     set guides [$net getGuides]
     foreach guide $guides {
       set layer [$guide getLayer]
-      set name [$layer getName]
-      if {$name ni {M6 M7} || [$guide getViaLayer] ne $layer} continue
+      if {[$layer getName] ne "M7" || [$guide getViaLayer] ne $layer} continue
       set box [$guide getBox]
-      set up [expr {$name eq "M7"}]
-      if {$up} {
-        if {[$box dy] <= 3 * $gcell} continue
-        set low [$box yMin]; set high [$box yMax]
-        set side_low [expr {[$box xMin] - $gcell}]; set side_high [expr {[$box xMax] + $gcell}]
-        set below $m5
-      } else {
-        if {[$box dx] <= 3 * $gcell} continue
-        set low [$box xMin]; set high [$box xMax]
-        set side_low [expr {[$box yMin] - $gcell}]; set side_high [expr {[$box yMax] + $gcell}]
-        set below $m4
-      }
+      if {[$box dy] <= 3 * $gcell} continue
+      set low [$box yMin]
+      set high [$box yMax]
+      set left [expr {[$box xMin] - $gcell}]
+      set right [expr {[$box xMax] + $gcell}]
 
       # Cut out the ends, the net's own descents and the keep-outs
       set cuts [list [list $low [expr {$low + $gcell}]] [list [expr {$high - $gcell}] $high]]
       foreach other $guides {
-        if {[[$other getLayer] getRoutingLevel] > [$below getRoutingLevel]} continue
-        set obox [$other getBox]
-        if {$up} {
-          if {[$obox xMax] <= $side_low || [$obox xMin] >= $side_high} continue
-          lappend cuts [list [expr {[$obox yMin] - $gcell}] [expr {[$obox yMax] + $gcell}]]
-        } else {
-          if {[$obox yMax] <= $side_low || [$obox yMin] >= $side_high} continue
-          lappend cuts [list [expr {[$obox xMin] - $gcell}] [expr {[$obox xMax] + $gcell}]]
-        }
+        if {[[$other getLayer] getRoutingLevel] > [$m5 getRoutingLevel]} continue
+        set other_box [$other getBox]
+        if {[$other_box xMax] <= $left || [$other_box xMin] >= $right} continue
+        lappend cuts [list [expr {[$other_box yMin] - $gcell}] [expr {[$other_box yMax] + $gcell}]]
       }
       foreach keepout $keepouts {
-        lassign $keepout kx1 ky1 kx2 ky2
-        if {$up} {
-          if {$kx2 <= $side_low || $kx1 >= $side_high} continue
-          lappend cuts [list $ky1 $ky2]
-        } else {
-          if {$ky2 <= $side_low || $ky1 >= $side_high} continue
-          lappend cuts [list $kx1 $kx2]
-        }
+        lassign $keepout x1 y1 x2 y2
+        if {$x2 <= $left || $x1 >= $right} continue
+        lappend cuts [list $y1 $y2]
       }
       foreach piece [interval_rest $low $high $cuts] {
-        lassign $piece a b
-        if {$b - $a < $gcell} continue
-        if {$up} {
-          odb::dbObstruction_create $block $below $side_low $a $side_high $b
-        } else {
-          odb::dbObstruction_create $block $below $a $side_low $b $side_high
-        }
+        lassign $piece from to
+        if {$to - $from < $gcell} continue
+        odb::dbObstruction_create $block $m5 $left $from $right $to
         incr count
-        set length [expr {$length + ($b - $a) / double($dbu)}]
+        set length [expr {$length + ($to - $from) / double($dbu)}]
         dict set nets [$net getName] 1
       }
     }
   }
-  puts [format "clock_guides: %d routing blockages on M4 and M5 along the trunk runs of %d nets (%.1f um), %d old\
-    ones removed" $count [dict size $nets] $length $old]
+  puts [format "clock_guides: %d routing blockages on M5 along the M7 runs of %d clock nets (%.1f um), %d old ones\
+    removed" $count [dict size $nets] $length $old]
 }
 clock_route_block $gcell

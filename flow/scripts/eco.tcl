@@ -232,18 +232,14 @@ proc route_detail {stage} {
   return $reasons
 }
 
-# Remove the routing blockages on M4 and M5 that keep the clock trunk on M6 and M7 while the detailed router runs
+# Remove the routing blockages on M5 that keep the clock trunk on M7 while the detailed router runs
 # (clock_guides.tcl). Only the block's own obstructions count; the macros' lie in their masters.
-proc clock_route_blockage_layer {layer} {
-  expr {[$layer getName] in {M4 M5}}
-}
-
 proc clock_route_unblock {} {
   set block [ord::get_db_block]
   set removed 0
   foreach obstruction [$block getObstructions] {
     if {[$obstruction getInstance] ne "NULL"} continue
-    if {![clock_route_blockage_layer [[$obstruction getBBox] getTechLayer]]} continue
+    if {[[[$obstruction getBBox] getTechLayer] getName] ne "M5"} continue
     odb::dbObstruction_destroy $obstruction
     incr removed
   }
