@@ -693,7 +693,7 @@ the cells that it adds or resizes.
 segment                      budget     basis at SS with the grade
 ===========================  =========  ======================================
 port to centre buffer out    110 ps     two BUFx24 stages, the BUFx16f
-                                        repeater and 175 um of wide M6, with
+                                        repeater and 175 um of M6, with
                                         the port's driving cell
 centre to tap points         80 ps      two BUFx24 stages and 169 um of
                                         H-tree wire
@@ -703,9 +703,10 @@ tap to registers             130 ps     ICGx4, one to three buffer levels,
 ===========================  =========  ======================================
 
 The nets from each port through the trunk to the tap points are routed on M6
-and M7 on a rule of 1.5 times the minimum width and twice the spacing. The
-kit's rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the
-minimum, so double width is not used. From the root through the clones
+and M7 on a rule of twice the minimum spacing at the minimum width. M6 and M7
+allow only the widths of their width table (0.032 um, then 0.16 um and up), and
+a trunk of 1.5 times the minimum width (up to build m8) could not join M6 to
+M7 within the kit's rect-only rule, so the router kept it off M7. From the root through the clones
 to the last buffer above the leaves, every clock net is routed on M6 and M7
 only, with at most 80 ps of transition at every tree pin at every corner.
 After global routing, every guide run of these nets that lies on M2 to M5 over

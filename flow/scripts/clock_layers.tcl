@@ -49,15 +49,17 @@ puts "clock_layers: $trunk clock nets on M6-M7, $leaves leaf nets with the signa
 
 set_routing_layers -signal M2-M7 -clock M6-M7
 
-# Widen and space the trunk
-# The trunk from each port to the tap points carries the whole clock, so its nets are widened to cut their
-# resistance and spaced to keep coupling off the edge. The width is 1.5 times the minimum, not twice: the kit's
-# rules M6.W.3 and M7.W.3 forbid a width that is an even multiple of the minimum, and double width gave 40 such
-# errors at sign-off on n2e (run s8). The rule covers M6 and M7. With it on M6 alone (build m8) the vertical
-# H-tree legs still went to M5, and the detailed router left eight RectOnly and enclosure errors on M6 at the
-# clock port pins.
+# Space the trunk
+# The trunk from each port to the tap points carries the whole clock, so its nets are spaced at twice the minimum
+# on M6 and M7 to keep coupling off the edge. They keep the minimum width: M6 and M7 allow only the widths of their
+# width table (0.032, 0.16 um and up), and a trunk 1.5 times as wide could not join M6 to M7 in the kit's
+# rect-only rule. With the M5 blockages that put the H-tree legs on M7 (trial blkB, from m7's global route), the
+# wide rule left 77 to 108 RectOnly and enclosure errors at the legs' joins and at the clock ports after 30
+# iterations of the detailed router; without the blockages the router had kept every wide trunk net off M7
+# (builds m6 and m7), and with the rule on M6 alone the legs stayed on M5 and the ports broke the rule (m8).
+# Double width gave 40 errors of M6.W.3 and M7.W.3 at sign-off on n2e (run s8).
 if {[$block findNonDefaultRule clock_trunk] eq "NULL"} {
-  create_ndr -name clock_trunk -width {M6:M7 0.048} -spacing {M6:M7 *2}
+  create_ndr -name clock_trunk -spacing {M6:M7 *2}
 }
 set trunk_nets 0
 foreach net [$block getNets] {
@@ -65,4 +67,4 @@ foreach net [$block getNets] {
   assign_ndr -ndr clock_trunk -net [$net getName]
   incr trunk_nets
 }
-puts "clock_layers: $trunk_nets trunk nets on the wide trunk rule"
+puts "clock_layers: $trunk_nets trunk nets on the spaced trunk rule"
