@@ -10,63 +10,54 @@ macros, and is implemented flat in ASAP7 for 1,066 MHz at the long-life grade.
 
 ![Routed layout](runs/routed.png)
 
-The picture is the routed database of build m7 before its ECO passes (drawn
-by `make layout-picture`): the placed cells in light blue, the macros in
-orange, the clock trunk from the `clk` port through the H-tree to the tap
-points in dark red, the other clock nets above the leaves in pink, and the M8
-and M9 power straps as outlines. The key and value rings stand along the north
-edge, the angle tables on the west side, the convolution history and weights on
-the east side and the score buffer in the middle. Build m7 is not the release
-build (release 1.0 is m5, below).
+The picture is the final database of build m9 (drawn by `make
+layout-picture`): the placed cells in light blue, the macros in orange, the
+clock trunk from the `clk` port through the H-tree to the tap points in dark
+red, the other clock nets above the leaves in pink, and the M8 and M9 power
+straps as outlines. The key and value rings stand along the north edge, the
+angle tables on the west side, the convolution history and weights on the east
+side and the score buffer in the middle. Build m9 is not a release build
+(release 1.0 is m5, below).
 
 ## Status
 
 **The design is not signed off.** The specification's sign-off is one `make
 signoff` that gives SIGNOFF PASS with every own check passing. Release 1.0
 (build m5, commit e7d4942) passes the sign-off command, but the project's own
-clock check fails on it, and it fails on every later build too. The open
-items are:
+clock check fails on it, and it fails on every later build too. The latest
+build is m9, the build of commit a7eb7d1 (`runs/README.rst`, Build m9). Its
+sign-off run s17 gives SIGNOFF PASS (28 checks passed, 6 not applicable; setup
++3.9 ps at SS, hold +7.0 ps at FF, power 175.0 mW). On s17's parasitics the
+clock check reads, in both modes:
 
-- Clock transition: on build m7, the latest signed-off build, 15 tree pins
-  read over 80 ps (worst 86.9 ps at SS, 93.0 ps at FF, sign-off parasitics of
-  run s16), every one a load of tap net `clk_tap_3`. On m5 there were 18 pins
-  over (worst 121.9 ps).
-- Clock trunk layers: on m7, 76 wire runs on 53 clock nets above the leaves
-  lie off M6 and M7 beyond pin access (m5: 212 on 56). The largest are the
-  vertical legs of the two H-tree nets, which the detailed router laid on M5
-  although their guides were on M7.
-- Read-back of the hand-off views on m7: one of 100 comparisons misses its
-  2 ps tolerance (worst func setup slack at FF, 204.8 ps from the views
-  against 201.6 ps in run s16, on the input path from `in_valid`). The
-  difference is the clock arrival at the input budget's reference register
-  (223.9 against 227.1 ps); why it differs was not read. On m5 all 99
-  comparisons agreed.
+- Insertion delay: `clk` 318.4 ps mean and 343.2 ps worst at SS (limit 350),
+  `axi_clk` 323.3 ps worst (limit 420). Met.
+- Skew: 38.5 ps within `clk` at SS; from `axi_clk` to `clk` 17.5 ps at SS,
+  35.6 ps at TT and 55.3 ps at FF (limit 80). Met.
+- Clock transition, open: 6 tree pins over 80 ps at SS and TT (worst 81.4 and
+  81.7 ps) and 21 at FF (worst 86.8 ps). Each tap buffer stands about 40 um
+  from its clones, and the loads of the two largest taps (`clk_tap_3`, 15
+  loads, and `clk_tap_6`, 17) see that wire. Trial tp50 puts the tap buffers
+  halfway to their clones (`runs/README.rst`, Tap buffers halfway).
+- Trunk layers, open: 27 wire runs on 25 clock nets above the leaves lie off
+  M6 and M7 beyond pin access, 2 to 8 um each (m7: 76 runs on 53 nets, with
+  both H-tree legs on M5). Routing blockages on M5 along the M7 runs while the
+  detailed router runs now put the H-tree legs and the port nets on M6 and M7.
+- The check's own segment budgets, open: port to centre 112.9 ps (110), centre
+  to tap up to 103.2 ps (80), tap to registers up to 146.7 ps (130), while the
+  whole insertion meets its limit.
 
-Skew and insertion delay now meet their limits: on m7's routed database
-before its ECO passes, with the flow's own extraction, skew is 38.5 ps within
-`clk` and 20.0 ps from `axi_clk` (limit 80 ps), and `clk` insertion is 322.6 ps
-mean and 347.6 ps worst at SS (limit 350 ps), against 116.0 ps, 112.1 ps and
-405.6 ps worst on m5. The clock tree was reworked for release 1.1 in commits
-f692c27 to 500f1dc (`runs/README.rst`, Clock tree rework for release 1.1;
-`doc/design_review.rst`, Clock structure for release 1.1), and commits 9476d54
-to 99f8641 keep the trunk cells off the M6 and M7 power straps and hold the
-clock nets above the leaves to M6 and M7 in the global route guides
-(`runs/README.rst`, Trunk clearance from the power straps and clock guides).
-Build m7 is `make signoff SIGNOFF_ARGS=--record` on a clean clone, the build
-of commit 99f8641 (`runs/README.rst`, Build m7). Its sign-off run s16 gives
-SIGNOFF PASS (28 checks passed, 6 not applicable; setup +12.8 ps at SS, hold
-+7.2 ps at FF), and on its sign-off parasitics the clock check reads 347.3 ps
-worst insertion, skew 39.1 ps within `clk` and 18.5 ps from `axi_clk` at SS,
-15 tree pins over 80 ps (worst 86.9 ps at SS, 93.0 ps at FF) and 76 trunk runs
-on 53 nets off M6 and M7. Every other own check passes on m7 except the
-read-back above. m7 is not released, because those checks fail.
+The read-back of the hand-off views, open on m7, is closed: the views now hold
+one constraint file per mode and corner, each naming the budget reference that
+the sign-off names at that corner (`runs/README.rst`, Hand-off constraints per
+corner).
 
-Build m8 (m7's tree stage routed again with commit 475ac65) kept the lifted
-guides off the straps and took the trunk rule off M7: its runs off M6 and M7
-fell to 52 on 37 nets, but the H-tree legs stayed on M5 and the router left
-eight errors at the clock port pins, so commit e5808d6 puts the rule back on
-M7 (`runs/README.rst`, Build m8). The commits after m7 have no clean routed
-build.
+Build m9 is `make signoff SIGNOFF_ARGS=--record` on a clean clone whose
+synthesis, placement and tree stage ran at commit 20d1be4 (their results equal
+m7's byte for byte) and whose stages from global routing on ran at commit
+a7eb7d1 in make signoff's order, after its first global route had been stopped
+(`runs/README.rst`, Build m9). Every other own check on m9 is in
+`runs/README.rst`, Build m9. m9 is not released, because the clock check fails.
 
 Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
@@ -116,9 +107,9 @@ m5 is built from (`doc/design_review.rst`, RT-1).
 | IR drop, static | 2% per rail | 0.67% (VDD), 0.59% (VSS) | s15 (ir) |
 | hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s15 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | m5 (`make views views-readback`, s15 parasitics) |
 
-The own clock check's best figures over all builds stand in `signoff/pending`
-beside those of the release build (m7 with the parasitics of s16: 347.3 ps
-worst, skew 39.1 ps, 15 tree pins, 76 runs).
+The own clock check's figures on the latest build stand in `signoff/pending`
+beside those of the release build (m9 with the parasitics of s17: 343.2 ps
+worst, skew 38.5 ps, 21 tree pins over 80 ps at FF, 27 runs off M6 and M7).
 
 The builds before: m4e4 (s14) passed sign-off from build m4 plus a fourth
 ECO pass by hand; m4 (s13) failed clocks on 12 register clock pins at TT;
