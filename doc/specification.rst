@@ -626,7 +626,9 @@ centre to taps                each centre buffer drives a BUFx24 at the
                               BUFx24 tap buffers 4 um to either side of the
                               centre of each quadrant (37 um); each tap buffer
                               drives the clones at one tap point 44 um to its
-                              east or west
+                              east or west; the buffer of a tap with 12 loads
+                              or more moves halfway to its clones once they
+                              are placed
 tap to registers              ICGx4 clones of at most 500 registers each, then
                               a tree of BUFx8 and BUFx12f with clusters of up
                               to 20 registers within 40 um; the clone drives

@@ -541,6 +541,41 @@ foreach inst [$block getInsts] {
 }
 puts "clock_trunk: [llength $held] clones and free buffers held at their tap points"
 
+# Bring the buffers of the largest taps halfway to their clones
+# Each tap buffer stands 4 um from its quadrant's centre, about 40 um from its tap point. On build m9 the loads of
+# the two taps with 15 and 17 loads read up to 86.8 ps of transition at FF (sign-off parasitics of run s17), all
+# from that wire. With every tap buffer halfway (trial tp50) the worst tree pin fell to 63.3 ps at FF, but the
+# longer H-tree nets brought the lightly loaded taps up to 12 ps later and the worst insertion to 350.2 ps at SS.
+# Only a tap with at least CLOCK_TAP_HALFWAY_LOADS loads therefore moves its buffer.
+set halfway_loads [expr {[info exists ::env(CLOCK_TAP_HALFWAY_LOADS)] ? $::env(CLOCK_TAP_HALFWAY_LOADS) : 12}]
+set moved 0
+foreach net $tap_nets {
+  set loads [net_loads $net]
+  if {[llength $loads] < $halfway_loads} continue
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach iterm $loads {
+    set box [[$iterm getInst] getBBox]
+    set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] }
+  }
+  if {$driver eq ""} { error "clock_trunk: tap net [$net getName] has no driver" }
+  set box [$driver getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2.0}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0}]
+  set count [llength $loads]
+  lassign [free_point [expr {($x + $sum_x / $count) / 2.0}] [expr {($y + $sum_y / $count) / 2.0}]] new_x new_y
+  $driver setLocation [expr {int($new_x)}] [expr {int($new_y)}]
+  puts [format "clock_trunk: %-20s of %d loads moved halfway to its clones, to %7.2f %7.2f" [$driver getName] \
+    $count [um $new_x] [um $new_y]]
+  incr moved
+}
+if {$moved} { detailed_placement }
+
 # Buffer axi_clk by its port
 set axi_net [$block findNet axi_clk]
 set axi_buffer [new_inst BUFx24_ASAP7_75t_SL u_axi_clk_trunk_port {*}[port_slot axi_clk]]
