@@ -37,8 +37,11 @@ clock check reads, in both modes:
 - Clock transition, open: 6 tree pins over 80 ps at SS and TT (worst 81.4 and
   81.7 ps) and 21 at FF (worst 86.8 ps). Each tap buffer stands about 40 um
   from its clones, and the loads of the two largest taps (`clk_tap_3`, 15
-  loads, and `clk_tap_6`, 17) see that wire. Trial tp50 puts the tap buffers
-  halfway to their clones (`runs/README.rst`, Tap buffers halfway).
+  loads, and `clk_tap_6`, 17) see that wire. Commit 5afb34f moves the buffer
+  of each tap with 12 loads or more halfway to its clones: trial tp12 (m9's
+  placement, tree stage to detailed route, flow extraction) reads no tree pin
+  over 80 ps at SS or FF (worst 73.6 ps) and worst insertion 337.6 ps
+  (`runs/README.rst`, Tap buffers halfway). That commit has no full build yet.
 - Trunk layers, open: 27 wire runs on 25 clock nets above the leaves lie off
   M6 and M7 beyond pin access, 2 to 8 um each (m7: 76 runs on 53 nets, with
   both H-tree legs on M5). Routing blockages on M5 along the M7 runs while the
@@ -56,8 +59,11 @@ Build m9 is `make signoff SIGNOFF_ARGS=--record` on a clean clone whose
 synthesis, placement and tree stage ran at commit 20d1be4 (their results equal
 m7's byte for byte) and whose stages from global routing on ran at commit
 a7eb7d1 in make signoff's order, after its first global route had been stopped
-(`runs/README.rst`, Build m9). Every other own check on m9 is in
-`runs/README.rst`, Build m9. m9 is not released, because the clock check fails.
+(`runs/README.rst`, Build m9). Every other own check passes on m9: floorplan,
+cells, hold buffers, scan shift, reset simulation, the views, their read-back
+and idle power (4.77%). m9 is not released, because the clock check fails.
+The commits after a7eb7d1 change the tree stage (5afb34f) and the records
+only; the code at the head of main has no build through sign-off.
 
 Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
