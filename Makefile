@@ -138,13 +138,13 @@ SIGNOFF_VIEW_DIR   ?= $(VIEW_DIR)
 SIGNOFF_CHECK_LOGS ?= $(WORK_HOME)/logs/signoff_checks
 
 # The clock and power checks read the parasitics that the sign-off run extracted from the final layout. Idle power
-# is measured at TT, the corner of its cell libraries.
+# is measured at SS, the corner of the targets.
 FINAL_CHECK_VARIABLES = FLOORPLAN_VARIANT=base FLOORPLAN_ODB=6_final.odb CHECK_ODB=$(FINAL_ODB) \
                         SCAN_NETLIST=$(FINAL_NETLIST) SCAN_CHAINS=$(FINAL_CHAINS) \
                         CLOCK_ODB=$(FINAL_ODB) CLOCK_SPEF_DIR=$(SIGNOFF_PARASITICS) CLOCK_ROUTED=1 \
                         CLOCK_MODES='func shift' CLOCK_CORNERS='slow typical fast' \
                         CLOCK_LOG_DIR=$(WORK_HOME)/logs/clock \
-                        POWER_ODB=$(FINAL_ODB) POWER_SPEF=$(SIGNOFF_PARASITICS)/TT.spef POWER_WORK=$(WORK_HOME)/power \
+                        POWER_ODB=$(FINAL_ODB) POWER_CORNER=SS POWER_SPEF=$(SIGNOFF_PARASITICS)/SS.spef POWER_WORK=$(WORK_HOME)/power \
                         RESET_NETLIST=$(FINAL_NETLIST) RESET_WORK=$(WORK_HOME)/reset_sim \
                         VIEW_DIR=$(abspath $(SIGNOFF_VIEW_DIR)) VIEW_SPEF_DIR=$(abspath $(SIGNOFF_PARASITICS)) \
                         VIEW_SIGNOFF=$(abspath $(SIGNOFF_OUT)) VIEW_WORK=$(abspath $(WORK_HOME)/views_work)

@@ -7,6 +7,7 @@ POWER_SDC     ?=
 POWER_SPEF    ?= $(wildcard $(patsubst %.odb,%.spef,$(POWER_ODB)))
 POWER_WORK    ?= $(WORK_HOME)/power
 POWER_LIMIT   ?= 15
+POWER_CORNER  ?= SS
 POWER_THREADS ?= 4
 POWER_FLAGS   ?=
 
@@ -17,11 +18,12 @@ RESET_FLAGS   ?=
 .PHONY: check-idle-power reset-sim
 
 # Compare idle with full-load standard-cell power on a gate-level simulation of the database
-# The standard cells are read at TT, so the parasitics must be the typical corner's.
+# The targets are judged at SS, so the standard cells are read at POWER_CORNER and the parasitics must be that
+# corner's.
 check-idle-power:
 	mkdir -p $(POWER_WORK)
 	python3 scripts/idle_power.py --odb "$(POWER_ODB)" --work $(POWER_WORK) --limit-pct $(POWER_LIMIT) \
-	  --threads $(POWER_THREADS) $(if $(POWER_SDC),--sdc "$(POWER_SDC)") $(if $(POWER_SPEF),--spef "$(POWER_SPEF)") \
+	  --corner $(POWER_CORNER) --threads $(POWER_THREADS) $(if $(POWER_SDC),--sdc "$(POWER_SDC)") $(if $(POWER_SPEF),--spef "$(POWER_SPEF)") \
 	  $(POWER_FLAGS) 2>&1 | tee $(POWER_WORK)/idle_power.log
 	@$(call check_verdict,$(POWER_WORK)/idle_power.log,^idle_power: PASS$$,^idle_power: FAIL \([0-9]+ failed\)$$,idle_power)
 

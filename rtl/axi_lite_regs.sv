@@ -84,6 +84,12 @@ module axi_lite_regs #(
   logic [15:0] chunk_count;
   logic [31:0] staging [0:2];
 
+  logic        arready_reg;
+  logic        awready_reg;
+  logic        wready_reg;
+  logic        rvalid_reg;
+  logic        bvalid_reg;
+
   // Decode the held address
   logic       addr_is_reg;
   logic       addr_is_table;
@@ -139,13 +145,13 @@ module axi_lite_regs #(
   always_ff @(posedge axi_clk) begin
     if (axi_rst) begin
       state         <= STATE_IDLE;
-      s_axi_arready <= 1'b0;
-      s_axi_awready <= 1'b0;
-      s_axi_wready  <= 1'b0;
-      s_axi_rvalid  <= 1'b0;
+      arready_reg   <= 1'b0;
+      awready_reg   <= 1'b0;
+      wready_reg    <= 1'b0;
+      rvalid_reg    <= 1'b0;
       s_axi_rresp   <= RESP_OKAY;
       s_axi_rdata   <= 32'd0;
-      s_axi_bvalid  <= 1'b0;
+      bvalid_reg    <= 1'b0;
       s_axi_bresp   <= RESP_OKAY;
       access_addr   <= 16'd0;
       access_wdata  <= 32'd0;
@@ -158,14 +164,14 @@ module axi_lite_regs #(
         STATE_IDLE: begin
           if (s_axi_arvalid) begin
             state         <= STATE_READ_ADDR;
-            s_axi_arready <= 1'b1;
+            arready_reg   <= 1'b1;
             access_addr   <= s_axi_araddr;
             access_write  <= 1'b0;
           end
           else if (s_axi_awvalid && s_axi_wvalid) begin
             state         <= STATE_WRITE_ADDR;
-            s_axi_awready <= 1'b1;
-            s_axi_wready  <= 1'b1;
+            awready_reg   <= 1'b1;
+            wready_reg    <= 1'b1;
             access_addr   <= s_axi_awaddr;
             access_wdata  <= s_axi_wdata;
             access_wstrb  <= s_axi_wstrb;
@@ -175,10 +181,10 @@ module axi_lite_regs #(
 
         STATE_READ_ADDR: begin
           if (read_accept) begin
-            s_axi_arready <= 1'b0;
+            arready_reg   <= 1'b0;
             if (core_resource && core_rst) begin
               state        <= STATE_READ_RESP;
-              s_axi_rvalid <= 1'b1;
+              rvalid_reg   <= 1'b1;
               s_axi_rresp  <= RESP_SLVERR;
               s_axi_rdata  <= 32'd0;
             end
@@ -187,7 +193,7 @@ module axi_lite_regs #(
             end
             else begin
               state        <= STATE_READ_RESP;
-              s_axi_rvalid <= 1'b1;
+              rvalid_reg   <= 1'b1;
               s_axi_rresp  <= addr_is_reg ? RESP_OKAY : RESP_SLVERR;
               s_axi_rdata  <= addr_is_reg ? reg_value : 32'd0;
             end
@@ -196,14 +202,14 @@ module axi_lite_regs #(
 
         STATE_WRITE_ADDR: begin
           if (write_accept) begin
-            s_axi_awready <= 1'b0;
-            s_axi_wready  <= 1'b0;
+            awready_reg   <= 1'b0;
+            wready_reg    <= 1'b0;
             if (addr_is_table && !core_rst && !table_strobe_bad && table_lane == 2'd3) begin
               state <= STATE_TABLE;
             end
             else begin
               state        <= STATE_WRITE_RESP;
-              s_axi_bvalid <= 1'b1;
+              bvalid_reg   <= 1'b1;
               if (!core_resource) begin
                 s_axi_bresp <= addr_is_reg ? RESP_OKAY : RESP_SLVERR;
               end
@@ -223,12 +229,12 @@ module axi_lite_regs #(
             tbl_req <= 1'b0;
             if (access_write) begin
               state        <= STATE_WRITE_RESP;
-              s_axi_bvalid <= 1'b1;
+              bvalid_reg   <= 1'b1;
               s_axi_bresp  <= RESP_SLVERR;
             end
             else begin
               state        <= STATE_READ_RESP;
-              s_axi_rvalid <= 1'b1;
+              rvalid_reg   <= 1'b1;
               s_axi_rresp  <= RESP_SLVERR;
               s_axi_rdata  <= 32'd0;
             end
@@ -242,12 +248,12 @@ module axi_lite_regs #(
             tbl_req <= 1'b0;
             if (access_write) begin
               state        <= STATE_WRITE_RESP;
-              s_axi_bvalid <= 1'b1;
+              bvalid_reg   <= 1'b1;
               s_axi_bresp  <= RESP_OKAY;
             end
             else begin
               state        <= STATE_READ_RESP;
-              s_axi_rvalid <= 1'b1;
+              rvalid_reg   <= 1'b1;
               s_axi_rresp  <= RESP_OKAY;
               s_axi_rdata  <= tbl_rdata[32 * table_lane +: 32];
             end
@@ -257,14 +263,14 @@ module axi_lite_regs #(
         STATE_READ_RESP: begin
           if (s_axi_rready) begin
             state        <= STATE_IDLE;
-            s_axi_rvalid <= 1'b0;
+            rvalid_reg   <= 1'b0;
           end
         end
 
         STATE_WRITE_RESP: begin
           if (s_axi_bready) begin
             state        <= STATE_IDLE;
-            s_axi_bvalid <= 1'b0;
+            bvalid_reg   <= 1'b0;
           end
         end
 
@@ -274,6 +280,15 @@ module axi_lite_regs #(
       endcase
     end
   end
+
+  // Hold the handshake outputs low in reset
+  // The registers clear one edge after the synchronized reset arrives, so without the gate a request offered at
+  // that edge would be taken in reset.
+  assign s_axi_arready = arready_reg && !axi_rst;
+  assign s_axi_awready = awready_reg && !axi_rst;
+  assign s_axi_wready  = wready_reg && !axi_rst;
+  assign s_axi_rvalid  = rvalid_reg && !axi_rst;
+  assign s_axi_bvalid  = bvalid_reg && !axi_rst;
 
   // Write control registers
   always_ff @(posedge axi_clk) begin
@@ -318,7 +333,7 @@ module axi_lite_regs #(
     end
   end
 
-  assign irq = |(irq_status & irq_enable);
+  assign irq = |(irq_status & irq_enable) && !axi_rst;
 
   // Store staged table lanes
   logic staging_write;

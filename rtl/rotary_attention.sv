@@ -211,6 +211,7 @@ module rotary_attention #(
   logic [127:0] swap_data;
   logic         swap_last;
   logic         chunk_done;
+  logic         cancelled_done;
   logic         out_active;
 
   // Synchronize the resets
@@ -379,6 +380,7 @@ module rotary_attention #(
     .conv_parked_done     (conv_parked_done),
     .conv_done            (conv_done),
     .chunk_done           (chunk_done),
+    .cancelled_done       (cancelled_done),
     .out_active           (out_active),
     .tbl_req              (tbl_req),
     .tbl_ack              (tbl_ack),
@@ -620,34 +622,35 @@ module rotary_attention #(
 
   // Output stream
   stream_out u_stream_out (
-    .clk        (clk),
-    .data_clk   (streams_clk),
-    .rst        (core_rst),
-    .flush      (flush),
-    .att_due    (results_due),
-    .att_valid  (att_valid),
-    .att_ready  (att_ready),
-    .att_index  (att_index),
-    .att_data   (att_data),
-    .conv_valid (conv_res_valid),
-    .conv_ready (conv_res_ready),
-    .conv_data  (conv_res_data),
-    .conv_last  (conv_res_last),
-    .swap_valid (swap_valid),
-    .swap_ready (swap_ready),
-    .swap_data  (swap_data),
-    .swap_last  (swap_last),
-    .hist_valid (hout_valid),
-    .hist_ready (hout_ready),
-    .hist_data  (hout_data),
-    .hist_last  (hout_last),
-    .out_valid  (out_valid),
-    .out_ready  (out_ready),
-    .out_data   (out_data),
-    .out_tag    (out_tag),
-    .out_last   (out_last),
-    .chunk_done (chunk_done),
-    .active     (out_active)
+    .clk            (clk),
+    .data_clk       (streams_clk),
+    .rst            (core_rst),
+    .flush          (flush),
+    .att_due        (results_due),
+    .att_valid      (att_valid),
+    .att_ready      (att_ready),
+    .att_index      (att_index),
+    .att_data       (att_data),
+    .conv_valid     (conv_res_valid),
+    .conv_ready     (conv_res_ready),
+    .conv_data      (conv_res_data),
+    .conv_last      (conv_res_last),
+    .swap_valid     (swap_valid),
+    .swap_ready     (swap_ready),
+    .swap_data      (swap_data),
+    .swap_last      (swap_last),
+    .hist_valid     (hout_valid),
+    .hist_ready     (hout_ready),
+    .hist_data      (hout_data),
+    .hist_last      (hout_last),
+    .out_valid      (out_valid),
+    .out_ready      (out_ready),
+    .out_data       (out_data),
+    .out_tag        (out_tag),
+    .out_last       (out_last),
+    .chunk_done     (chunk_done),
+    .cancelled_done (cancelled_done),
+    .active         (out_active)
   );
 
   // Scan chains are stitched in later in the flow

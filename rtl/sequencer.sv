@@ -61,6 +61,7 @@ module sequencer (
   input  logic         conv_done,
 
   input  logic         chunk_done,
+  input  logic         cancelled_done,
   input  logic         out_active,
   input  logic         tbl_req,
   input  logic         tbl_ack,
@@ -131,14 +132,10 @@ module sequencer (
   assign clear = rst || flush;
 
   // Cancel on a stream error
-  // The flush lasts two cycles so that every root gate is open for at least one edge of the reset it carries.
+  // The flush lasts two cycles so that every root gate is open for at least one edge of the reset it carries. The
+  // delay register has no reset, so an error at the edge at which a core reset takes effect still reaches axi_clk.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      flush_delay <= 1'b0;
-    end
-    else begin
-      flush_delay <= stream_error;
-    end
+    flush_delay <= stream_error;
   end
 
   assign flush           = stream_error || flush_delay;
@@ -191,16 +188,13 @@ module sequencer (
     end
   end
 
+  // Stretch the completion to two cycles for axi_clk
+  // No reset here either, so a completion at the edge at which a core reset takes effect is still counted.
   always_ff @(posedge clk) begin
-    if (rst) begin
-      chunk_done_delay <= 1'b0;
-    end
-    else begin
-      chunk_done_delay <= chunk_done;
-    end
+    chunk_done_delay <= chunk_done || cancelled_done;
   end
 
-  assign ev_chunk_done = chunk_done || chunk_done_delay;
+  assign ev_chunk_done = chunk_done || cancelled_done || chunk_done_delay;
   assign core_busy     = pending_chunks != 2'd0;
 
   // Count frames received

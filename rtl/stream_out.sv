@@ -34,6 +34,7 @@ module stream_out (
   output logic         out_last,
 
   output logic         chunk_done,
+  output logic         cancelled_done,
   output logic         active
 );
 
@@ -73,6 +74,9 @@ module stream_out (
   logic         pop;
   logic         load_main;
   logic         load_spare;
+  logic         main_new;
+  logic         main_kept;
+  logic         hide;
 
   assign pair_full  = pair_count == 4'd8;
   assign pair_empty = pair_count == 4'd0;
@@ -206,7 +210,10 @@ module stream_out (
 
   // Offer words through a two-entry queue
   // A stream error keeps the offered word, so out_valid and its word stay put until taken, and drops the spare.
-  assign pop = main_valid && out_ready;
+  // The cancel arrives one cycle after the erroring word is taken, so a word loaded at that edge was never offered:
+  // it is hidden in the first cancel cycle and dropped.
+  assign hide = flush && main_new;
+  assign pop  = main_valid && out_ready && !hide;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -214,7 +221,7 @@ module stream_out (
       spare_valid <= 1'b0;
     end
     else if (flush) begin
-      main_valid  <= main_valid && !pop;
+      main_valid  <= main_valid && !pop && !hide;
       spare_valid <= 1'b0;
     end
     else begin
@@ -230,6 +237,23 @@ module stream_out (
 
   assign load_main  = (!main_valid || pop) && (spare_valid || push);
   assign load_spare = push && main_valid && !pop;
+
+  // Mark a word loaded at the last edge, and the word kept through a cancel
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      main_new  <= 1'b0;
+      main_kept <= 1'b0;
+    end
+    else begin
+      main_new <= load_main && !flush;
+      if (flush) begin
+        main_kept <= main_valid && !pop && !hide;
+      end
+      else if (pop) begin
+        main_kept <= 1'b0;
+      end
+    end
+  end
 
   // Reset the offered tag and last flag, so they are known while out_valid is low
   always_ff @(posedge clk) begin
@@ -260,18 +284,21 @@ module stream_out (
     end
   end
 
-  assign out_valid = main_valid && !rst;
+  assign out_valid = main_valid && !rst && !hide;
   assign out_data  = main_data;
   assign out_tag   = main_tag;
   assign out_last  = main_last;
 
   // Report the end of a history swap-out
+  // The last word of a cancelled chunk-layer still completes it, but the sequencer no longer counts it.
   always_ff @(posedge clk) begin
     if (rst) begin
-      chunk_done <= 1'b0;
+      chunk_done     <= 1'b0;
+      cancelled_done <= 1'b0;
     end
     else begin
-      chunk_done <= pop && main_tag == 2'd2 && main_last;
+      chunk_done     <= pop && main_tag == 2'd2 && main_last && !main_kept;
+      cancelled_done <= pop && main_tag == 2'd2 && main_last && main_kept;
     end
   end
 

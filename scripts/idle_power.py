@@ -42,7 +42,7 @@ def parse_arguments():
                         help="lowest share of nets that must take their activity from the simulation")
     parser.add_argument("--plusargs", default="+test=workload", help="testbench run that gives the windows")
     parser.add_argument("--threads", type=int, default=4)
-    parser.add_argument("--corner", default="TT", help="library corner of the standard cells")
+    parser.add_argument("--corner", default="SS", help="library corner of the standard cells")
     return parser.parse_args()
 
 
@@ -315,7 +315,7 @@ def main():
     instances = len(re.findall(r"^\s*[A-Za-z_]\w*\s+(?:\\\S+|[A-Za-z_]\w*)\s*\(", text, re.M))
     say(f"netlist of {instances} instances and {len(cells)} cell types")
 
-    # Model the cells from the typical libraries
+    # Model the cells from the corner's libraries
     libraries = liberty_files(arguments.corner)
     models = cell_models(libraries, cells)
     missing = sorted(cells - set(models))
