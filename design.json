@@ -72,6 +72,10 @@
       "+test=reset_cross +seed=1",
       "+test=axi",
       "+test=errors",
+      "+test=cancel_hang",
+      "+test=cancel_word",
+      "+test=axi_reset_edge",
+      "+test=reset_event",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3 +case=workload"
     ]

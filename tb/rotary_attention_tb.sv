@@ -203,6 +203,21 @@ module rotary_attention_tb;
   longint reset_check_last = -2;
   longint quiet_first = -1;
   longint quiet_last = -2;
+  longint history_last_cycle = -1;
+
+  // Consumer hold on one output word
+  int     hold_tag = -1;
+  int     hold_index = 0;
+  bit     hold_until_error = 1'b0;
+  int     hold_stall_after = 0;
+
+  // Output after a stream error
+  bit     cancel_watch = 1'b0;
+  bit     cancel_open = 1'b0;
+  longint cancel_edge = -1;
+  bit     cancel_held = 1'b0;
+  logic [130:0] cancel_held_word = '0;
+  longint garbage_cycle = -1;
 
   // Report the first failure
   function automatic void fail(string message);
@@ -325,6 +340,10 @@ module rotary_attention_tb;
             garbage_left--;
           end
           last_activity = cycle;
+          garbage_cycle = cycle;
+          if (cancel_watch) begin
+            mark_cancel_edge();
+          end
         end
         else begin
           input_taken(in_next);
@@ -390,6 +409,30 @@ module rotary_attention_tb;
     end
   end
 
+  // Record the output at the edge at which a stream error word is taken
+  // Runs at the falling edge after that edge, before the output monitor moves out_ready or samples the next offer,
+  // so out_seen_* and out_ready still show the edge itself.
+  function automatic void mark_cancel_edge();
+    string state;
+    string held_name;
+    cancel_watch = 1'b0;
+    cancel_edge = cycle;
+    cancel_open = 1'b1;
+    cancel_held = out_seen_valid === 1'b1 && out_ready !== 1'b1;
+    cancel_held_word = {out_seen_tag, out_seen_last, out_seen_data};
+    if (out_seen_valid !== 1'b1) begin
+      state = "no output word offered";
+    end
+    else begin
+      held_name = "taken";
+      if (cancel_held) begin
+        held_name = "offered and held";
+      end
+      state = $sformatf("tag %0d word with out_last %0d %s", out_seen_tag, out_seen_last, held_name);
+    end
+    note($sformatf("stream error word taken at this edge, output: %s", state));
+  endfunction
+
   task automatic input_taken(int index);
     int chunk;
     last_activity = cycle;
@@ -398,6 +441,9 @@ module rotary_attention_tb;
       corrupt_cycle = cycle;
       corrupt_index = -1;
       note($sformatf("corrupted input word %0d taken", index));
+      if (cancel_watch) begin
+        mark_cancel_edge();
+      end
     end
     else if (input_words[index][129:128] == 2'd3) begin
       chunk = chunk_of_header(index);
@@ -419,6 +465,9 @@ module rotary_attention_tb;
 
       // Check the taken or held word
       if (monitor_on && out_seen_valid && out_ready) begin
+        if (cancel_open && cycle > cancel_edge) begin
+          cancel_held = 1'b0;
+        end
         output_taken(out_seen_tag, out_seen_last, out_seen_data);
       end
       else if (monitor_on && out_seen_valid && !(cycle >= hold_exempt_first && cycle <= hold_exempt_last)) begin
@@ -434,6 +483,15 @@ module rotary_attention_tb;
       #(slot);
       if (!monitor_on) begin
         ready = random_start ? 1'($urandom_range(1, 0)) : 1'b0;
+      end
+      else if (hold_tag >= 0 && valid_before === 1'b1 && int'(out_tag) == hold_tag &&
+               out_ptr[hold_tag] == hold_index) begin
+        // Release at the edge at which the dropped input word is taken, if asked to
+        ready = hold_until_error && in_valid && in_ready_seen && garbage_offered;
+        if (ready) begin
+          hold_tag = -1;
+          out_stall_left = hold_stall_after;
+        end
       end
       else if (out_stall_left > 0) begin
         out_stall_left--;
@@ -456,6 +514,14 @@ module rotary_attention_tb;
       out_seen_last = out_last;
       if (monitor_on && out_seen_valid !== valid_before) begin
         fail("out_valid changed with out_ready");
+      end
+
+      // Offer nothing after a stream error but the word offered at its edge
+      if (monitor_on && cancel_open && out_seen_valid !== 1'b0 &&
+          !(cancel_held && {out_seen_tag, out_seen_last, out_seen_data} === cancel_held_word)) begin
+        fail($sformatf("tag %0d word with out_last %0d offered at edge E+%0d and not at E, %s (data %032h)",
+                       out_seen_tag, out_seen_last, cycle - cancel_edge + 1,
+                       "the edge at which the stream error word was taken", out_seen_data));
       end
     end
   end
@@ -526,6 +592,7 @@ module rotary_attention_tb;
 
     // Count completed chunk-layers
     if (tag == 2'd2 && last) begin
+      history_last_cycle = cycle;
       chunk = first_incomplete() - 1;
       chunks_counted++;
       chunk_done_pending = 1'b1;
@@ -1808,6 +1875,382 @@ module rotary_attention_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // Stream error cancels and reset edges
+
+  task automatic wait_output_held(int tag, int index);
+    while (!(out_valid === 1'b1 && int'(out_tag) == tag && out_ptr[tag] == index && out_ready === 1'b0) &&
+           !failed) begin
+      tick();
+    end
+  endtask
+
+  // Move to the point after a clk edge that is, or is not, an axi_clk edge
+  task automatic align_after_edge(bit axi_edge);
+    axi_align();
+    if (axi_edge) begin
+      tick();
+    end
+  endtask
+
+  // Offer one word in place of a header and wait for the edge at which it is taken
+  task automatic drop_one_word();
+    cancel_watch = 1'b1;
+    garbage_left = 1;
+    while (cancel_watch && !failed) begin
+      tick();
+    end
+  endtask
+
+  // Close the check on the output once the restarted swap-in is in, before which no new word can be due
+  // BUSY is polled meanwhile. The polls are spaced well below the 256 weight words that follow the swap-in.
+  task automatic close_cancel_window(int chunk);
+    logic [31:0] data;
+    while (restart_request && !failed) begin
+      tick();
+    end
+    wait_input(header_index(chunk) + 1);
+    wait_cycles(16);
+    while (in_next < header_index(chunk) + 1 + SWAP_WORDS && !failed) begin
+      read_register(ADDR_STATUS, data);
+      if (data !== 32'h2) begin
+        fail($sformatf("STATUS %08h in the swap-in of the chunk-layer sent after a stream error, expected BUSY 1",
+                       data));
+      end
+      wait_cycles(100);
+    end
+    cancel_open = 1'b0;
+    note("output after the stream error checked up to the end of the restarted swap-in");
+  endtask
+
+  // Poll BUSY until every expected word has been taken
+  task automatic check_busy_until_done(string what);
+    logic [31:0] data;
+    int polls;
+    polls = 0;
+    while (!outputs_done() && !failed) begin
+      read_register(ADDR_STATUS, data);
+      if (data[1] !== 1'b1 && !outputs_done()) begin
+        fail($sformatf("STATUS %08h while %s is in progress, BUSY must be 1", data, what));
+      end
+      polls++;
+      wait_cycles(500);
+    end
+    note($sformatf("BUSY read 1 in %0d polls while %s ran", polls, what));
+  endtask
+
+  // Restart the producer from a header without touching the expected words
+  task automatic request_restart(int chunk);
+    restart_index = header_index(chunk);
+    restart_request = 1'b1;
+    in_stop = input_end;
+  endtask
+
+  task automatic clear_chunk_done();
+    expect_write(ADDR_IRQ_STATUS, 32'h2, 4'hF, OKAY, "IRQ_STATUS clear of CHUNK_DONE");
+    chunk_done_pending = 1'b0;
+  endtask
+
+  task automatic run_cancel_hang();
+    logic [31:0] data;
+    int last_word;
+    int delay;
+    boot(16);
+    last_word = out_end[2] - 1;
+
+    // Hold the last history word of the chunk-layer
+    hold_tag = 2;
+    hold_index = last_word;
+    hold_until_error = 1'b0;
+    start_streams();
+    wait_output_held(2, last_word);
+    wait_cycles(4);
+    note("last history word offered and held with out_ready low");
+
+    // Take a word in place of the next header and restart at once
+    // The held word will be completed, so the chunk-layer counts as complete and the producer moves on. The case
+    // has one chunk-layer, so the next one is the same chunk-layer sent again.
+    request_restart(0);
+    drop_one_word();
+    wait_input(header_index(0) + 1);
+    note($sformatf("next header taken %0d cycles after the stream error edge", cycle - cancel_edge));
+    delay = $urandom_range(10, 1);
+    wait_cycles(delay);
+    hold_tag = -1;
+    while (out_ptr[2] < out_end[2] && !failed) begin
+      tick();
+    end
+    note($sformatf("held history word taken %0d cycles after the next header", history_last_cycle - header_cycle[0]));
+    rewind_outputs(0);
+
+    // Check the completion and the new chunk-layer
+    wait_cycles(8);
+    read_register(ADDR_STATUS, data);
+    if (data !== 32'h2) begin
+      fail($sformatf("STATUS %08h after the held history word completed the cancelled chunk-layer, %s", data,
+                     "expected BUSY 1 for the next"));
+    end
+    expect_read(ADDR_IRQ_STATUS, 32'h3, OKAY, "IRQ_STATUS after the held last history word of a cancel was taken");
+    check_irq(32'h3);
+    expect_read(ADDR_CHUNK_COUNT, 32'h1, OKAY, "CHUNK_COUNT after the held last history word of a cancel was taken");
+    expect_write(ADDR_IRQ_STATUS, 32'h3, 4'hF, OKAY, "IRQ_STATUS clear");
+    chunk_done_pending = 1'b0;
+    close_cancel_window(0);
+    check_busy_until_done("the chunk-layer after the cancel");
+    wait_run_done();
+    final_checks(1'b1, 1'b0);
+    clear_chunk_done();
+
+    // Take the stream error word at the edge of the second-to-last history word
+    // Nothing of the chunk-layer is offered then, so it is not complete and the producer sends it again. The
+    // consumer then waits until the new header has been taken, so a stray last word would complete after it.
+    hold_tag = 2;
+    hold_index = last_word - 1;
+    hold_until_error = 1'b1;
+    hold_stall_after = 12;
+    rewind_outputs(0);
+    request_restart(0);
+    wait_output_held(2, last_word - 1);
+    wait_cycles(16);
+    note("second-to-last history word offered and held with out_ready low");
+    drop_one_word();
+    if (out_ptr[2] != last_word) begin
+      fail($sformatf("the second-to-last history word was not taken at the stream error edge (tag 2 at %0d)",
+                     out_ptr[2]));
+    end
+    hold_stall_after = 0;
+    rewind_outputs(0);
+    request_restart(0);
+    wait_stream_error(1'b1);
+    expect_read(ADDR_IRQ_STATUS, 32'h0, OKAY, "IRQ_STATUS after a cancel one history word short of the end");
+    expect_read(ADDR_CHUNK_COUNT, 32'(chunks_counted), OKAY, "CHUNK_COUNT after a cancel one history word short");
+    close_cancel_window(0);
+    check_busy_until_done("the restarted chunk-layer");
+    wait_run_done();
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  task automatic run_cancel_word();
+    int conv_word;
+    int history_word;
+    boot(16);
+    conv_word = out_first(0, 0) + ATTENTION_WORDS + 5;
+    history_word = out_first(0, 2) + 5;
+
+    // Tag 1: a value word of frame 2 with in_last high, consumer always ready
+    corrupt_index = activation_index(0, 2) + 40;
+    corrupt_kind = CORRUPT_SET_LAST;
+    cancel_watch = 1'b1;
+    note($sformatf("early in_last planned at input word %0d, the ninth value word of frame 2", corrupt_index));
+    start_streams();
+    while (cancel_watch && !failed) begin
+      tick();
+    end
+    wait_stream_error(1'b1);
+    restart_from_first_incomplete();
+    close_cancel_window(0);
+
+    // Tag 0: a dropped word at the edge at which a convolution result is taken with the next one waiting
+    hold_tag = 0;
+    hold_index = conv_word;
+    hold_until_error = 1'b1;
+    wait_output_held(0, conv_word);
+    wait_cycles(100);
+    note($sformatf("convolution result word %0d held for 100 cycles", conv_word));
+    drop_one_word();
+    wait_stream_error(1'b1);
+    restart_from_first_incomplete();
+    close_cancel_window(0);
+
+    // Tag 2: the same inside the history swap-out
+    hold_tag = 2;
+    hold_index = history_word;
+    hold_until_error = 1'b1;
+    wait_output_held(2, history_word);
+    wait_cycles(16);
+    note($sformatf("history word %0d held for 16 cycles", history_word));
+    drop_one_word();
+    wait_stream_error(1'b1);
+    restart_from_first_incomplete();
+    close_cancel_window(0);
+    wait_run_done();
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  // Check the AXI outputs in an AXI reset
+  task automatic check_axi_in_reset(string where);
+    if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0 || irq !== 1'b0 ||
+        s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+      fail($sformatf("awready %0d wready %0d arready %0d bvalid %0d rvalid %0d irq %0d %s", s_axi_awready,
+                     s_axi_wready, s_axi_arready, s_axi_bvalid, s_axi_rvalid, irq, where));
+    end
+  endtask
+
+  // Offer an access at the axi_clk edge at which the synchronized reset arrives
+  // axi_rst_n falls after edge A0, so A2 is that edge. The access is offered after A1 and first seen at A2.
+  task automatic axi_reset_at_edge(bit write);
+    string kind;
+    kind = "read";
+    if (write) begin
+      kind = "write";
+    end
+    if (irq !== 1'b1) begin
+      fail("irq low before the AXI reset");
+    end
+    axi_align();
+    axi_rst_n = 1'b0;
+    axi_reset_active = 1'b1;
+    axi_tick();
+    if (write) begin
+      s_axi_awaddr = ADDR_CONFIG;
+      s_axi_wdata = 32'h00000A0A;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_bready = 1'b1;
+    end
+    else begin
+      s_axi_araddr = ADDR_CONFIG;
+      s_axi_arvalid = 1'b1;
+      s_axi_rready = 1'b1;
+    end
+    note($sformatf("axi_rst_n low for %0d axi_clk cycles, %s offered from the edge at which the reset arrives",
+                   AXI_RESET_CYCLES, kind));
+
+    // Check every clk cycle from A2 until the release reaches the logic at A(AXI_RESET_CYCLES + 2)
+    for (int step = 0; step < 2 * AXI_RESET_CYCLES; step++) begin
+      tick();
+      check_axi_in_reset($sformatf("after clk edge A2+%0d, %s (%s offered after A1)", step,
+                                   "A2 being the axi_clk edge at which the synchronized AXI reset arrives", kind));
+      if (step == 2 * AXI_RESET_CYCLES - 3) begin
+        axi_rst_n = 1'b1;
+        s_axi_awvalid = 1'b0;
+        s_axi_wvalid = 1'b0;
+        s_axi_arvalid = 1'b0;
+      end
+    end
+    axi_reset_active = 1'b0;
+
+    // Expect no answer to the access
+    for (int step = 0; step < 16; step++) begin
+      tick();
+      if (s_axi_bvalid !== 1'b0 || s_axi_rvalid !== 1'b0) begin
+        fail($sformatf("a %s offered in the AXI reset was answered after it", kind));
+      end
+    end
+    s_axi_bready = 1'b0;
+    s_axi_rready = 1'b0;
+    irq_enable_value = 0;
+    chunks_counted = 0;
+    chunk_done_pending = 1'b0;
+    expect_read(ADDR_CONFIG, CONFIG_RESET, OKAY, "CONFIG after an AXI reset with an access at its edge");
+    expect_read(ADDR_CTRL, 32'h0, OKAY, "CTRL after an AXI reset with an access at its edge");
+    expect_read(ADDR_IRQ_STATUS, 32'h0, OKAY, "IRQ_STATUS after an AXI reset with an access at its edge");
+    if (irq !== 1'b0) begin
+      fail("irq high after the AXI reset");
+    end
+  endtask
+
+  task automatic run_axi_reset_edge();
+    logic [31:0] status;
+    boot(16);
+
+    // Raise irq with STREAM_ERROR
+    garbage_left = 1;
+    while (garbage_left > 0 && !failed) begin
+      tick();
+    end
+    wait_stream_error(1'b0);
+    axi_reset_at_edge(1'b1);
+
+    // Raise irq with CHUNK_DONE
+    program_registers();
+    start_streams();
+    wait_run_done();
+    wait_cycles(8);
+    read_register(ADDR_IRQ_STATUS, status);
+    check_irq(status);
+    axi_reset_at_edge(1'b0);
+    final_checks(1'b1, 1'b0);
+  endtask
+
+  task automatic run_reset_event();
+    logic [31:0] status;
+    longint fall;
+    int last_word;
+    bit axi_edge;
+    string phase;
+    boot(16);
+    last_word = out_end[2] - 1;
+
+    // Take the last history word at the edge at which a core reset takes effect
+    for (int round = 0; round < 2; round++) begin
+      axi_edge = round == 0;
+      phase = "between two axi_clk edges";
+      if (axi_edge) begin
+        phase = "on an axi_clk edge";
+      end
+      hold_tag = 2;
+      hold_index = last_word;
+      hold_until_error = 1'b0;
+      if (round == 0) begin
+        start_streams();
+      end
+      else begin
+        rewind_outputs(0);
+        request_restart(0);
+      end
+      wait_output_held(2, last_word);
+      wait_cycles(4);
+      align_after_edge(axi_edge);
+      fall = cycle;
+      hold_tag = -1;
+      core_reset_pulse(1'b0);
+      last_header_chunk = -1;
+      wait_cycles(4);
+      if (history_last_cycle != fall + 2) begin
+        fail($sformatf("the last history word was taken %0d edges after rst_n fell, not at the second",
+                       history_last_cycle - fall));
+      end
+      read_register(ADDR_IRQ_STATUS, status);
+      if (status[1] !== 1'b1) begin
+        fail($sformatf("CHUNK_DONE not set (IRQ_STATUS %08h) after the last history word was taken %s, %s", status,
+                       "at the edge at which the core reset takes effect", phase));
+      end
+      expect_read(ADDR_CHUNK_COUNT, 32'(chunks_counted), OKAY,
+                  $sformatf("CHUNK_COUNT after the last history word was taken as the core reset takes effect, %s",
+                            phase));
+      note($sformatf("completion at the core reset edge counted, %s", phase));
+      clear_chunk_done();
+    end
+
+    // Take a stream error word at that edge
+    for (int round = 0; round < 2; round++) begin
+      axi_edge = round == 0;
+      phase = "between two axi_clk edges";
+      if (axi_edge) begin
+        phase = "on an axi_clk edge";
+      end
+      align_after_edge(!axi_edge);
+      garbage_left = 1;
+      tick();
+      fall = cycle;
+      core_reset_pulse(1'b0);
+      wait_cycles(4);
+      if (garbage_cycle != fall + 2) begin
+        fail($sformatf("the dropped word was taken %0d edges after rst_n fell, not at the second",
+                       garbage_cycle - fall));
+      end
+      read_register(ADDR_IRQ_STATUS, status);
+      if (status[0] !== 1'b1) begin
+        fail($sformatf("STREAM_ERROR not set (IRQ_STATUS %08h) by a word taken %s, %s", status,
+                       "at the edge at which the core reset takes effect", phase));
+      end
+      note($sformatf("stream error at the core reset edge recorded, %s", phase));
+      expect_write(ADDR_IRQ_STATUS, 32'h1, 4'hF, OKAY, "IRQ_STATUS clear of STREAM_ERROR");
+    end
+    final_checks(1'b1, 1'b0);
+  endtask
+
   // Case loading
   task automatic load_case();
     string folder;
@@ -1883,6 +2326,10 @@ module rotary_attention_tb;
       "reset_cross":  run_reset_cross();
       "axi":          run_axi();
       "errors":       run_errors();
+      "cancel_hang":  run_cancel_hang();
+      "cancel_word":  run_cancel_word();
+      "axi_reset_edge": run_axi_reset_edge();
+      "reset_event":  run_reset_event();
       default:        fail({"unknown test ", test_name});
     endcase
     pass();
