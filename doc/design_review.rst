@@ -126,12 +126,19 @@ named ``test=...`` are runs of the top-level testbench.
    * - R2-2
      - After a stream error in frame 5 the producer restarts from the header, but
        the swap-in is held for a score pass of frame 8 that never comes, so
-       ``in_ready`` stays low.
+       ``in_ready`` stays low. The restart also hangs when the previous
+       chunk-layer's last history word is still offered at the error and is
+       taken after the new header, if taking it counts the new chunk-layer as
+       complete and so closes the value array's root gate.
      - serious
      - A stream error cancels the chunk-layer: passes and the convolution stop,
-       results not yet offered are dropped, an offered word completes, and every
-       hold is cleared before the next header.
-     - ``test=errors``
+       results not yet offered are dropped, the word offered at the error
+       completes, and every hold and the count of chunk-layers in progress are
+       cleared before the next header. The completion of that word sets
+       ``CHUNK_DONE`` but counts for no later chunk-layer, so a restarted
+       chunk-layer completes, with ``BUSY`` at 1 while it runs.
+     - ``test=errors``, ``test=cancel_hang`` (last history word held at
+       the error, and the error at the edge of the second-to-last one)
    * - R2-3
      - A reset synchronizer with asynchronous assertion changes its output at any
        time, so running ``axi_clk`` logic and clock gate latches sample it inside
@@ -399,12 +406,13 @@ cells, and the 50 ps leaf threshold at SS leaves margin to the 60 ps at TT.
 Probes of the frozen RTL
 ------------------------
 
-A check of the interface guide against the frozen RTL, with short simulations
+Checks of the interface guide against the frozen RTL, with short simulations
 of the rotator, of the sequencer with the register block and of the whole
-engine, found two cases in which the RTL departs from the specification. RT-1 is
-fixed in the RTL since commit efbd0a4, and build m4 is the first build with the
-fix; builds up to m3, among them c1e4, have the defect. RT-2 stands as an open
-defect.
+engine, and with directed runs of the top-level testbench, found the cases
+below in which the RTL departed from the specification, and the second case of
+R2-2. Each is fixed in the RTL. RT-1 is fixed since commit efbd0a4, so builds up
+to m3, among them c1e4, have it. Builds up to m9, among them release 1.0
+(build m5), have RT-2 to RT-4 and the second case of R2-2.
 
 .. list-table::
    :header-rows: 1
@@ -430,14 +438,37 @@ defect.
      - ``make sim-table-read`` failed on the old RTL (12 of 2,979 reads wrong
        with seed 1) and passes on the fixed RTL with seeds 1 to 10; CI runs it
    * - RT-2
-     - ``CHUNK_DONE`` or ``STREAM_ERROR`` is raised in the cycle before a core
-       reset takes effect. The reset clears the registers that stretch the
-       event to two ``clk`` cycles, so the pulse is one cycle long, and on one
-       phase of ``axi_clk`` the register block misses it.
+     - The last history word is taken, or an input word raises a stream error,
+       at the edge at which a core reset takes effect. If the reset clears the
+       registers that stretch the event to two ``clk`` cycles, the pulse is one
+       cycle long, and on one phase of ``axi_clk`` the register block misses
+       it.
      - minor
-     - None in the RTL. The specification (*Clocks and resets*) and the
-       interface guide now state that such an event can be lost. Software
-       that resets the core must not take a missing ``CHUNK_DONE`` as proof that
-       the chunk-layer did not complete.
-     - a short simulation of the sequencer and the register block only, not
-       part of the project's tests
+     - The stretch registers have no reset, so both events stay two ``clk``
+       cycles long. ``CHUNK_DONE`` is set, ``CHUNK_COUNT`` is incremented and
+       ``STREAM_ERROR`` is set on either phase of ``axi_clk``.
+     - ``test=reset_event`` (both phases of ``axi_clk``)
+   * - RT-3
+     - At full rate with ``out_ready`` high, frame 2's value word 8 is sent with
+       ``in_last`` high. At the edge at which it is taken, the consumer takes
+       the swap-out copy of value word 6 and the output register loads value
+       word 7, which is offered in the next cycle although it was not offered
+       at the error. A producer that follows the cancel rule counts it into the
+       restarted chunk-layer's first swap-out group and commits a shifted cache
+       image. Tags 0 and 2 behave the same.
+     - serious
+     - A word that the output register loads at the edge at which the erroring
+       word is taken is dropped unoffered, so after that edge ``out_valid``
+       offers only the word that it offered at that edge.
+     - ``test=cancel_word``
+   * - RT-4
+     - ``irq`` is high when ``axi_rst_n`` falls, and the slave first sees a
+       write at the edge at which the synchronized reset arrives. It raises
+       ``s_axi_awready`` and ``s_axi_wready`` in the next cycle, takes the write
+       with the register block in reset and never answers it, and ``irq``
+       stays high for that cycle. A read does the same with ``s_axi_arready``.
+     - moderate
+     - The readies, both response valids and ``irq`` are gated with the
+       synchronized AXI reset, so they are low from the edge at which it
+       arrives until it ends.
+     - ``test=axi_reset_edge``

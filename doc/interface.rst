@@ -58,8 +58,15 @@ is offered and dropped, so such words are dropped at one every second cycle.
 The first such word after a chunk-layer or a core reset is a stream error and
 raises ``STREAM_ERROR`` (see the specification, section *Stream errors*). A
 header is held with ``in_ready`` low until ``ENABLE`` is set and the previous
-chunk-layer's last score pass has ended, and is taken in the cycle after that.
+chunk-layer's last score pass has ended. It is taken at the second rising edge
+of ``clk`` after the edge at which its hold ends (for ``ENABLE``, the edge of
+the write's handshake), or after it is first offered if that is later.
 ``out_valid`` does not depend on ``out_ready``.
+
+After the edge at which a word that raises a stream error is taken,
+``in_ready`` is low for three ``clk`` cycles, so the next word (a dropped word
+or the restart header) is taken at the fourth rising edge after that edge at
+the earliest.
 
 The core reset takes effect at the second rising edge of ``clk`` after
 ``rst_n`` falls, and ``in_ready`` and ``out_valid`` are low after that edge.
@@ -86,7 +93,8 @@ address     name             access  reset         fields
 0x001C      ``CHUNK_COUNT``  RO      0             [15:0] chunk-layers completed, wraps
 0x0020      ``CORE_STATUS``  RO      0             [7:0] layer of the latest header,
                                                    [11:8] frames of it whose values are
-                                                   written (0 to 8),
+                                                   written (0 to 8), kept through a
+                                                   cancel until the next header,
                                                    [12] ``BUSY``; a core resource
 0x4000 to   angle tables     RW      undefined     see `Angle table window`_; a core resource
 0x7FFF
@@ -97,7 +105,12 @@ byte. A write to an RO register is ignored and answered OKAY.
 
 A read returns the value that the register holds just before the rising edge
 of its address handshake (``s_axi_arvalid`` and ``s_axi_arready`` high), so a
-core event or status change at that edge shows in the next read. A write takes
+core event or status change at that edge shows in the next read. A core event
+sets its ``IRQ_STATUS`` bit, and ``CHUNK_DONE`` is counted in ``CHUNK_COUNT``,
+at the first rising edge of ``axi_clk`` after the ``clk`` edge of the event,
+which is the handshake of the last history word or of the word that raises the
+stream error. ``BUSY`` changes at the first ``clk`` edge after the handshake of
+a header, of the last history word or of an erroring word. A write takes
 effect at the rising edge of its handshake (``s_axi_wvalid`` and
 ``s_axi_wready`` high).
 
@@ -111,8 +124,14 @@ clearing it lets the current chunk-layer finish.
 ``STREAM_ERROR`` is set once for each stream error. ``CHUNK_DONE`` is set and
 ``CHUNK_COUNT`` is incremented when the last word of a chunk-layer's history
 swap-out has been taken on the output stream. Events during an AXI reset are
-lost, and so can be an event that falls in the first cycle of a core reset (see
-`Resets`_).
+lost. A core reset loses none (see `Resets`_).
+
+After a stream error ``BUSY`` reads 0 from the first ``clk`` edge after the
+erroring word's handshake, also while the output word offered at the error
+still waits to be taken. Taking that word leaves ``BUSY`` as it is, even when it
+is the last word of a history swap-out, so a header taken after the error
+starts a chunk-layer with ``BUSY`` at 1 until its own history swap-out has been
+taken.
 
 Angle table window
 ~~~~~~~~~~~~~~~~~~
@@ -149,7 +168,17 @@ The slave takes one access at a time. It asserts ``s_axi_awready`` and
 ``s_axi_wready`` together, in the cycle after both ``s_axi_awvalid`` and
 ``s_axi_wvalid`` are high, and ``s_axi_arready`` in the cycle after
 ``s_axi_arvalid``. It raises ``s_axi_bvalid`` or ``s_axi_rvalid`` when the access
-is done and holds it until the master takes it.
+is done and holds it until the master takes it. At the response handshake it
+returns to idle, and it raises the next ready one ``axi_clk`` cycle later, so
+the handshake of the next access comes at the second ``axi_clk`` edge after the
+response handshake at the earliest.
+
+The AXI reset takes effect at the second rising edge of ``axi_clk`` after
+``axi_rst_n`` falls and ends at the second rising edge after it rises. From the
+first of these edges to the second, ``s_axi_awready``, ``s_axi_wready``,
+``s_axi_arready``, ``s_axi_bvalid``, ``s_axi_rvalid`` and ``irq`` are low, so
+no access is taken in the reset. The first access after it can be taken at the
+fourth rising edge of ``axi_clk`` after ``axi_rst_n`` rises.
 
 Where requests meet
 -------------------
@@ -246,11 +275,12 @@ Stream transfers
        holds the rotator, the input stream (``in_ready`` low) and AXI table
        accesses. ``CHUNK_DONE`` waits for the last history word to be taken.
    * - stream error during an output group
-     - The offered word is completed, and the rest of the group is not sent. The
-       cancel also ends the output of an earlier chunk-layer that is not
-       complete. If the offered word is the last word of a history swap-out,
-       that chunk-layer is complete and ``CHUNK_DONE`` is set as well as
-       ``STREAM_ERROR``.
+     - The word that ``out_valid`` offers at the edge at which the erroring word
+       is taken is completed, and the rest of the group is not sent
+       (specification, section *Stream errors*). The cancel also ends the output
+       of an earlier chunk-layer that is not complete. If the completed word is
+       the last word of a history swap-out, that chunk-layer is complete and
+       ``CHUNK_DONE`` is set as well as ``STREAM_ERROR``.
 
 Memories
 ~~~~~~~~
@@ -305,16 +335,18 @@ Resets
        ``ENABLE`` included, so the restarted header is taken without a new
        write to ``ENABLE``.
    * - ``rst_n`` during an AXI access
-     - An access to ``CORE_STATUS`` or a table whose handshake falls in the core
-       reset is answered SLVERR. A pending table access is answered SLVERR, and
-       a write then may or may not have been done. Every other access completes
-       as usual.
-   * - core event in the first cycle of a core reset
-     - The event can be lost, depending on the phase of ``axi_clk``. If the last
-       history word is taken at the second ``clk`` edge after ``rst_n`` falls,
-       the last one with ``out_valid`` high, the chunk-layer is complete but
-       ``CHUNK_DONE`` and its count may be missing. The same holds for a stream
-       error raised by an input word taken at that edge.
+     - An access to ``CORE_STATUS`` or a table whose handshake comes from the
+       third rising edge of ``clk`` after ``rst_n`` falls up to the second edge
+       after ``rst_n`` rises is answered SLVERR. A pending table access is
+       answered SLVERR, and a write then may or may not have been done. Every
+       other access completes as usual.
+   * - core event at the edge at which a core reset takes effect
+     - The event is recorded on either phase of ``axi_clk``. If the last history
+       word is taken at the second ``clk`` edge after ``rst_n`` falls, the last
+       one with ``out_valid`` high, the chunk-layer is complete, ``CHUNK_DONE``
+       is set and ``CHUNK_COUNT`` counts it. An input word taken at that edge is
+       lost with the reset, but a stream error that it raises sets
+       ``STREAM_ERROR``.
    * - ``axi_rst_n`` during an AXI access
      - The access is lost, and the master starts again after the reset. A table
        write is either done whole or not at all.

@@ -89,8 +89,9 @@ Scores
 ~~~~~~
 
 The score of the query of head ``h`` against slot ``t`` is the dot product of
-the two rotated INT8 vectors over 64 dimensions, a signed value of at most 21
-bits. It is scaled by the configured ``SCORE_SHIFT`` (``CONFIG`` register):
+the two rotated INT8 vectors over 64 dimensions, a signed value of at most 22
+bits (``64 * (-128) * (-128) = 2^20``). It is scaled by the configured
+``SCORE_SHIFT`` (``CONFIG`` register):
 
 .. code-block:: text
 
@@ -247,7 +248,8 @@ key swap-out           1    16     the frame's rotated key, as written to its sl
 value swap-out         1    16     the frame's value, as written to its slot,
                                    word ``4h + w`` as in the input
 history swap-out       2    224    frames ``-6`` to ``7`` of the chunk, oldest first,
-                                   16 words a frame
+                                   word ``16k + c`` holding channel group ``c`` of
+                                   frame ``k - 6``
 =====================  ===  =====  =================================================
 
 ``out_last`` is high on the last word of each group, and the words of one group
@@ -448,26 +450,33 @@ next history (224) and weight set (256), first query and key        630
 period                                                           22,890
 =============================================================  ========
 
-That is about 2,861 cycles a frame, 4.6% under the limit of 3,000. Frame time
-scales inversely with ``LANES``, so at 8 lanes the limit is 6,000 cycles and the
-same steps give about 5,200: each score and value pass takes twice as long and
-the swap-in overlaps more of the passes. The testbench prints the measured figure
-as ``FIGURE frame_cycles N`` and the lane count as ``FIGURE mac_lanes N``.
+That is about 2,861 cycles a frame against the limit of 3,000. The limit scales
+inversely with ``LANES``, so at 8 lanes it is 6,000 cycles. At 8 lanes the same
+steps give about 5,200 cycles, since each score and value pass takes twice as
+long and the swap-in overlaps more of the passes. The frame time itself is not
+inverse to the lane count. The sustained workload measures 5,300.5 cycles a
+frame at 8 lanes, the delivered design, and 2,901.0 cycles a frame with the RTL
+built with ``LANES=16``, and both meet their limits. The testbench prints the
+figure rounded to a whole cycle as ``FIGURE frame_cycles N`` and the lane count
+as ``FIGURE mac_lanes N``. The sign-off goal compares ``N * LANES / 16`` with
+3,000. That product is the limit's rule applied to the measured figure, not the
+frame time of a 16-lane build.
 
 Stream errors
 ~~~~~~~~~~~~~
 
 ``stream_in`` expects the tag and group end that the order above gives. A word
 with another tag, ``in_last`` high before a group's last word, or low on it, is a
-stream error, and so is any word but a header while a header is expected (after
-a core reset, after an error, or between chunk-layers). On a stream error the
-engine
+stream error, and so is any word but a header while a header is expected after
+a core reset or between chunk-layers. On a stream error the engine
 
-#. drops the word and every following word up to the next header (a header
-   with ``in_last`` low is itself a stream error and is dropped);
-#. cancels the chunk-layer: stops every pass and the convolution, discards
-   results that are not yet offered on the output stream, completes a word that
-   ``out_valid`` already offers, and clears every hold;
+#. drops the word and every following word up to the next header with
+   ``in_last`` high. While words are dropped, a header with ``in_last`` low is
+   dropped like any other word and raises no further ``STREAM_ERROR``;
+#. cancels the chunk-layer: stops every pass and the convolution, completes the
+   word that ``out_valid`` offers at the edge at which the erroring word is
+   taken, offers no other result or swap-out word after that edge, and clears
+   every hold;
 #. raises ``STREAM_ERROR`` in ``IRQ_STATUS`` once for the error, not for each
    dropped word.
 
@@ -478,7 +487,8 @@ restarts from the header of the first chunk-layer that is not complete, with the
 cache image that it had before that chunk-layer. Swap-out words of a chunk-layer
 that is not complete must therefore not be committed to the producer's image,
 since a restart reads the original slots. The next header starts a chunk-layer
-with no holds.
+with no holds. It completes, with ``BUSY`` at 1 until then, whether the word
+offered at the error is taken before or after that header.
 
 Clocks and resets
 -----------------
@@ -834,11 +844,8 @@ at all.
 
 Events that the core reports to the register block (``STREAM_ERROR``,
 ``CHUNK_DONE``) are pulses two ``clk`` cycles long, which ``axi_clk`` samples
-exactly once. A core reset clears the registers that stretch them, so an event
-raised in the cycle before the reset takes effect is one cycle long and can be
-missed, depending on the phase of ``axi_clk``. The chunk-layer is then complete
-without ``CHUNK_DONE`` and its count (*Rotary attention engine interface*,
-section *Where requests meet*).
+exactly once. This holds also for an event at the edge at which a core reset
+takes effect, on either phase of ``axi_clk``.
 
 RTL freeze
 ----------

@@ -83,7 +83,7 @@ m5 is built from (`doc/design_review.rst`, RT-1).
 
 | target | limit | measured | run |
 | --- | --- | --- | --- |
-| frame time, scaled to 16 lanes | 3,000 cycles | 2,650.5 (5,301 at 8 lanes) | s15 (bench, goals) |
+| frame time at 8 lanes | 6,000 cycles (3,000 at 16 lanes, inverse to the lane count) | 5,300.5 cycles, printed as 5,301; the goal's 2,650.5 at 16 lanes is the limit's rule applied to it, not a measurement | s15 (bench, goals) |
 | MAC lanes | 8 to 16 | 8 | RTL |
 | size, logic cells (taps, fill and decaps apart) | about 50,000 planned, corrected to about 111,000 (specification, Size) | 109,205 placed logic cells; 284,746 instances with 5,146 taps, 64,181 fill and 106,191 decaps | m5 (`make check-cells`) |
 | synthesized cells | 150,000 (1.5 x 100,000) | 93,633 (86,347 without buffers and ties) | s15 (size) |
