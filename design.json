@@ -70,12 +70,8 @@
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_cross +seed=1",
-      "+test=axi",
       "+test=errors",
-      "+test=cancel_hang",
-      "+test=cancel_word",
-      "+test=axi_reset_edge",
-      "+test=reset_event",
+      "+test=axi,cancel_hang,cancel_word,axi_reset_edge,reset_event",
       "+test=stalls +seed=2",
       "+test=stalls +seed=3 +case=workload"
     ]

@@ -137,6 +137,7 @@ module rotary_attention_tb;
 
   // Run settings
   string  test_name = "workload";
+  string  test_list [$];
   string  case_name = "small";
   int     seed = 1;
   real    period_ns = 0.938;
@@ -2278,6 +2279,93 @@ module rotary_attention_tb;
     cycle_limit = 60000 * (chunks_run + 3);
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload":       run_workload();
+      "wrap":           run_plain(1'b0);
+      "utterance":      run_plain(1'b0);
+      "stalls":         run_plain(1'b1);
+      "backpressure":   run_backpressure();
+      "gaps":           run_gaps();
+      "core_reset":     run_core_reset();
+      "axi_reset":      run_axi_reset();
+      "reset_cross":    run_reset_cross();
+      "axi":            run_axi();
+      "errors":         run_errors();
+      "cancel_hang":    run_cancel_hang();
+      "cancel_word":    run_cancel_word();
+      "axi_reset_edge": run_axi_reset_edge();
+      "reset_event":    run_reset_event();
+      default:          fail({"unknown test ", name});
+    endcase
+  endtask
+
+  // Split a comma-separated list of tests
+  function automatic void split_tests(string list);
+    int start;
+    start = 0;
+    test_list.delete();
+    for (int k = 0; k <= list.len(); k++) begin
+      if (k == list.len() || list[k] == ",") begin
+        test_list.push_back(list.substr(start, k - 1));
+        start = k + 1;
+      end
+    end
+  endfunction
+
+  // Return the bench to its state before a test
+  // A test ends with every input word sent and every output word taken, so nothing is offered on either stream
+  // here. The next test starts with boot, which resets both domains of the design.
+  task automatic restart_bench();
+    monitor_on = 1'b0;
+    in_enable = 1'b0;
+    in_next = 0;
+    in_stop = 0;
+    in_gap_left = 0;
+    in_gap_permille = 0;
+    in_gap_longest = 1;
+    garbage_left = 0;
+    garbage_free = 1'b0;
+    corrupt_index = -1;
+    corrupt_kind = 0;
+    restart_request = 1'b0;
+    restart_index = 0;
+    last_header_chunk = -1;
+    for (int k = 0; k < MAX_CHUNKS; k++) begin
+      header_cycle[k] = 0;
+      header_time[k] = 0.0;
+    end
+    for (int tag = 0; tag < 3; tag++) begin
+      out_ptr[tag] = 0;
+    end
+    open_group = -1;
+    out_stall_left = 0;
+    out_stall_permille = 0;
+    out_stall_longest = 1;
+    conv_time_check = 1'b0;
+    hold_exempt_first = -1;
+    hold_exempt_last = -2;
+    reset_check_first = -1;
+    reset_check_last = -2;
+    quiet_first = -1;
+    quiet_last = -2;
+    history_last_cycle = -1;
+    hold_tag = -1;
+    hold_index = 0;
+    hold_until_error = 1'b0;
+    hold_stall_after = 0;
+    cancel_watch = 1'b0;
+    cancel_open = 1'b0;
+    cancel_edge = -1;
+    cancel_held = 1'b0;
+    garbage_cycle = -1;
+    irq_enable_value = 0;
+    chunks_counted = 0;
+    chunk_done_pending = 1'b0;
+    random_start = 1'b0;
+    axi_reset_active = 1'b0;
+  endtask
+
   initial begin
     int chunks;
     chunks = 0;
@@ -2292,19 +2380,32 @@ module rotary_attention_tb;
       seed = 1;
     end
     void'($urandom(seed));
+    split_tests(test_name);
 
     // Pick the case
-    case (test_name)
-      "workload":     case_name = "workload";
-      "wrap":         case_name = "wrap";
-      "utterance":    case_name = "utterance";
-      "backpressure": begin case_name = "workload"; chunks = 2; end
-      "core_reset":   begin case_name = "workload"; chunks = 2; end
-      "errors":       case_name = "utterance";
-      "axi_reset":    begin case_name = "workload"; chunks = 2; end
-      "stalls":       case_name = "wrap";
-      default:        case_name = "small";
-    endcase
+    foreach (test_list[k]) begin
+      string name;
+      int count;
+      count = 0;
+      case (test_list[k])
+        "workload":     name = "workload";
+        "wrap":         name = "wrap";
+        "utterance":    name = "utterance";
+        "backpressure": begin name = "workload"; count = 2; end
+        "core_reset":   begin name = "workload"; count = 2; end
+        "errors":       name = "utterance";
+        "axi_reset":    begin name = "workload"; count = 2; end
+        "stalls":       name = "wrap";
+        default:        name = "small";
+      endcase
+      if (k > 0 && (name != case_name || count != chunks)) begin
+        $display("BENCH FAIL: tests %s and %s of one run need different cases", test_list[0], test_list[k]);
+        failed = 1'b1;
+        $finish;
+      end
+      case_name = name;
+      chunks = count;
+    end
     void'($value$plusargs("case=%s", case_name));
     void'($value$plusargs("chunks=%d", chunks));
     load_case();
@@ -2314,24 +2415,18 @@ module rotary_attention_tb;
                    case_name, chunks_run, chunk_total, input_end, seed, period_ns));
     bench_ready = 1'b1;
 
-    case (test_name)
-      "workload":     run_workload();
-      "wrap":         run_plain(1'b0);
-      "utterance":    run_plain(1'b0);
-      "stalls":       run_plain(1'b1);
-      "backpressure": run_backpressure();
-      "gaps":         run_gaps();
-      "core_reset":   run_core_reset();
-      "axi_reset":    run_axi_reset();
-      "reset_cross":  run_reset_cross();
-      "axi":          run_axi();
-      "errors":       run_errors();
-      "cancel_hang":  run_cancel_hang();
-      "cancel_word":  run_cancel_word();
-      "axi_reset_edge": run_axi_reset_edge();
-      "reset_event":  run_reset_event();
-      default:        fail({"unknown test ", test_name});
-    endcase
+    // Run each listed test in turn
+    foreach (test_list[k]) begin
+      if (k > 0) begin
+        restart_bench();
+        cycle_limit = cycle + 60000 * (chunks_run + 3);
+        note($sformatf("test %s", test_list[k]));
+      end
+      run_test(test_list[k]);
+      if (failed) begin
+        break;
+      end
+    end
     pass();
   end
 
