@@ -66,7 +66,7 @@
       "+test=wrap",
       "+test=utterance",
       "+test=backpressure",
-      "+test=gaps",
+      "+test=gaps,late_value",
       "+test=core_reset",
       "+test=axi_reset",
       "+test=reset_cross +seed=1",

@@ -1354,6 +1354,68 @@ module rotary_attention_tb;
     final_checks(1'b1, 1'b0);
   endtask
 
+  // Hold the value words of frames 0, 3 and 6 until the frame's passes can only wait for them
+  // The value pass of head pair 0 reads every older slot while it waits, so once the last value word is taken only
+  // the newest slot is left. The result then waits for one value pass of head pair 1 and the normalization, and a
+  // pass that waited at its first slot instead takes a second whole pass.
+  task automatic run_late_value();
+    int frames [3] = '{0, 3, 6};
+    int stops [$];
+    int value_at;
+    int result_at;
+    int valid_before;
+    int slots;
+    longint pass_cycles;
+    longint value_cycle;
+    longint span;
+    longint limit;
+    logic [127:0] header;
+    boot(16);
+    for (int k = 0; k < chunks_run; k++) begin
+      foreach (frames[i]) begin
+        stops.push_back(activation_index(k, frames[i]) + 32);
+      end
+    end
+    in_stop = stops[0];
+    in_enable = 1'b1;
+
+    for (int k = 0; k < chunks_run; k++) begin
+      header = header_data(k);
+      valid_before = header[8] ? 0 : ((int'(header[23:16]) > 128) ? 128 : int'(header[23:16]));
+      foreach (frames[i]) begin
+        value_at = stops.pop_front();
+        result_at = out_first(k, 0) + 16 * frames[i];
+        slots = (valid_before + frames[i] + 1 > 128) ? 128 : valid_before + frames[i] + 1;
+        pass_cycles = longint'(slots) * 128 / ((mac_lanes > 0) ? mac_lanes : 8);
+
+        // Hold the value words
+        wait_input(value_at);
+        note($sformatf("in_valid low for %0d cycles before the value of chunk-layer %0d frame %0d", 4 * pass_cycles,
+                       k, frames[i]));
+        wait_cycles(int'(4 * pass_cycles));
+        in_stop = value_at + 16;
+        wait_input(value_at + 16);
+        value_cycle = cycle;
+        in_stop = (stops.size() > 0) ? stops[0] : input_end;
+
+        // Time the attention result from the last value word
+        while (out_ptr[0] <= result_at && !failed) begin
+          tick();
+        end
+        span = cycle - value_cycle;
+        limit = pass_cycles * 3 / 2;
+        note($sformatf("attention result of chunk-layer %0d frame %0d began %0d cycles after its values (limit %0d)",
+                       k, frames[i], span, limit));
+        if (span > limit) begin
+          fail($sformatf("attention result of chunk-layer %0d frame %0d began %0d cycles after its last value word, %s %0d",
+                         k, frames[i], span, "more than one value pass of its slots and a half, limit", limit));
+        end
+      end
+    end
+    wait_run_done();
+    final_checks(1'b1, 1'b0);
+  endtask
+
   task automatic run_core_reset();
     logic [31:0] status;
     boot(16);
@@ -2287,6 +2349,7 @@ module rotary_attention_tb;
       "stalls":         run_plain(1'b1);
       "backpressure":   run_backpressure();
       "gaps":           run_gaps();
+      "late_value":     run_late_value();
       "core_reset":     run_core_reset();
       "axi_reset":      run_axi_reset();
       "reset_cross":    run_reset_cross();
