@@ -24,46 +24,54 @@ side and the score buffer in the middle. Build m9 is not a release build
 **The design is not signed off.** The specification's sign-off is one `make
 signoff` that gives SIGNOFF PASS with every own check passing. Release 1.0
 (build m5, commit e7d4942) passes the sign-off command, but the project's own
-clock check fails on it, and it fails on every later build too. The latest
-build is m9, the build of commit a7eb7d1 (`runs/README.rst`, Build m9). Its
+clock check fails on it, and it fails on every later build too.
+
+The latest build is m10, one `make signoff SIGNOFF_ARGS=--record` on a clean
+clone of commit e153404 (`runs/README.rst`, Build m10). It is the first build
+of the RTL repairs of commit fa1c4d1: the cancel after a stream error no longer
+hangs a restarted chunk-layer (R2-2) and offers no word that it had not offered
+at the error (RT-3), the AXI readies, response valids and `irq` are low from
+the edge at which the AXI reset arrives (RT-4), and events at the edge of a
+core reset are kept (RT-2). The bench runs `cancel_hang`, `cancel_word`,
+`axi_reset_edge` and `reset_event` fail on the RTL before fa1c4d1 and pass on
+it. Release 1.0 (m5) and build m9 still have these four defects
+(design review, *Probes of the frozen RTL*).
+
+Its sign-off run s18 gives **SIGNOFF FAIL** on one group, electrical: 14 loads
+of one net (`net22568`, a BUFx24 placement repair buffer with 52 loads) read
+150.2 to 159.8 ps of slew at FF against 150 ps, in both modes. The ECO stage
+counted them in each pass and could not size the driver up. The other 26
+groups pass: setup +18.0 ps at SS, hold +6.5 ps at FF, power 175.4 mW, mutants
+26 of 30 and 15 of 20. Every own check but the clock check passes on m10, and
+idle power is now judged at SS: 10.50% (4.176 of 39.770 mW, limit 15%).
+
+On s18's parasitics the clock check reads, in both modes:
+
+- Clock transition: no tree pin over 80 ps at SS, TT or FF. Met, with the
+  buffers of the two heaviest taps moved halfway to their clones (commit
+  5afb34f).
+- Skew: 53.8 ps within `clk` at SS; from `axi_clk` to `clk` 39.8 / 54.1 /
+  66.9 ps at SS / TT / FF (limit 80). Met.
+- Insertion delay, open: `clk` 316.0 ps mean and 357.2 ps worst at SS (limit
+  350), `axi_clk` 326.1 ps worst (limit 420). The latest sink is the rotator's
+  table handshake register `u_rotator.tbl_issued_table[0]`, placed 50 um from
+  the rest of its leaf, which the tree stage's leaf repair gave a twin buffer
+  of its own fed over 68.5 um of M7 from the level above.
+- Trunk layers, open: 33 wire runs on 27 clock nets above the leaves lie off
+  M6 and M7 beyond pin access.
+- The check's own segment budgets, open: port to centre 112.5 ps (110), centre
+  to tap up to 90.2 ps (80), tap to registers up to 159.2 ps (130).
+
+So m10 is not released. Closing it needs the slow net split in the ECO stage
+and the rotator's table handshake registers clocked from a leaf near them; the
+last build that passes the sign-off command is m9, below.
+
+Build m9 is the build of commit a7eb7d1 (`runs/README.rst`, Build m9). Its
 sign-off run s17 gives SIGNOFF PASS (28 checks passed, 6 not applicable; setup
-+3.9 ps at SS, hold +7.0 ps at FF, power 175.0 mW). On s17's parasitics the
-clock check reads, in both modes:
-
-- Insertion delay: `clk` 318.4 ps mean and 343.2 ps worst at SS (limit 350),
-  `axi_clk` 323.3 ps worst (limit 420). Met.
-- Skew: 38.5 ps within `clk` at SS; from `axi_clk` to `clk` 17.5 ps at SS,
-  35.6 ps at TT and 55.3 ps at FF (limit 80). Met.
-- Clock transition, open: 6 tree pins over 80 ps at SS and TT (worst 81.4 and
-  81.7 ps) and 21 at FF (worst 86.8 ps). Each tap buffer stands about 40 um
-  from its clones, and the loads of the two largest taps (`clk_tap_3`, 15
-  loads, and `clk_tap_6`, 17) see that wire. Commit 5afb34f moves the buffer
-  of each tap with 12 loads or more halfway to its clones: trial tp12 (m9's
-  placement, tree stage to detailed route, flow extraction) reads no tree pin
-  over 80 ps at SS or FF (worst 73.6 ps) and worst insertion 337.6 ps
-  (`runs/README.rst`, Tap buffers halfway). That commit has no full build yet.
-- Trunk layers, open: 27 wire runs on 25 clock nets above the leaves lie off
-  M6 and M7 beyond pin access, 2 to 8 um each (m7: 76 runs on 53 nets, with
-  both H-tree legs on M5). Routing blockages on M5 along the M7 runs while the
-  detailed router runs now put the H-tree legs and the port nets on M6 and M7.
-- The check's own segment budgets, open: port to centre 112.9 ps (110), centre
-  to tap up to 103.2 ps (80), tap to registers up to 146.7 ps (130), while the
-  whole insertion meets its limit.
-
-The read-back of the hand-off views, open on m7, is closed: the views now hold
-one constraint file per mode and corner, each naming the budget reference that
-the sign-off names at that corner (`runs/README.rst`, Hand-off constraints per
-corner).
-
-Build m9 is `make signoff SIGNOFF_ARGS=--record` on a clean clone whose
-synthesis, placement and tree stage ran at commit 20d1be4 (their results equal
-m7's byte for byte) and whose stages from global routing on ran at commit
-a7eb7d1 in make signoff's order, after its first global route had been stopped
-(`runs/README.rst`, Build m9). Every other own check passes on m9: floorplan,
-cells, hold buffers, scan shift, reset simulation, the views, their read-back
-and idle power (4.77%). m9 is not released, because the clock check fails.
-The commits after a7eb7d1 change the tree stage (5afb34f) and the records
-only; the code at the head of main has no build through sign-off.
++3.9 ps at SS, hold +7.0 ps at FF, power 175.0 mW), and every own check but
+the clock check passes on it (transition, trunk layers and segment budgets
+open, insertion 343.2 ps worst at SS). Idle power on m9 was measured at TT
+only (4.77%).
 
 Build m5 is one `make signoff SIGNOFF_ARGS=--record` on a clean clone of
 commit e7d4942 with an empty build folder (14 threads, 12:38 to 19:00), run
@@ -107,17 +115,18 @@ m5 is built from (`doc/design_review.rst`, RT-1).
 | skew within clk and between the clocks, SS | 80 ps | 116.0 ps within clk, 112.1 ps from axi_clk to clk (open) | m5 (`make check-clock`) |
 | clock transition at tree pins | 80 ps | 18 / 17 / 17 pins over at SS / TT / FF, worst 121.9 ps at a balance buffer (open) | m5 (`make check-clock`) |
 | clock tree on M6 and M7 | only | 212 runs on 56 trunk and subtree nets elsewhere (open) | m5 (`make check-clock`) |
-| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 | s15 (mutants) |
-| idle standard-cell power over the gap, TT | at most 15% of full load | 4.58% (2.056 of 44.889 mW) | m5 (`make check-idle-power`, TT parasitics of s15) |
+| mutants caught | 85% of 30, 70% of 20 | 26 of 30, 14 of 20 on m5's RTL; 26 of 30, 15 of 20 (two equivalent) on the repaired RTL | s15 (mutants); s18 (mutants) |
+| idle standard-cell power over the gap, SS | at most 15% of full load | 10.50% (4.176 of 39.770 mW) on m10; m5 at TT only, 4.58% (2.056 of 44.889 mW) | m10 (`make check-idle-power`, SS parasitics of s18); m5 (TT parasitics of s15) |
 | power at the sign-off workload, TT | | 174.4 mW | s15 (power) |
 | IR drop, static | 2% per rail | 0.67% (VDD), 0.59% (VSS) | s15 (ir) |
 | hand-off views read back as the SoC would | agree with sign-off | every view built; 99 of 99 comparisons with s15 agree (worst setup and hold of both modes at SS, TT and FF, clock arrivals, timing-model arcs) | m5 (`make views views-readback`, s15 parasitics) |
 
-The own clock check's figures on the latest build stand in `signoff/pending`
-beside those of the release build (m9 with the parasitics of s17: 343.2 ps
-worst, skew 38.5 ps, 21 tree pins over 80 ps at FF, 27 runs off M6 and M7).
+The table gives release 1.0's figures (m5, s15) unless a row names another
+run. The own clock check's figures on m9 and m10 stand in `signoff/pending`
+beside those of the release build.
 
-The builds before: m4e4 (s14) passed sign-off from build m4 plus a fourth
+The builds before: m8 was m7's tree stage routed again (no sign-off); m7 (s16) passed
+sign-off with the views' read-back failing; m6 ended in its first ECO pass; m4e4 (s14) passed sign-off from build m4 plus a fourth
 ECO pass by hand; m4 (s13) failed clocks on 12 register clock pins at TT;
 c1e4 (s12) passed sign-off and its `--release` run r1, but its RTL has RT-1; c1e (s9) missed setup by
 1.3 ps with two slew pins and four M6.W.3 errors at the clock pins; c1e2
