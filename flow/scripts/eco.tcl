@@ -378,3 +378,92 @@ proc repair_clock_leaves {violations} {
   global_connect
   return [list $resized $split]
 }
+
+# Split the data nets that stay over the slew limit behind a buffer or an inverter
+# Design repair here times the nets on the flow's extraction, and on a changed net with no wire at all (EST-0027),
+# so it sizes drivers but cannot see a routed net whose wire resistance makes the slew. Build m10 kept one such net
+# through three passes: net22568, 52 loads within 12 by 7 um of a BUFx24 placement repair buffer, 28 ps at the
+# driver and up to 159.8 ps at its loads at FF (sign-off run s18), with 4.7 kohm of wire in 150 resistors. Its
+# driver is the largest buffer, so each net is split instead: a twin of the driver, fed from the driver's input,
+# drives the loads that lie nearer to the centre of the pins over the limit than to the driver, and sits at their
+# centre. A twin adds no stage, as in repair_clock_leaves. Nets behind any other cell are only reported. Returns
+# the number of nets split.
+proc split_slew_nets {stage} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set test_inputs [get_ports {scan_en test_mode}]
+  unset_case_analysis $test_inputs
+  set names [lindex [slew_violations] 0]
+  set_case_analysis 0 $test_inputs
+  set nets [dict create]
+  foreach name $names {
+    if {[string first / $name] < 0} continue
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { error "$stage: the slew violation $name is no pin" }
+    set iterm [sta::sta_to_db_pin $pin]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} continue
+    if {[$iterm getIoType] eq "INPUT"} { dict lappend nets [$net getName] $iterm }
+  }
+  set split 0
+  dict for {net_name violators} $nets {
+    set net [$block findNet $net_name]
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] eq "OUTPUT"} { set driver [$iterm getInst] } else { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength [$net getBTerms]] || [$net isDoNotTouch]} {
+      puts "$stage: $net_name has [llength $violators] loads over the slew limit and no cell driver, left"
+      continue
+    }
+    set master [$driver getMaster]
+    if {![regexp {^(BUF|INV)x} [$master getName]]} {
+      puts "$stage: $net_name has [llength $violators] loads over the slew limit behind [$master getName], left"
+      continue
+    }
+    # The centre of the pins over the limit, and the loads nearer to it than to the driver
+    lassign [pin_centre $violators] cx cy
+    lassign [pin_centre [list [$driver findITerm A]]] dx dy
+    set moved {}
+    foreach iterm $loads {
+      lassign [pin_centre [list $iterm]] x y
+      if {hypot($x - $cx, $y - $cy) < hypot($x - $dx, $y - $dy)} { lappend moved $iterm }
+    }
+    lassign [pin_centre $moved] tx ty
+    set index 0
+    while {[$block findInst [set name slew_split_[incr index]]] ne "NULL"} {}
+    set twin [odb::dbInst_create $block $master $name]
+    set width [[$twin getBBox] getDX]
+    set height [[$twin getBBox] getDY]
+    $twin setLocation [expr {int($tx - $width / 2)}] [expr {int($ty - $height / 2)}]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block ${name}_net]
+    $twin_net setSigType SIGNAL
+    [$twin findITerm A] connect [[$driver findITerm A] getNet]
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    puts [format "%s: %d of %d loads of %s (%d over the slew limit, driver %s %s) moved to the twin %s at (%.2f, %.2f)" \
+      $stage [llength $moved] [llength $loads] $net_name [llength $violators] [$driver getName] [$master getName] \
+      $name [expr {$tx / $dbu}] [expr {$ty / $dbu}]]
+    incr split
+  }
+  global_connect
+  return $split
+}
+
+# Centre of a list of instance pins, in database units, from their cells' boxes
+proc pin_centre {iterms} {
+  if {![llength $iterms]} { error "pin_centre: no pins" }
+  set sx 0.0
+  set sy 0.0
+  foreach iterm $iterms {
+    set box [[$iterm getInst] getBBox]
+    set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+    set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+  }
+  return [list [expr {$sx / [llength $iterms]}] [expr {$sy / [llength $iterms]}]]
+}

@@ -131,6 +131,11 @@ if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < $margin} {
   repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
   repair_slew $::env(REPAIR_SLEW_MARGIN)
 }
+# Split the nets that design repair left over the slew limit
+# Nets that the repairs changed read no wire until they are routed, so this acts on routed nets only.
+if {$repair_electrical} {
+  puts "eco_final: [split_slew_nets eco_final] nets over the slew limit split"
+}
 report_repair eco_final "after repair, before rerouting"
 puts "eco_final: after repair, before rerouting: [llength [concat {*}[dict values \
   [clock_sink_slew_violations $::env(ECO_CLOCK_PIN_SLEW)]]]] register clock pins over $::env(ECO_CLOCK_PIN_SLEW) ps"
