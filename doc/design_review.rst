@@ -412,7 +412,8 @@ engine, and with directed runs of the top-level testbench, found the cases
 below in which the RTL departed from the specification, and the second case of
 R2-2. Each is fixed in the RTL. RT-1 is fixed since commit efbd0a4, so builds up
 to m3, among them c1e4, have it. Builds up to m9, among them release 1.0
-(build m5), have RT-2 to RT-4 and the second case of R2-2.
+(build m5), have RT-2 to RT-4 and the second case of R2-2. Release 1.1 (build
+m11, commit 47f7e9e) has every fix.
 
 .. list-table::
    :header-rows: 1

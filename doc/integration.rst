@@ -6,19 +6,18 @@ hard block in ASAP7. You place it beside the NPU's matrix array with its south
 edge facing the array, because both 128-bit streams leave on that edge. The
 AXI4-Lite port, the interrupt, both clocks, both resets and the scan ports are on
 the west edge, and the north and east edges have no pins. Inside, the block
-holds its 23 SRAM macros, its clock tree with seven root clock gates and its own
-power grid up to M9.
+holds its 23 SRAM macros, its clock tree with its clock gates and its own power
+grid up to M9.
 
 The ports, registers and their behaviour are given in *Rotary attention engine
 interface*. The clocks, resets, modes and floorplan are derived in *Rotary
 attention engine specification*, sections *Clocks and resets* and *Floorplan
 and clocking*.
 
-The figures of this guide come from build m5, its full sign-off run s15 and
-from the read-back of its views (99 comparisons with s15, all agreeing),
-unless a paragraph names another build. Build m5 is one
-``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit e7d4942, and
-it is the first build to pass sign-off from one run of ``make signoff``.
+The figures of this guide come from build m11 (release 1.1), one
+``make signoff SIGNOFF_ARGS=--record`` on a clean clone of commit 47f7e9e, from
+its sign-off run s20 and from the read-back of its views (103 comparisons with
+s20, all agreeing).
 
 Hand-off views
 --------------
@@ -49,7 +48,7 @@ Liberty files.
      - abstract: outline, pins, supply pins, obstructions
      - 
    * - ``rotary_attention.v``
-     - flat netlist without taps, fill and decaps (109,228 instances on m5)
+     - flat netlist without taps, fill and decaps (108,017 instances on m11)
      - 
    * - ``rotary_attention_ss.spef``, ``_tt.spef``, ``_ff.spef``
      - parasitics that the sign-off run extracted from the final layout
@@ -84,19 +83,20 @@ The SDC files read no other file. The grade and the port budgets are written
 out as plain commands, and every port budget counts from one register of its
 clock (``-reference_pin``): the register whose clock arrival lies nearest the
 mean at that corner, the one that the sign-off run names at that corner. Read
-each corner's file in that corner's scenario. Up to build m7 one file per mode
-served every corner, with a register near the mean at all three; at FF its
-clock arrived 3.2 ps before the sign-off's reference on m7, and the budgets
-moved by that much.
+each corner's file in that corner's scenario, because the reference register
+differs from corner to corner.
 
 Placement and pins
 ------------------
 
 Place the block as built (orientation R0), so that the streams face the matrix
 array to the south. Its outline is 354.539 x 237.704 um. The abstract
-obstructs every layer from M1 to M9 over the whole block, so none of your wires
-can cross it. The engine keeps its own rows 2 um inside its edge, and your cells
-may stand next to it.
+obstructs every layer from M1 to M9 from the origin to (353.052, 237.483) um,
+the extent of the engine's own shapes. The strips of 1.5 um along the east edge
+and 0.2 um along the north edge inside the outline hold no shape of the engine
+and are not obstructed, so keep your wires out of them with a routing blockage
+over the outline. The engine keeps its own rows 2 um inside its edge, and your
+cells may stand next to it.
 
 .. list-table::
    :header-rows: 1
@@ -113,11 +113,11 @@ may stand next to it.
    * - ``out_valid``, ``out_ready``, ``out_data``, ``out_tag``, ``out_last`` (133)
      - south
      - M5
-     - x 198.3 to 259.8, east of the centre
+     - x 192.3 to 266.9, east of the centre
    * - ``s_axi_*`` (114), ``irq``
      - west
      - M4
-     - y 27.9 to 146.1
+     - y 7.2 to 146.1
    * - ``clk``, ``axi_clk``
      - west
      - M6, 48 nm wide
@@ -125,17 +125,17 @@ may stand next to it.
    * - ``rst_n``, ``axi_rst_n``
      - west
      - M4
-     - y 68.8 and 68.7
+     - y 52.4 and 51.8
    * - ``scan_in``, ``scan_out``, ``scan_en``, ``test_mode`` (18)
      - west
      - M4
-     - y 29.0 to 145.7
+     - y 7.9 to 145.7
    * - ``VDD``, ``VSS`` (17 straps each)
      - top
      - M9
      - x 4.1 to 352.3
 
-These spans are read from the abstract of build m5 in the read-back
+These spans are read from the abstract of build m11 in the read-back
 (session model). The clock pins sit on M6, the layer of the clock trunk.
 
 Supplies
@@ -150,22 +150,21 @@ grid from above with V9 vias from Pad straps onto the M9 pins. M8 and M9 carry
 power only, and every signal of the engine stays on M1 to M7.
 
 The static IR drop of the engine is held to 2% of the supply on each rail. The
-sign-off run s15 measured it on m5 with ideal supplies at the 17 M9 pins of
-each net, at 0.7 V, from the power of each instance in the sign-off workload
-(174.4 mW at TT). On e5 (run s7, 173.0 mW) 131.8 mW of it was in the macros,
-for example 5.7 mW in a key ring macro and 4.3 mW in the score buffer, above
-the specification's 3 mW and 1.5 mW.
+sign-off run s20 measures it with ideal supplies at the 17 M9 pins of each net,
+at 0.7 V, from the power of each instance in the sign-off workload (175.4 mW at
+TT). Of that, 131.8 mW is in the macros, for example 5.7 mW in a key ring macro
+and 4.3 mW in the score buffer, above the specification's 3 mW and 1.5 mW.
 
-=======  ===============  ==========================================  ============================
-rail     drop in s15      worst near                                  drop in s7, on build e5
-=======  ===============  ==========================================  ============================
-VDD      4.66 mV (0.67%)  ``u_score_array.u_score_buffer.u_macro``    0.76%
-VSS      4.13 mV (0.59%)  ``clkbuf_0_u_gate_value_ring.gclk_t7``      0.97%
-=======  ===============  ==========================================  ============================
+=======  ===============  ==========================================
+rail     drop in s20      worst near
+=======  ===============  ==========================================
+VDD      5.22 mV (0.75%)  ``clkbuf_0_u_value_array.chain_clk_t3``
+VSS      4.78 mV (0.68%)  ``clkbuf_0_u_value_array.chain_clk_t3``
+=======  ===============  ==========================================
 
 The drop of your grid down to the M9 pins adds to these, since the engine's
 figure starts at its pins. If the chip holds the same 2% per rail, your grid
-may use at most 1.33% on VDD and 1.41% on VSS at the engine's pins.
+may use at most 1.25% on VDD and 1.32% on VSS at the engine's pins.
 
 Clocks
 ------
@@ -190,26 +189,26 @@ early mean is the one that hold sees.
 =======  ===========  ===========  ==========  ===========  ===================  ==============
 corner   clock        registers    late mean   late range   early mean           SRAM clock pins
 =======  ===========  ===========  ==========  ===========  ===================  ==============
-SS       ``clk``      15,374       350.2       330 to 406   278.0                290 to 380
-SS       ``axi_clk``  223          399.1       394 to 403   314.5
-TT       ``clk``      15,374       275.0       257 to 324   220.5                228 to 301
-TT       ``axi_clk``  223          290.7       287 to 294   230.4
-FF       ``clk``      15,374       234.3       218 to 280   189.4                195 to 258
-FF       ``axi_clk``  223          227.7       224 to 231   181.5
+SS       ``clk``      15,377       316.8       289 to 359   249.6                308 to 332
+SS       ``axi_clk``  223          319.1       314 to 326   251.0
+TT       ``clk``      15,377       252.2       229 to 288   200.4                242 to 264
+TT       ``axi_clk``  223          233.9       230 to 240   185.3
+FF       ``clk``      15,377       218.6       198 to 252   174.8                206 to 230
+FF       ``axi_clk``  223          185.1       182 to 190   147.5
 =======  ===========  ===========  ==========  ===========  ===================  ==============
 
-The figures are in ps, from the read-back's sessions of mode ``func`` on m5.
-The sign-off's own mean clock arrival is a different figure (314.1 ps for
-``clk`` and 356.8 ps for ``axi_clk`` at SS in s15), and the read-back
-reproduces it at every corner. The limit at SS is 350 ps on ``clk`` and
-420 ps on ``axi_clk``. The mean ``clk`` arrival of 350.2 ps is just over it,
-and so is the worst arrival, 405.6 ps at the register
-``u_rotator.upper_fine[22]``. The skew within ``clk`` (116.0 ps at SS,
-``make check-clock`` with the parasitics of s15) and from ``axi_clk`` to
-``clk`` (112.1 ps) are over their 80 ps. Both worst pairs have the
-angle-table macro ``u_rotator.g_table[1]`` at one end, whose clock pin is the
-earliest ``clk`` sink at 289.6 ps. These items stay open in the project's
-pending list.
+The figures are in ps, from the read-back's sessions of mode ``func`` on m11.
+The sign-off's own mean clock arrival, which averages the early and the late
+arrival, is a different figure (283.2 ps for ``clk`` and 285.1 ps for
+``axi_clk`` at SS in s20), and the read-back reproduces it at every corner.
+
+The limit at SS is 350 ps on ``clk`` and 420 ps on ``axi_clk``. The mean
+``clk`` arrival of 316.8 ps meets it, but the worst arrival, 358.8 ps at the
+register ``u_rotator.tbl_issued_table[0]`` (``make check-clock`` with the
+parasitics of s20), is over it. That item stays open in the project's pending
+list. The skew within ``clk`` (55.1 ps at SS) and between ``axi_clk`` and
+``clk`` (41.6 ps from ``axi_clk`` to ``clk`` and 40.7 ps the other way) meet
+their 80 ps.
 
 Port budgets
 ------------
@@ -256,16 +255,16 @@ The inside share includes the setup uncertainty (28.1 ps on ``clk``, 56.3 ps on
 the functional constraints and the sign-off configuration give them. Buffer a
 larger load next to the pin.
 
-The read-back of m5 in mode ``func`` leaves these worst slacks at the ports, in ps:
+The read-back of m11 in mode ``func`` leaves these worst slacks at the ports, in ps:
 
 ====================================  ======  ======  ======  ======  ======  ======
 interface                             setup   setup   setup   hold    hold    hold
                                       SS      TT      FF      SS      TT      FF
 ====================================  ======  ======  ======  ======  ======  ======
-stream inputs                         37.7    148.6   205.0   51.3    27.8    12.0
-stream outputs                        39.0    161.8   234.6   107.2   76.6    57.6
-AXI4-Lite inputs                      189.5   362.9   459.0   46.6    23.1    11.6
-AXI4-Lite outputs and ``irq``         591.1   653.4   688.6   101.7   69.0    49.4
+stream inputs                         29.8    136.6   192.3   62.5    36.6    19.7
+stream outputs                        106.0   210.1   268.3   110.2   74.5    53.5
+AXI4-Lite inputs                      182.9   364.5   464.1   52.1    27.8    13.6
+AXI4-Lite outputs and ``irq``         502.4   595.2   647.6   106.3   73.0    53.7
 ====================================  ======  ======  ======  ======  ======  ======
 
 ``rst_n`` and ``axi_rst_n`` are asynchronous in mode ``func``. Their wire to the
@@ -304,7 +303,7 @@ Test mode and scan
 
 The engine has eight scan chains, from ``scan_in[i]`` to ``scan_out[i]``.
 Chains 0 to 6 are on ``clk`` (2,196 or 2,197 flip-flops each) and chain 7 on
-``axi_clk`` (223), 15,597 in all, so no chain crosses a clock. To shift, hold
+``axi_clk`` (223), 15,600 in all, so no chain crosses a clock. To shift, hold
 ``test_mode`` and ``scan_en`` at 1, hold ``rst_n`` and ``axi_rst_n`` at 1, and
 run both clocks at 100 MHz in phase. ``test_mode`` opens every clock gate and
 passes the reset ports straight to the logic.
@@ -334,41 +333,43 @@ Timing at the chip level
 ------------------------
 
 Sign the engine's interfaces off flat, with ``rotary_attention.v``, the SPEF of
-each corner and the SDC of each mode. That is how the read-back on m5 matched
-the sign-off run s15: every worst setup and hold slack of both modes at SS, TT
-and FF within 0.3 ps (setup at TT read 148.6 ps against 148.3 ps), and every
-timed endpoint the same (34,502 setup and 34,498 hold endpoints in mode
+each corner and the SDC of each mode. That is how the read-back on m11 matches
+the sign-off run s20: every worst setup and hold slack of both modes at SS, TT
+and FF within 0.01 ps (setup in mode ``func`` at SS reads 15.9 ps in both), and
+every timed endpoint the same (34,512 setup and 34,508 hold endpoints in mode
 ``func``).
 
 Read the kit's sequential libraries with the condition ``(ENA) + (!ENA * SE)``
 removed from the clock arc of each ICG cell (the ``combinational_fall`` arc from
 ``CLK`` to ``GCLK``). With the condition, OpenSTA times no register behind a
-gate whose test enable is held at 1. On build e5, mode ``shift`` then timed only
-993 of the 34,454 endpoints, with a hold slack 5.1 ps better than the
-sign-off's at SS. The sign-off and every view session read such copies
-(``scripts/view_libraries.tcl``). Mode ``func`` is the same either way.
+gate whose test enable is held at 1, so in mode ``shift`` most endpoints go
+untimed and the worst slacks read better than they are. The sign-off and every
+view session read such copies (``scripts/view_libraries.tcl``). Mode ``func`` is
+the same either way.
 
-The timing models match the flat netlist at no load: on m5 every compared arc
+The timing models match the flat netlist at no load: on m11 every compared arc
 agreed to 0.01 ps at all three corners (setup and hold of 12 inputs, latest
 clock to output of 10 outputs). Use them for floorplanning and for your tree,
 and note what they do not carry. The figures below are the read-back's port
-slacks on m5, each output and input timed against a zero budget, flat and in
+slacks on m11, each output and input timed against a zero budget, flat and in
 the model:
 
 * At the budgets' 10 fF the flat clock-to-output is later than the model's, by
-  7.2, 9.2 and 10.8 ps at SS, TT and FF on ``out_last``, up to 8.0 ps on the
-  other ``clk`` outputs (``in_ready`` at FF) and up to 1.1 ps on the AXI4-Lite
-  outputs and ``irq``. From no load to 10 fF the model's delay to ``out_last``
-  grows by 17.1 ps at SS and the flat one by 24.3 ps, so the model appears to
-  leave out the wire's resistance between the last buffer and the pin.
+  10.8, 12.4 and 13.4 ps at SS, TT and FF on ``out_valid``, up to 11.9 ps on
+  the other ``clk`` outputs (``out_data[127]`` at FF) and up to 3.1 ps on the
+  AXI4-Lite outputs and ``irq``. From no load to 10 fF the model's delay to
+  ``out_valid`` grows by 9.0 ps at SS and the flat one by 19.8 ps, so the model
+  appears to leave out the wire's resistance between the last buffer and the
+  pin.
 * A model holds one clock-to-output table, the latest path. At no load the
-  shortest paths to ``in_ready`` and ``out_valid`` are 131 and 172 ps (SS)
-  shorter than the model says, and those to the other outputs 19 to 37 ps, so
-  check hold at your capturing registers flat.
+  shortest paths to ``out_valid``, ``in_ready``, ``s_axi_awready`` and
+  ``s_axi_bvalid`` are 163.0, 106.3, 105.5 and 102.1 ps (SS) shorter than the
+  model says, and those to the other outputs 17.1 to 41.1 ps, so check hold at
+  your capturing registers flat.
 * The grade derates the model's clock-to-output arcs but not its setup and hold
   arcs, and not by the macros' extra 10%. With ``grade.tcl`` sourced, an input
-  reads up to 76.2 ps better in setup (``s_axi_awvalid`` and ``s_axi_wvalid``
-  at SS) and up to 52.4 ps better in hold (``s_axi_bready`` at SS) in the model
+  reads up to 70.9 ps better in setup (``s_axi_awvalid`` and ``s_axi_wvalid``
+  at SS) and up to 42.6 ps better in hold (``in_valid`` at SS) in the model
   than flat.
 
 What rests on the SRAM models
@@ -377,20 +378,23 @@ What rests on the SRAM models
 The fakeram macros have one typical Liberty view, which every corner reads with
 10% more derate on top of the aging derate. Every figure that depends on a macro
 is therefore an estimate: the timing of every path that starts or ends at a
-macro, and the macro power behind the IR drop. On m5 the read-back gives these
+macro, and the macro power behind the IR drop. On m11 the read-back gives these
 worst slacks:
 
 =======  ================  ==============  ===============  =============
 corner   setup from SRAM   setup to SRAM   hold from SRAM   hold to SRAM
 =======  ================  ==============  ===============  =============
-SS       202.1             49.8            85.6             63.5
-TT       285.2             275.9           135.0            30.4
-FF       320.8             320.8           107.7            9.7
+SS       122.2             34.9            151.2            65.6
+TT       245.9             245.9           155.9            32.2
+FF       313.1             313.1           159.3            6.9
 =======  ================  ==============  ===============  =============
 
-The figures are in ps, from the read-back's sessions of mode ``func`` on m5.
-The least setup slack at an SRAM is on the write enable of an angle-table macro
-(``u_rotator.g_table[2]``, launched by ``u_rotator.k_valid``, 49.8 ps at SS in
-the endpoint list of s15). The ring read path, from a key ring macro to its
-capture register, has the least setup slack from an SRAM (202.1 ps at SS, and
-202.5 ps in the endpoint list of s15).
+The figures are in ps, from the read-back's sessions of mode ``func`` on m11.
+The least setup slack at an SRAM is on the chip enable of an angle-table macro
+(``u_rotator.g_table[3]``, launched by the core reset synchronizer
+``u_core_reset.sync_stage2``, 34.9 ps at SS, the same in the endpoint list of
+s20). The ring read path, from a key ring macro to its capture register, has the
+least setup slack from an SRAM (122.2 ps at SS, from ``u_key_ring.u_bank6`` to
+``u_key_ring.rd_data[108]``). The least hold slack at an SRAM, 6.9 ps at FF
+into the data input of the convolution weight macro, is also the engine's worst
+hold slack.
